@@ -1,0 +1,581 @@
+GWE specification
+=================
+
+GWE is the guidewire enhancement and tip localization engine of the
+fluoroscopy processor. It takes the detector's pixel stream, finds the
+guidewire as a dark ridge at two scales, fits a cubic spline to the ridge
+once a frame, reports the wire's tip, and sends the display a temporally
+filtered image with the wire drawn darker over it. There is one engine per
+chip. It is one flat block in IHP SG13G2, signed off as the level ``gwe``
+with top module ``gwe``, 13 single-port SRAMs and about 32,000 cells.
+
+Ports and registers are specified in the interface document (GWE interface
+specification). This document gives the stream timing, the arithmetic that
+the reference model and the RTL share bit for bit, the memory schedule, the
+tracker, the resets, and the floorplan and clocking with their budgets.
+
+Stream format
+-------------
+
+A frame is 1,024 lines of 1,024 pixels of 16 bits. Rows are numbered r = 0
+to 1023 from the top and columns x = 0 to 1023 from the left. Within a line
+one pixel arrives in every cycle, with ``pix_valid`` high; there is no
+backpressure.
+
+* ``pix_frame_start`` is high with pixel (0, 0) alone.
+* ``pix_line_end`` is high with pixel (r, 1023) of every row alone.
+* The line period P is the number of cycles from the first pixel of one line
+  to the first pixel of the next. Line blanking is 32 to 256 cycles, so
+  P = 1,056 to 1,280. P is the same for every line of a frame and for every
+  frame.
+* The frame gap G is the number of cycles from the last pixel of a frame to
+  the first pixel of the next, less one (the idle cycles between them). We
+  require G >= 4,096.
+
+The engine measures P between rows 0 and 1 of every frame.
+
+Format errors
+~~~~~~~~~~~~~
+
+An error is detected in the cycle in which the input shows it. Each one sets
+``STATUS.format_error`` and counts in ``FORMAT_ERRORS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - detected when
+     - effect
+   * - missing frame start
+     - ``pix_valid`` without ``pix_frame_start`` while no frame is active
+       (after reset, after row 1023, or after an aborted frame)
+     - the pixel is ignored
+   * - early frame start
+     - ``pix_frame_start`` while a frame is active
+     - the active frame is aborted and a new frame starts with this pixel
+   * - short frame gap
+     - ``pix_frame_start`` with G < 4,096 after the last complete frame
+     - the pixel and the rest of that frame are ignored
+   * - line length
+     - a cycle without ``pix_valid`` inside a line, ``pix_line_end`` on any
+       pixel but the 1,024th, or no ``pix_line_end`` on the 1,024th
+     - the active frame is aborted
+   * - line period
+     - row 1 starts at a P outside 1,056 to 1,280, or at a P other than that
+       of the previous complete frame (unless that frame had an error or
+       there was none since reset), or any later row starts at another P
+     - the active frame is aborted
+
+A frame that is aborted stops at once. No further display or background
+word, candidate or fit of that frame is produced; the words already sent are
+a prefix of the frame's output. The tip is marked stale (``tip_valid`` low),
+the corridor of the last valid fit is kept, the candidate banks do not swap,
+and the next frame is a restart frame (see Temporal filter). The tail of the
+previous frame, still running in the pipeline, is not affected. The engine
+takes the next ``pix_frame_start`` as a new frame.
+
+Latency
+~~~~~~~
+
+If pixel (r, x) is sampled at the ``pix_`` inputs at clock edge e, its
+display pixel is sampled at the ``dsp_`` outputs at edge e + 5P + 64, and its
+background word leaves on ``bgo_`` no earlier than that. The display stream
+therefore has the input's line and frame timing. The limit is 8P + 64.
+
+Pipeline schedule
+-----------------
+
+Line slot s of a frame begins in the cycle in which pixel (s, 0) is first
+held in the input register. For s > 1023 the slots continue at the frame's
+period P (a line timer runs on through the frame gap), up to slot 1028.
+Each processing stage works a fixed number of slots behind the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slot
+     - work for row c
+   * - 0
+     - c
+     - pixel written to the full-resolution line store
+   * - 2
+     - c + 2, c even
+     - decimated row c/2 formed from rows c and c + 1 and written to the
+       half-resolution store
+   * - 3
+     - c + 3
+     - 7x7 full-resolution response (rows c - 3 to c + 3), best of N
+       orientations, written to the alignment line
+   * - 4
+     - c + 4
+     - full-resolution best of row c read back from the alignment line,
+       half-resolution response of decimated row (c - 1)/2 computed,
+       maximum over the two scales written to the suppression line
+   * - 5
+     - c + 5
+     - ridge suppression (rows c - 1 to c + 1), corridor test, candidate,
+       temporal filter, blend, display and background out
+
+The half-resolution response of decimated row Y needs decimated rows up to
+Y + 2, that is full rows up to 2Y + 5. It is computed twice, in slots 2Y + 5
+and 2Y + 6, for full rows 2Y + 1 and 2Y + 2. In slot 2Y + 5 the newest
+decimated row is formed from row 2Y + 4 (read from the store) and row
+2Y + 5 (arriving); in slot 2Y + 6 it is formed again from the store and
+written to the half-resolution store, after the last read of the row that
+it replaces. The half-resolution scale is therefore applied one full row
+below its true centre: half row Y is centred between full rows 2Y and
+2Y + 1 and is applied to rows 2Y + 1 and 2Y + 2. An exact alignment would
+need two more lines of storage.
+
+Display pixel (c, x) is held in the ``dsp_`` output register in cycle x + 63
+of slot c + 5, which gives the latency 5P + 64.
+
+Memories and their margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM holds two 16-bit values a word. A line of 1,024 values takes 512
+words, a half-resolution line of 512 values 256 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - holds
+     - accesses in a slot
+   * - 6 x 512x32 (LB1 to LB6)
+     - the last six full rows, circular
+     - the macro of the oldest row: one read and one write in every two
+       cycles; the others: one read in every two cycles for the window
+       column, and the free cycles for the raw pixel of stage 5
+   * - 2 x 512x32 (HR0, HR1)
+     - four decimated rows, two a macro
+     - one read a word of each row in every four cycles; in slots c + 2 with
+       c even, one write in every four cycles
+   * - 1 x 512x32 (ALIGN)
+     - the full-resolution best of one row
+     - one read (row c) and one write (row c + 1) in every two cycles, the
+       read of each word before its write
+   * - 2 x 512x32 (NMS0, NMS1)
+     - combined response of rows c - 1 and c
+     - the macro of row c - 1: read then overwritten with row c + 1; the
+       other: read only
+   * - 2 x 256x48 (CAND0, CAND1)
+     - candidate banks, one written, one read out
+     - one write a band; the fit's reads in the frame gap; AXI reads
+
+The line stores are circular: a new row overwrites the oldest, and the write
+pointer runs on across frames. The tail of frame n (slots 1024 to 1028)
+overlaps the head of frame n + 1. The table gives, at the longest period
+(P = 1,280) and the shortest gap (G = 4,096), the time from the last access
+of the tail to the first access of the head that could collide with it.
+Times are cycles after the last pixel of frame n; the active part of a slot
+is its first 1,024 cycles plus at most 64 cycles of pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - last tail access
+     - first head access
+     - margin
+   * - full resolution (row 1018's macro, rewritten by new row 0)
+     - slot 1024 window read, ends by 1 + 1,088
+     - new slot 0 write, from 4,097
+     - 3,008
+   * - full resolution (row 1023's macro, rewritten by new row 5)
+     - slot 1028 raw read, ends by 5 x 1,280 - 1,023 + 1,088 = 6,465
+     - new slot 5 write, from 4,097 + 6,400 = 10,497
+     - 4,032
+   * - half resolution
+     - slot 1028 read, ends by 6,465
+     - new slot 2 write, from 4,097 + 2,560 = 6,657
+     - 192
+   * - alignment
+     - slot 1027 read, ends by 5,185
+     - new slot 3 write, from 7,937
+     - 2,752
+   * - suppression
+     - slot 1028 read, ends by 6,465
+     - new slot 4 write, from 9,217
+     - 2,752
+
+The half-resolution store is the tight case: it needs 3P + 1,088 < G + 1,
+which holds for P <= 1,280 at G = 4,096. This is why blanking is capped at
+256 cycles.
+
+Response arithmetic
+-------------------
+
+All values are integers. ``>>`` is a shift of an unsigned value, ``>>>`` an
+arithmetic shift (floor division by a power of two) of a signed value.
+``clamp(v, a, b)`` limits v to [a, b].
+
+Full-resolution bases
+~~~~~~~~~~~~~~~~~~~~~
+
+Rows and columns outside the frame are taken from the nearest edge
+(p[r][x] = p[clamp(r, 0, 1023)][clamp(x, 0, 1023)]). The kernels are
+binomial smoothing and its differences, indexed k = -3 to 3:
+
+* g = (1, 6, 15, 20, 15, 6, 1), sum 64
+* g1 = (-1, -4, -5, 0, 5, 4, 1)
+* g2 = (1, 2, -1, -4, -1, 2, 1)
+
+Vertical sums for column x of target row r, with q_k = p[r + k][x]:
+
+* V0 = sum g(k) q_k, V1 = sum g1(k) q_k, V2 = sum g2(k) q_k
+* W0 = V0 >> 4 (18 bits), W1 = V1 >>> 4 (17 bits signed),
+  W2 = V2 >>> 4 (16 bits signed)
+
+Horizontal sums, with W taken at column clamp(x + k, 0, 1023):
+
+* Hxx = sum g2(k) W0[x + k], Hyy = sum g(k) W2[x + k],
+  Hxy = sum g1(k) W1[x + k]
+* Sm = (Hxx + Hyy) >>> 3, Df = (Hxx - Hyy) >>> 3, Xy = Hxy >>> 2
+
+Half-resolution bases
+~~~~~~~~~~~~~~~~~~~~~
+
+Decimated pixel d[Y][X] = (p[2Y][2X] + p[2Y][2X+1] + p[2Y+1][2X] +
+p[2Y+1][2X+1] + 2) >> 2, for Y, X = 0 to 511. Edges are clamped to 0 to 511.
+The kernels, indexed k = -2 to 2:
+
+* h = (1, 4, 6, 4, 1), h1 = (-1, -2, 0, 2, 1), h2 = (1, 0, -2, 0, 1)
+
+* U0 = sum h(k) d[Y + k][X], U1 = sum h1(k) d[Y + k][X],
+  U2 = sum h2(k) d[Y + k][X] (no shift)
+* Jxx = sum h2(k) U0[X + k], Jyy = sum h(k) U2[X + k],
+  Jxy = sum h1(k) U1[X + k]
+* Sm = (Jxx + Jyy) >>> 3, Df = (Jxx - Jyy) >>> 3, Xy = Jxy >>> 2
+
+The smoothing of every basis weighs 1,024 at full resolution and 64 at half
+resolution, so Gxx, Gyy and Gxy share one scale at each resolution.
+
+Steering
+~~~~~~~~
+
+For orientation k = 0 to N - 1, at angle theta_k = k pi / N across the
+ridge, with x to the right and rows downward:
+
+* Ck = round(1024 cos(2 theta_k)), Sk = round(1024 sin(2 theta_k)), rounded
+  half away from zero
+* R_k = (1024 Sm + Ck Df + Sk Xy) >>> 10
+
+R_k is twice the second derivative across direction theta_k. A dark wire
+gives a positive R. The best value M is the largest R_k and I its index;
+among equal values the lowest k wins. The 12-bit magnitude is
+M12 = clamp(M >>> 3, 0, 4095) at both resolutions.
+
+For N = 8 the constants are (Ck, Sk) = (1024, 0), (724, 724), (0, 1024),
+(-724, 724), (-1024, 0), (-724, -724), (0, -1024), (724, -724).
+
+Combining the scales
+~~~~~~~~~~~~~~~~~~~~
+
+Full-resolution pixel (r, x) takes the half-resolution value of half row
+Y = (r - 1) >> 1 and half column X = x >> 1. Row 0 has no half-resolution
+value (Mh12 = 0). With (Mf12, If) and (Mh12, Ih) the two best values:
+
+* if Mh12 > Mf12: M12 = Mh12, I = Ih, S = 1; else M12 = Mf12, I = If, S = 0
+* the combined magnitude is Mc = M12 >> 1 (11 bits)
+
+Packed line formats
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - bits 15 to 12
+     - bits 11 to 0
+   * - alignment
+     - If
+     - Mf12
+   * - suppression
+     - bit 15 S, bits 14 to 11 I
+     - bits 10 to 0 Mc
+
+Ridge suppression and the corridor
+----------------------------------
+
+Rows -1 and 1024 and columns -1 and 1024 have Mc = 0. The direction across
+the ridge at pixel (c, x) is sector q = floor((8I + N) / 2N) mod 4, and its
+two neighbours a and b are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - a (dx, dr)
+     - b (dx, dr)
+   * - 0
+     - (-1, 0)
+     - (+1, 0)
+   * - 1
+     - (-1, -1)
+     - (+1, +1)
+   * - 2
+     - (0, -1)
+     - (0, +1)
+   * - 3
+     - (+1, -1)
+     - (-1, +1)
+
+Pixel (c, x) is a ridge pixel when Mc >= THRESHOLD, Mc > Mc(a) and
+Mc >= Mc(b). It is in the corridor when lo(c) <= x <= hi(c).
+
+Candidates
+~~~~~~~~~~
+
+Band b covers rows 4b to 4b + 3. Its candidate is the ridge pixel in the
+corridor with the largest Mc; among equal values the first in raster order
+wins. Its spread is max x - min x over the band's ridge pixels with
+lo(r) - W <= x <= hi(r) + W (W is the corridor half width), saturated at
+2,047, and 0 for a single pixel. Every band writes its entry, valid or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - valid
+   * - 46:37
+     - column x
+   * - 36:27
+     - row r
+   * - 26:16
+     - strength Mc
+   * - 15:12
+     - orientation I
+   * - 11
+     - scale S
+   * - 10:0
+     - spread
+
+An invalid entry is all zeros.
+
+Corridor
+~~~~~~~~
+
+With a valid corridor fit (coefficients C, see Tracker), X(r) is the fitted
+column clamped to [-1,024, 2,047] and lo(r) = max(0, X(r) - W),
+hi(r) = min(1023, X(r) + W), W = ``CORRIDOR.half_width``.
+
+Without one, the acquisition corridor is used: centre(r) = ACQ_TOP +
+(((ACQ_BOTTOM - ACQ_TOP) r) >>> 10), lo(r) = max(0, centre - ACQ_HALF),
+hi(r) = min(1023, centre + ACQ_HALF). The defaults (512, 512, 1,023) give
+the whole frame.
+
+The corridor of a frame is the one in force at its display frame start:
+
+* after reset: acquisition
+* after a frame whose fit is valid: that fit
+* after a frame whose fit is invalid: acquisition
+* after an aborted frame: unchanged, so a format error does not lose the
+  wire
+
+Temporal filter and blend
+-------------------------
+
+For display pixel (c, x) with raw pixel p and background word B from
+``bgi_``:
+
+* B is replaced by p in a restart frame, and after a background underflow
+  for the rest of the frame
+* F = B + (((p - B) * ALPHA) >>> 3), ALPHA = ``TEMPORAL.alpha`` limited to 8
+* E = Mc if (c, x) is a ridge pixel in the corridor, else 0
+* D = max(0, F - ((E * GAIN) >> 2)), GAIN = ``TEMPORAL.gain``
+* ``dsp_data`` = D, ``bgo_data`` = F
+
+A restart frame is the first display frame after ``rst_n``, after a
+``CONTROL.restart`` write, after an aborted frame, and after a frame whose
+background output overflowed.
+
+Background streams
+~~~~~~~~~~~~~~~~~~
+
+``bgo_`` sends F for every pixel of every display frame, flagging the first
+word with ``bgo_frame_start`` and the low four bits of the frame number on
+``bgo_frame_tag``. The output FIFO holds 16 words behind a two-entry skid
+buffer, so the frame-store DMA may hold ``bgo_ready`` low for up to 16 cycles
+within a line and longer in blanking. If a word finds the FIFO full, it and
+the rest of that frame's words are replaced by zero filler words, sent once
+the FIFO has drained, so the frame keeps its 1,048,576 words;
+``STATUS.bg_overflow`` is set and the next frame restarts.
+
+``bgi_`` returns those words one frame later, with the flag and the tag that
+they were sent with. The input FIFO holds 16 words.
+
+* Before display frame n starts, the engine keeps a flagged word whose tag
+  is (n - 1) mod 16 at the head of the FIFO, and discards any other word
+  until such a word arrives.
+* Display frame n takes one word for each pixel, the word for pixel (c, x)
+  in cycle x + 48 of slot c + 5. If that word is not in the FIFO then, the
+  frame has underflowed: it blends against the raw pixel from that pixel
+  on, ``STATUS.bg_late`` is set, and its remaining words are discarded as
+  they arrive. A frame whose first word is missing underflows at pixel
+  (0, 0).
+* A restart frame n takes no background word. It discards every word until
+  a flagged word with tag n (the one meant for frame n + 1) arrives, and
+  keeps that one at the head.
+* The frame number counts accepted frames from 0 after ``rst_n``. The
+  four-bit tag repeats every 16 frames, so a word stalled for a multiple of
+  16 frames would be taken; the DMA never holds a word that long.
+
+So a stalled, late or early DMA never shifts the stored background by a
+pixel, and a frame's first word arriving after its frame has started is not
+taken for the next one.
+
+Tracker
+-------
+
+The tracker fits the column as a cubic B-spline in the row, x = X(r), with
+uniform knots 256 rows apart (four spans, seven coefficients), by weighted
+least squares over the frame's candidates, weighted by strength.
+
+Basis
+~~~~~
+
+For row r, span s = r >> 8 and t = r & 255. The integer basis of the span,
+6 x 2^24 times the uniform cubic B-spline, is:
+
+* beta0(t) = (256 - t)^3
+* beta1(t) = 3t^3 - 1536t^2 + 2^26
+* beta2(t) = -3t^3 + 768t^2 + 196608t + 2^24
+* beta3(t) = t^3
+
+Row r touches coefficients s to s + 3. The fit uses Bi = betai(t) >> 16
+(0 to 1,024).
+
+Accumulation
+~~~~~~~~~~~~
+
+At the display frame start the 40-bit accumulators are loaded with a
+second-difference penalty, A = (D^T D) << LAMBDA and b = 0, where D^T D has
+diagonal (1, 5, 6, 6, 6, 5, 1), first off-diagonal (-2, -4, -4, -4, -4, -2)
+and second off-diagonal 1. When band b closes with a valid candidate
+(x, r, w = Mc):
+
+* A[s+i][s+j] += w Bi Bj for 0 <= i <= j <= 3
+* b[s+i] += w Bi x
+
+Only the upper band of A is kept (22 entries). Over 256 bands the largest
+sum of w Bi Bj into one entry is 149,587,421,505 and into one b entry
+207,223,973,517, both under 2^38, and the penalty adds at most 6 x 2^31, so
+40-bit signed accumulators never overflow.
+
+Solve
+~~~~~
+
+In the frame gap, after the last band (slot 1028), the tracker solves
+A c = b. Every quantity below is two's complement of the stated width and
+wraps to it; division truncates toward zero.
+
+1. d = max A[j][j]. sh = max(0, bitlen(d) - 24). U = A >>> sh (34 bits),
+   bh = b >>> sh (48 bits). U[j][j] += 2^MU for every j.
+2. For k = 0 to 6: if U[k][k] <= 0 the system is singular. For each
+   i = k + 1 to min(k + 3, 6): f = (U[k][i] << 16) / U[k][k] (34 bits);
+   for each j = i to min(k + 3, 6), U[i][j] -= (f U[k][j]) >>> 16; and
+   bh[i] -= (f bh[k]) >>> 16.
+3. For k = 6 down to 0: num = (bh[k] << 16) - sum over j = k + 1 to
+   min(k + 3, 6) of U[k][j] C[j] (64 bits); C[k] = clamp(num / U[k][k],
+   -2^25, 2^25 - 1).
+
+C holds the coefficients with 16 fraction bits. The curve is
+X(r) = floor(P(r) / 2^32), P(r) = sum over i = 0 to 3 of C[s+i] betai(t),
+exact in 56 bits. Within a span P is a cubic in t with integer coefficients,
+so the corridor can be stepped by forward differences that are exact and
+seeded again at each span; the third difference is 6(-C[s] + 3C[s+1] -
+3C[s+2] + C[s+3]).
+
+Tip and validity
+~~~~~~~~~~~~~~~~
+
+For each band with a valid candidate (x, r, w, spread), e = x - X(r) with X
+clamped as for the corridor. The band is close when |e| <= TIP.close.
+
+* NCLOSE = number of close bands; RES = sum of w min(|e|, 64);
+  WSUM = sum of w
+* b_first and b_last are the first and last close bands. The wire enters at
+  the top if b_first <= 255 - b_last, else at the bottom.
+* From the top: the tip band starts at b_first; walking b = b_first + 1
+  upward, a close band becomes the tip band, and the walk stops after more
+  than TIP.gap non-close bands in a row. From the bottom the walk starts at
+  b_last and goes downward.
+* The tip is (x, r) of the tip band's candidate.
+
+The fit is valid when the system is not singular, NCLOSE >= TIP.min_bands,
+16 RES <= RMAX WSUM, and no close band among the tip band and the seven
+before it on the walk has a spread above SPREAD_MAX.
+
+The model has a known limit: x as a function of the row cannot follow a wire
+that runs close to horizontal or hooks back. Such a wire gives too few close
+bands, a large residual or a wide spread, and so an invalid tip, not a wrong
+one. Two wires of equal strength in the acquisition corridor give a large
+residual and an invalid tip; the acquisition registers then narrow the
+corridor to the one to be tracked.
+
+Results
+~~~~~~~
+
+When the solve and tip search finish, in one cycle: ``tip_valid``, and with
+a valid fit ``tip_x`` and ``tip_y``, and ``tip_frame`` are updated,
+``FIT_COEF`` takes C (valid fit only), the corridor source for the next
+frame is chosen, the candidate banks swap, ``READOUT_FRAME`` takes the frame
+number, and ``STATUS.tip_done`` is set. An invalid fit leaves ``tip_x`` and
+``tip_y`` unchanged.
+
+The deadline is the first display pixel of the next frame, exactly G + 1
+cycles after the last candidate. The solve, tip search and corridor seeding
+take at most 4,000 cycles (counted in the microarchitecture notes), and a
+testbench run with every band filled checks that the results are in place
+before the next display frame starts.
+
+Resets
+------
+
+Both resets are active low and synchronous to ``clk``. Each is captured in a
+register before it drives the reset pins of other registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 4 core cycles
+     - input timing, line timer, frame number, pipeline, FIFOs, tracker,
+       banks' state, output streams; the next frame is frame 0, a restart
+       frame with the acquisition corridor
+     - configuration registers, status, counters
+   * - ``s_axi_aresetn``
+     - 2 AXI cycles (4 core cycles), sampled on AXI edges
+     - AXI slave, configuration registers (to defaults), status, counters,
+       interrupt enable
+     - the pipeline, which takes the default configuration at its next
+       display frame start
+
+While ``rst_n`` is low, ``bgi_ready``, ``bgo_valid``, ``dsp_valid`` and
+``tip_irq``'s source are low and pixels are ignored; a candidate read over
+AXI returns SLVERR. While ``s_axi_aresetn`` is low the AXI ready and valid
+outputs are low. In the first cycle after either reset ends, every port
+works normally.
+
+Clocking and modes
+------------------
+
+There is one clock, ``clk``, 115 MHz (8.695 ns). The AXI4-Lite clock of the
+chip runs at half that rate. We take its phase instead of the clock:
+``axi_phase`` is 1 in every second core cycle, and the core edge that ends
+such a cycle is an AXI clock edge. The AXI slave samples its inputs and
+changes its outputs only on those edges, so its ports are timed against
+``clk`` with a two-cycle multicycle path (setup 2, hold 1); an assertion in
+the slave and a testbench check cover that exception.
+
+The sign-off modes are ``func`` (8.695 ns, ``scan_en`` = 0) and ``shift``
+(40 ns, ``scan_en`` = 1, both resets inactive), at the kit's slow, typical and
+fast corners, with 5% OCV and 0.26 ns setup and 50 ps hold uncertainty.
