@@ -579,3 +579,20 @@ the slave and a testbench check cover that exception.
 The sign-off modes are ``func`` (8.695 ns, ``scan_en`` = 0) and ``shift``
 (40 ns, ``scan_en`` = 1, both resets inactive), at the kit's slow, typical and
 fast corners, with 5% OCV and 0.26 ns setup and 50 ps hold uncertainty.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Insertion delay must stay within 3.0 ns and skew within 0.6 ns at every
+corner, measured by the project's own script over the registers and the
+macro clock pins. The clock enters at the south edge below the vertical
+channel, and the trunk runs up the channel, so no clock wire crosses a
+macro row.
+
+The ECO tightens the background budget to 4.7 ns with the tree frozen. A
+background output register then has 8.695 - 0.26 - 4.7 = 3.735 ns from the
+clock pin to the port, and 3.0 ns of insertion delay with 5% OCV leaves only
+0.585 ns for its clock-to-output delay, the output buffer and up to 250 um
+of wire. The base tree is therefore also timed against the ECO budgets, and
+the insertion delay at the background and display output registers is held
+near 2.4 ns, before it is frozen.

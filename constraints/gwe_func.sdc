@@ -1,0 +1,67 @@
+# CLOCK
+create_clock -name clk -period 8.695 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# The flow leaves scan_en free, so shift paths get hold repair; sign-off holds it per mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# BOUNDARY
+set input_ports [all_inputs]
+set output_ports [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
+set_load 0.020 $output_ports
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# CONTROL, RESET AND SCAN
+# Each port gets its delays once: after the tree they carry a reference pin, which cannot be replaced.
+set control_inputs [get_ports {rst_n axi_phase scan_en scan_in*}]
+set_input_delay {*}$outside -max 3.5 $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max 3.5 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# PIXEL IN
+set_input_delay {*}$outside -max 3.5 [get_ports pix_*]
+set_input_delay {*}$outside -min 0.0 [get_ports pix_*]
+
+# BACKGROUND IN AND OUT
+set_input_delay {*}$outside -max 3.9 [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
+set_output_delay {*}$outside -max 3.9 [get_ports {bgi_ready bgo_valid bgo_frame_start bgo_frame_tag* bgo_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bgi_ready bgo_valid bgo_frame_start bgo_frame_tag* bgo_data*}]
+
+# DISPLAY OUT
+set_output_delay {*}$outside -max 3.5 [get_ports dsp_*]
+set_output_delay {*}$outside -min 0.0 [get_ports dsp_*]
+
+# TIP RESULT
+set_output_delay {*}$outside -max 4.3 [get_ports tip_*]
+set_output_delay {*}$outside -min 0.0 [get_ports tip_*]
+
+# AXI4-LITE
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$outside -max 8.7 $axi_inputs
+set_input_delay {*}$outside -min 0.0 $axi_inputs
+set_output_delay {*}$outside -max 8.7 $axi_outputs
+set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+# The AXI clock is clk divided by two, and the slave samples and launches only on the core edges
+# that are AXI edges (axi_phase enables), so its ports get two core cycles. An assertion in the
+# slave and a testbench check hold the slave to that.
+set_multicycle_path 2 -setup -from $axi_inputs
+set_multicycle_path 1 -hold -from $axi_inputs
+set_multicycle_path 2 -setup -to $axi_outputs
+set_multicycle_path 1 -hold -to $axi_outputs

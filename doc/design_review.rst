@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the
+plan. Each finding below is a case that failed on paper, with the fix now in
+the specification and the test or run that must show it closed. Findings
+R1 to R15 come from the first review, S1 to S5 from a second review of the
+plan. Severity is serious where the engine would give a wrong result in
+normal use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered ``bgo_ready`` learns a cycle late whether a word left,
+       so ready toggling 1, 0, 1, 1 loses or repeats a word; the same on
+       the AXI R and B channels.
+     - serious
+     - ``bgo_ready``, ``s_axi_rready`` and ``s_axi_bready`` drive only the
+       load enables of a two-entry skid buffer; ready outputs stay
+       registered.
+     - bench runs with ready held high for a frame (every word counted) and
+       toggled at random; AXI with RREADY and BREADY high and toggled
+   * - R2
+     - Candidates stored in raster order fill 256 entries by row 355 and
+       lose the lower part of the wire and its tip.
+     - serious
+     - one slot for each band of four rows, holding the band's strongest
+       in-corridor candidate; bands are accumulated as they close.
+     - bench: wire over 800 rows with its tip at row 900; cluttered first
+       frame
+   * - R3
+     - A line period that changes between frames moves the latency and cuts
+       the fit's time from 4,096 to 1,696 cycles.
+     - serious
+     - one period for every line of every frame; a change is a format
+       error that aborts the frame, keeps the tip stale and resynchronizes
+       at the next frame start.
+     - bench: blanking changed between frames, recovery one frame later
+   * - R4
+     - Metal5 runs east-west over the macros, so a clock trunk from the
+       south middle cannot cross the macro rows; the real path was about
+       3.1 mm.
+     - serious
+     - vertical channel of about 60 um through the three lower rows, clock
+       pin below it, root buffer in band B at the channel.
+     - first clock tree: insertion delay and skew at slow and fast from the
+       project's own script (not run yet)
+   * - R5
+     - The background streams had no frame marker, so a reset in mid-frame
+       or one late word shifted the stored background for good.
+     - serious
+     - frame-start flag and frame tag on both streams; a late word makes
+       the rest of the frame blend against the raw pixel.
+     - bench: ``rst_n`` alone in mid-frame against a DMA that is not reset;
+       one-word underflow
+   * - R6
+     - At 512 cycles of blanking the frame tail and the next frame's head
+       both use the half-resolution store for 512 cycles.
+     - serious
+     - blanking capped at 256 cycles; rows outside the frame padded; write
+       pointer runs on across frames; margin table per macro in the
+       specification.
+     - bench: 256 cycles of blanking with gaps of 4,096 to 4,099
+   * - R7
+     - x as a function of the row cannot follow a horizontal or hooked
+       wire, and gave a valid tip 570 pixels off.
+     - serious for that geometry
+     - validity needs enough close bands and a small weighted residual; the
+       specification states the limit of the model.
+     - bench: near-horizontal wire and hooked wire, invalid tip expected
+   * - R8
+     - A best value of about 20 bits and a 4-bit index do not fit a 16-bit
+       line.
+     - minor
+     - packed formats (12-bit magnitude and index; 11-bit magnitude, index
+       and scale bit).
+     - model and RTL agree bit for bit on every bench run
+   * - R9
+     - SRAM input hold was understated (0.91 to 1.11 ns at slow on data and
+       mask pins), and its buffers and tie cells were left out of the cell
+       estimate.
+     - minor
+     - per-pin figures from the Liberty files; about 1,500 hold and tie
+       cells in the estimate.
+     - hold at slow and fast after routing, with the count of hold cells
+       (not run yet)
+   * - R10
+     - The unit table added to 33,000 cells, and odd orientation counts do
+       not shrink the steering.
+     - minor
+     - table rebalanced; the specification records the synthesized count
+       for each orientation count tried.
+     - first synthesis at the orientation counts around 32,000 cells
+   * - R11
+     - The fitted curve always ends at a frame edge, so the tip came out at
+       row 1,023 for a wire ending at row 600.
+     - serious
+     - the tip is the end of the run of close bands farthest from the
+       entry border, with a tolerance of a few empty bands.
+     - bench: wires from the top and the bottom with a noise maximum beyond
+       the tip
+   * - R12
+     - Settings taken at the input frame start changed the previous frame's
+       last rows, still leaving the display.
+     - minor
+     - configuration copied at the display frame start.
+     - bench: settings written after ``tip_irq``, previous frame's last
+       rows checked
+   * - R13
+     - A readout across the bank swap mixed two frames, also within one
+       48-bit entry.
+     - minor
+     - banks swap with ``tip_irq``; the high half is latched by the low
+       read; ``READOUT_FRAME`` gives the bank's frame.
+     - bench: readout started at ``tip_irq`` across the next swap
+   * - R14
+     - Forward differences with 16 fraction bits drift about 21 pixels over
+       a span.
+     - minor
+     - the curve is an integer cubic per span, stepped exactly and seeded
+       again at each span.
+     - bench: corridor of every row against the model
+   * - R15
+     - After reset the frame store holds an old image, and the recursive
+       filter takes about 35 frames to forget it.
+     - minor
+     - restart frame after reset, abort, overflow and on request.
+     - bench: first frame after reset against a background source holding
+       another image
+   * - S1
+     - A DMA that holds ``bgo_ready`` low for 64 cycles loses about 46
+       words without an error, and the background slips by 46 pixels.
+     - serious
+     - output FIFO of 16 words; on overflow the frame's remaining words are
+       sent as filler so it keeps its length, a status bit is set and the
+       next frame restarts.
+     - bench: overflow with every word counted
+   * - S2
+     - A J-tip with the shaft stronger than the hook gives a valid tip about
+       60 rows off, since each band keeps one candidate.
+     - serious for that geometry
+     - each candidate carries the spread of the band's ridge pixels near
+       the corridor; a wide band near the tip makes the fit invalid.
+     - bench: hooked wire, invalid tip expected
+   * - S3
+     - After the ECO a background output has 3.735 ns from clock pin to
+       port; an insertion delay of 3.0 ns passes the base budget and leaves
+       the frozen tree unable to meet the ECO's.
+     - serious for the ECO
+     - the base tree's background output registers are also timed against
+       the ECO budgets, with their insertion delay held near 2.4 ns.
+     - clock tree run against both budgets (not run yet)
+   * - S4
+     - A first background word arriving after its frame started was taken
+       for the next frame, leaving the background one frame behind.
+     - serious
+     - four-bit frame tag with each flag, returned by the DMA; a flagged
+       word is kept only for its own frame.
+     - bench: late first background word
+   * - S5
+     - Two wires of equal strength in the acquisition corridor make every
+       fit invalid, and a format error reopened the corridor.
+     - serious
+     - acquisition corridor registers used whenever there is no valid fit;
+       a format error keeps the last valid corridor.
+     - bench: two wires, invalid until the acquisition corridor narrows
