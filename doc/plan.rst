@@ -331,8 +331,9 @@ Candidates
 Band b covers rows 4b to 4b + 3. Its candidate is the ridge pixel in the
 corridor with the largest Mc; among equal values the first in raster order
 wins. Its spread is max x - min x over the band's ridge pixels with
-lo(r) - W <= x <= hi(r) + W (W is the corridor half width), saturated at
-2,047, and 0 for a single pixel. Every band writes its entry, valid or not.
+lo(r) - W <= x <= hi(r) + W (W is the corridor half width) in the rows
+whose corridor is not empty (lo(r) <= hi(r)), saturated at 2,047, and 0 for
+a single pixel. Every band writes its entry, valid or not.
 
 .. list-table::
    :header-rows: 1

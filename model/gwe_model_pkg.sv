@@ -411,7 +411,8 @@ package gwe_model_pkg;
                             best_x = x;
                             best_r = r;
                         end
-                        if (ridge && x >= corridor_lo[r] - half_width && x <= corridor_hi[r] + half_width) begin
+                        if (ridge && corridor_lo[r] <= corridor_hi[r]
+                                && x >= corridor_lo[r] - half_width && x <= corridor_hi[r] + half_width) begin
                             if (x < min_x)
                                 min_x = x;
                             if (x > max_x)

@@ -204,7 +204,7 @@ def frame(p, background, restart, underflow_from, cfg, coef, n):
     lo, hi = corridor(cfg, coef)
     x = np.arange(SIZE)[None, :]
     inside = (x >= lo[:, None]) & (x <= hi[:, None])
-    wide = (x >= lo[:, None] - cfg['half_width']) & (x <= hi[:, None] + cfg['half_width'])
+    wide = (x >= lo[:, None] - cfg['half_width']) & (x <= hi[:, None] + cfg['half_width']) & (lo <= hi)[:, None]
 
     cand = []
     for b in range(BANDS):
