@@ -521,6 +521,11 @@ corridor to the one to be tracked.
 Results
 ~~~~~~~
 
+The tip pins always show the outcome of the newest frame. A frame aborted
+before the fit of the frame ahead of it finishes is the newer event: that
+fit leaves ``tip_valid`` low and ``tip_frame`` at the aborted frame, and
+makes its other updates as usual.
+
 When the solve and tip search finish, in one cycle: ``tip_valid``, and with
 a valid fit ``tip_x`` and ``tip_y``, and ``tip_frame`` are updated,
 ``FIT_COEF`` takes C (valid fit only), the corridor source for the next

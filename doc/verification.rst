@@ -148,3 +148,199 @@ no case can show. For a positive definite system the magnitude of f is at
 most 2^16 times the square root of the ratio of two diagonal entries, which
 stays below 2^29 after normalisation. The 34- and 48-bit wraps are
 therefore modelled but never exercised.
+
+Testbench
+---------
+
+The top-level testbench ``gwe_tb`` is in ``tb/gwe_tb.sv``, with its scene,
+frame and frame-store classes in ``tb/gwe_tb_pkg.sv``. It was written from
+the two specifications, not from the RTL. It holds the engine once as
+``dut`` and uses only its ports. A run is chosen with ``+test=NAME``,
+``+seed=N`` changes the noise, the clutter and the stall draws, and
+``+period_ns`` sets the clock. Every run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the first difference (frame, row, column, expected and
+received value).
+
+Runs
+~~~~
+
+Frames count whole frames of 1,024 lines. Seconds are Verilator processor
+time on the RTL, with the bench built as the sign-off command builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 8 8
+
+   * - run
+     - covers
+     - frames
+     - seconds
+   * - workload
+     - wire entering from the top with a dark spot beyond its tip, 32
+       cycles of blanking, 4,096-cycle gaps, ``bgo_ready`` high; latency
+       of every pixel, ``mpixels_per_s``, a W1C on the edge at which
+       ``STATUS.tip_done`` is set; activity for power
+     - 3
+     - 19
+   * - stalls
+     - wire entering from the bottom with a spot beyond its tip, 256
+       cycles of blanking, gaps of 4,097 and 4,098; ``bgo_ready`` high for
+       one frame, then random within the FIFO, with random ``bgi_`` stalls
+     - 3
+     - 22
+   * - axi
+     - every register read and written whole and by byte, with RREADY and
+       BREADY held high and toggled; SLVERR cases; a write and a read of
+       one register on one AXI edge; candidate reads while ``rst_n`` is
+       low; a W1C and a ``FORMAT_ERRORS`` write from three edges before to
+       three after a format error; the AXI reset alone
+     - 0
+     - 0.1
+   * - tracking
+     - first frame with clutter all over the acquisition corridor; a wire
+       from row 100 to its tip at row 900; a near-horizontal wire (invalid)
+     - 3
+     - 19
+   * - geometry
+     - hooked wire (invalid); two full-height wires of equal strength
+       (invalid); the same after ``ACQ_CENTRE`` and ``ACQ_HALF`` narrow
+       the corridor (valid)
+     - 3
+     - 19
+   * - format
+     - blanking changed between frames, so the frame is dropped at row 1
+       before the last band of the frame ahead closes (stale tip), the next
+       frame at the new blanking, a line-length error at row 2 while the
+       fit ahead runs, and one at row 600 with the display a prefix of the
+       model's frame; ``STATUS``, ``FORMAT_ERRORS``, ``LINE_PERIOD``,
+       ``FRAME_COUNT``, ``TIP_RESULT``, ``FIT_COEF``
+     - 2.6
+     - 16
+   * - dma_reset
+     - ``rst_n`` alone at row 500 against a frame store that is not reset,
+       with the next frame in the first cycle after it; a one-word
+       background underflow at (300, 200)
+     - 3.5
+     - 21
+   * - dma_late
+     - first background word 500 cycles late (raw blend, ``bg_late``),
+       the next frame on time against the right background; ``bgo_ready``
+       low for 64 cycles in a line (filler words, ``bg_overflow``, restart)
+     - 3
+     - 19
+   * - timing
+     - 256 cycles of blanking with gaps of 4,096 and 4,099, a wire with a
+       candidate in every band, the tip in place at the next display frame
+       start; ``CONTROL.restart``
+     - 3
+     - 21
+   * - resets
+     - both resets at their minimum length together from the start state,
+       with a frame and a write in the first cycle after; the AXI reset in
+       each AXI cycle of a configuration write and its response; the AXI
+       reset in mid-frame (the next frame takes the defaults) and
+       ``rst_n`` alone in mid-frame, each with an access in the first cycle
+       after; both resets together in mid-frame
+     - 1.7
+     - 11
+   * - readout
+     - settings written after ``tip_irq`` (``ALPHA`` 11 acts as 8); a
+       candidate readout started at ``tip_irq`` that runs across the next
+       swap, each entry whole, ``READOUT_FRAME`` before and after
+     - 2
+     - 12
+
+The eleven runs take about 180 s together, well above the 40 s that the
+sign-off command aims at, because each needs whole frames of about 1.09
+million cycles. The bench also runs in the simulator, where the format run
+takes 107 s.
+
+How the checks work
+~~~~~~~~~~~~~~~~~~~
+
+* Each frame is drawn whole before it is sent: a smooth background with
+  noise from a fixed hash, dark wires 2 to 3 pixels wide along cubic Bezier
+  curves, and in some runs clutter segments or a dark spot beyond the tip.
+  The pixel source sends it with its blanking and gap. It can drop
+  ``pix_valid`` inside a line or stop after the first pixel of row 1, and
+  it sends nothing more of a frame that the engine drops.
+* At each display frame start (cycle 0 of slot 5) the bench runs the model
+  on the frame's pixels, the background words that the frame-store model
+  received for the previous frame, the configuration that the register
+  shadow holds at that edge and the planned underflow point. A restart
+  write, an overflow, an abort or ``rst_n`` is passed to the model first.
+  A frame that a format error will drop is run for its prefix, and the
+  model state is then put back and the frame dropped.
+* Every display word is compared with the model, and it must arrive
+  5P + 64 edges after its pixel, with ``dsp_frame_start`` and
+  ``dsp_line_end`` on the right words. A missing, extra or late word fails.
+  After a drop or a reset no word of that frame may follow.
+* The frame-store model takes every ``bgo_`` word, compares it with the
+  model, checks the flag, the tag and that the word does not leave before
+  its display word, and counts 1,048,576 words a frame. After a planned
+  overflow the rest of the frame must be zero filler.
+* It returns each frame that it received whole one frame later, with its
+  flag and tag. Every word that the engine needs must be taken by the edge
+  that ends cycle x + 47 of slot c + 5. Random stalls keep 12 cycles of
+  margin and a planned late word is held 24 cycles past that edge, so the
+  result does not depend on the engine's internal latency. The bench also
+  checks that the planned words really were late.
+* At the first display pixel of each frame, ``tip_valid``, ``tip_x``,
+  ``tip_y`` and ``tip_frame`` must hold the model's values after the
+  previous frame's fit or drop. Each run checks them again after its last
+  fit.
+* The AXI master changes its inputs only just after AXI edges. A monitor
+  checks the handshakes, one outstanding transfer each way, responses held
+  until ready, no response without a request, and ready and valid low
+  during the AXI reset. The assertion ``axi_stable`` fails when an AXI
+  output changes after a core edge that is not an AXI edge.
+* ``bgi_ready``, ``bgo_valid`` and ``dsp_valid`` must be low once ``rst_n``
+  has been sampled low at two edges.
+* Runs whose case rests on the model's verdict (workload, stalls, tracking,
+  geometry, timing) fail when the model does not give the intended verdict
+  or tip, so a changed scene cannot drop its case silently.
+
+Choices where the specification is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The first cycle after a reset ends is the cycle whose inputs are sampled
+  at the first edge that samples the reset high. Pixel (0, 0) of a frame is
+  sent in that cycle. An AXI access is offered in the AXI cycle that ends
+  at the first AXI edge after it and must then complete normally, but its
+  ready may come later.
+* The frame after one that a line-period error dropped may have the new
+  period, because the period check does not compare with a frame that had
+  an error.
+* A frame that a format error drops is newer than the fit of the frame
+  ahead of it, even when the drop comes before that frame's last band
+  closes, so ``tip_valid`` and ``tip_frame`` show the drop. This is the
+  model's frame order.
+* The frame-store model returns only frames that it received whole, and it
+  drives a random tag on every word but the first.
+* A W1C or a ``FORMAT_ERRORS`` write is placed against a format error by
+  measured delays: from the pixel and from the write handshake to
+  ``tip_irq``. Both reach ``tip_irq`` through ``STATUS``, so the offset
+  between the set and the clear is known without the internal latency.
+  The ``tip_done`` case uses the fit time measured on the previous frame,
+  and it is skipped with a note when the fit time changes.
+* Register writes and AXI resets are kept from 6 edges before to 40 after
+  a configuration copy, so that each frame's settings are not in doubt.
+* Outputs are judged from edge 4, after the first reset has acted.
+
+Not covered
+~~~~~~~~~~~
+
+* A register write or AXI reset on the edge of a configuration copy (the
+  write that is taken one frame later).
+* Early frame start, short frame gap and a saturated ``FORMAT_ERRORS``.
+  A missing frame start is run only as single pixels between frames.
+* A candidate read on the exact edge of a swap. Reads within a few edges of
+  it accept either bank.
+* Tags that repeat after 16 frames, orientation counts other than 8, and
+  scan shift.
+* RTL runs start from zeroed registers. Random starts come from the
+  gate-level runs of the sign-off command. We ran the axi, resets and
+  format runs by hand from random and all-ones starts with the RTL
+  assertions off, and they passed. With the assertions on,
+  ``axi_edge_only`` in ``gwe_axi_slave`` and ``request_when_idle`` in
+  ``gwe_tracker_solve`` fire before the first reset has acted.

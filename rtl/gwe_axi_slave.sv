@@ -239,7 +239,7 @@ module gwe_axi_slave (
                            s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
 
     axi_edge_only : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (!rst_n)
         !$past(axi_phase) |-> (port_outputs === $past(port_outputs))
     );
 

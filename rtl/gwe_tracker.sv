@@ -216,7 +216,7 @@ module gwe_tracker (
     assign tip_entry = {bank_rdata[write_bank][47:16], bank_rdata[write_bank][10:0]};
 
     for (genvar b = 0; b < 2; b++) begin : g_bank_check
-        bank_port_single: assert property (@(posedge clk) !(bank_read[b] === 1'b1 && bank_write[b] === 1'b1))
+        bank_port_single: assert property (@(posedge clk) disable iff (!rst_n) !(bank_read[b] === 1'b1 && bank_write[b] === 1'b1))
             else $error("bank %0d read and written in one cycle", b);
     end
 
@@ -238,7 +238,7 @@ module gwe_tracker (
     assign read_data = bank_rdata[read_bank[1]];
 
     // RESULTS
-    // A frame dropped while the fit of the frame before it is running is the newer event, so that fit
+    // A frame dropped before the fit of the frame ahead of it has finished is the newer event, so that fit
     // leaves tip_valid and tip_frame as the drop set them.
     logic fit_pending;
     logic newer_drop;
@@ -255,7 +255,7 @@ module gwe_tracker (
             end
             if (fit_done) begin
                 newer_drop <= 1'b0;
-            end else if (abort && fit_pending) begin
+            end else if (abort && (fit_pending || (accumulating && abort_frame != frame_number))) begin
                 newer_drop <= 1'b1;
             end
         end

@@ -80,7 +80,7 @@ module gwe_tracker_corridor (
     end
 
     // The tip search ends before the next display frame starts, so the corridor never waits for it.
-    walk_before_rows: assert property (@(posedge clk) !(walk_active === 1'b1 && row_begin === 1'b1))
+    walk_before_rows: assert property (@(posedge clk) disable iff (!rst_n) !(walk_active === 1'b1 && row_begin === 1'b1))
         else $error("corridor row while the tip search holds the generator");
 
     // COEFFICIENT OF THE PHASE

@@ -619,7 +619,7 @@ module gwe_tracker_solve (
     end
 
     // A request that finds the solve busy is lost, which the frame timing rules out.
-    request_when_idle: assert property (@(posedge clk)
+    request_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
         (load_start || cand_start || solve_start || tip_start) === 1'b1 |-> state == IDLE)
         else $error("solve request while busy");
 
