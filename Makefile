@@ -1,0 +1,41 @@
+NUM_CORES ?= 8
+BUILD = build
+GWE_BUILD = $(BUILD)/gwe
+FUNC_SDC = constraints/gwe_func.sdc
+PLACED_DEF = $(GWE_BUILD)/placed.def
+PLACED_NETLIST = $(GWE_BUILD)/placed.v
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+.PHONY: all ci check check-fails early design FORCE
+all: place
+
+# CI and clean rebuilds start without build/; it is then a plain folder.
+$(shell test -d $(BUILD) || { rm -f $(BUILD); mkdir -p $(BUILD); })
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/equiv.mk
+
+# CHECKS
+check: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+		2>&1 | tee $(GWE_BUILD)/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(GWE_BUILD)/check_floorplan.log
+
+# The check must fail on a copy of the placed design with one macro turned to R180.
+check-fails: $(PLACED_DEF)
+	sed -E 's/^( *- [^ ]*u_align[^ ]* RM_[^ ]* \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS) ;/\1 S ;/' $(PLACED_DEF) > $(GWE_BUILD)/broken.def
+	@! cmp -s $(PLACED_DEF) $(GWE_BUILD)/broken.def || { echo "the broken copy is unchanged"; exit 1; }
+	! CHECK_DEF=$(GWE_BUILD)/broken.def openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+		> $(GWE_BUILD)/check_broken.log 2>&1
+	grep '^FAIL: macro placement' $(GWE_BUILD)/check_broken.log
+
+early: $(PLACED_DEF)
+	signoff run signoff/gwe.toml -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/gwe.early
+
+design:
+	signoff run signoff/gwe.toml -j $(NUM_CORES) --only lock,design,bench
+
+ci: design place equiv early check check-fails

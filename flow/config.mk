@@ -1,0 +1,54 @@
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = gwe
+export DESIGN_NICKNAME = gwe
+
+GWE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+GWE_ROOT := $(patsubst %/,%,$(dir $(GWE_FLOW)))
+
+export VERILOG_FILES = $(sort $(wildcard $(GWE_ROOT)/rtl/*.sv))
+export SDC_FILE = $(GWE_ROOT)/constraints/gwe_func.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(GWE_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(GWE_FLOW)/tracks.tcl
+export FLOORPLAN_UTILIZATION = 0.52
+export POST_FLOORPLAN_TCL = $(GWE_FLOW)/scan.tcl
+export IO_CONSTRAINTS = $(GWE_FLOW)/io.tcl
+
+# POWER GRID
+export PDN_TCL = $(GWE_FLOW)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# Timing-driven placement starts by removing every buffer, the scan enable tree among them.
+export GPL_TIMING_DRIVEN = 0
+# The density is the least that fits the cells into the free core (about 0.49 with scan), plus a
+# fifth of the rest for repair and the clock tree (about 0.60).
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GWE_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# REPAIR
+# The SRAM inputs need hold buffering, and their Liberty figures leave no room below 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
+
+# FINISH
+# Decap cells break rule M1.b once routed, so only fill cells are placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,44 @@
+# SCAN FLOPS
+# Every flop becomes its scan twin under the same name and in the same placement group, with the
+# enable on scan_en. The scan inputs stay open until the chains are stitched after the first
+# placement.
+set twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[dict exists $twins [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+
+foreach flop $flops {
+    set name [$flop getName]
+    set group [$flop getGroup]
+    set twin [$db findMaster [dict get $twins [[$flop getMaster] getName]]]
+    set connections {}
+    foreach iterm [$flop getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $flop
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
+}
+
+utl::report "Scan: [llength $flops] flops replaced by their scan twins"

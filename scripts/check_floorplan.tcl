@@ -1,0 +1,451 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+set def_file $::env(CHECK_DEF)
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "$root/flow/config.mk"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+set failures 0
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+proc pass {message} {
+    puts "ok: $message"
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $config_file]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![dict exists $settings $name] || [dict get $settings $name] ni $signal_layers} {
+        fail "$name must name one of $signal_layers"
+    } else {
+        pass "$name is [dict get $settings $name]"
+    }
+}
+set utilization_target [dict get $settings FLOORPLAN_UTILIZATION]
+
+# DESIGN
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $srams {
+    read_lef $sram/lef/$macro.lef
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+# KEEP-OUT
+set keepout 180.0
+set keepout_x [expr {[$die xMax] - round($keepout * $dbu)}]
+set keepout_y [expr {[$die yMax] - round($keepout * $dbu)}]
+proc in_keepout {box} {
+    return [expr {[$box xMax] > $::keepout_x && [$box yMax] > $::keepout_y}]
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[in_keepout [$inst getBBox]]} {
+        lappend intruders "cell [$inst getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[in_keepout $box]} {
+                lappend intruders "pin [$bterm getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[in_keepout $box]} {
+                lappend intruders "grid shape of [$net getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set box [$wire getBBox]
+        if {$box ne "NULL" && [in_keepout $box]} {
+            lappend intruders "wire of [$net getName]"
+        }
+    }
+}
+if {[llength $intruders]} {
+    fail "[llength $intruders] objects in the north-east keep-out, such as [lrange $intruders 0 4]"
+} else {
+    pass "keep-out of $keepout um at the north-east corner is empty"
+}
+
+# UTILIZATION AND OUTLINE
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+set keepout_in_core [expr {[um [expr {[$core xMax] - $keepout_x}]] * [um [expr {[$core yMax] - $keepout_y}]]}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
+# Scan flops, the scan enable tree and port buffers come on top of the synthesized area that sized
+# the core, so the placed design may lie up to ten points above the target.
+if {$utilization < $utilization_target - 0.005 || $utilization > $utilization_target + 0.10} {
+    fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_target}] [expr {100 * $utilization_target + 10}]]
+} else {
+    pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um less the keep-out)" \
+        [expr {100 * $utilization}] $cell_area $macro_area $core_width $core_height]
+}
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 1.5) > 0.01} {
+    fail [format "core aspect %.3f is not 3:2" $aspect]
+} else {
+    pass [format "core aspect %.3f, long side east-west" $aspect]
+}
+
+# MACROS
+# Only R0 and MX keep the Metal4 supply pins upright; every macro must be fixed, on the
+# manufacturing grid, inside the core and clear of the others.
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set bad {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+        lappend bad "$name is [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend bad "$name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend bad "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend bad "$name leaves the core"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend bad "$name overlaps [$other getName]"
+        }
+    }
+}
+if {[llength $macros] != 13} {
+    lappend bad "[llength $macros] macros, not 13"
+}
+if {[llength $bad]} {
+    fail "macro placement: [join [lrange $bad 0 5] {; }]"
+} else {
+    pass "13 macros fixed in R0 or MX, on the grid, inside the core, without overlap"
+}
+
+# PINS
+set band_a_low 0
+set band_a_high [$die yMax]
+set channel_low 0
+set channel_high [$die xMax]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[string match *u_line* $name] && ![string match *u_suppress_line* $name]} {
+        if {[$inst getOrient] eq "MX"} {
+            set band_a_low [expr {max($band_a_low, [$box yMax])}]
+        } else {
+            set band_a_high [expr {min($band_a_high, [$box yMin])}]
+        }
+        set channel_low [expr {max($channel_low, [$box xMax])}]
+    } elseif {[string match *u_half* $name]} {
+        set channel_high [expr {min($channel_high, [$box xMin])}]
+    }
+}
+
+proc side {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$box eq ""} {
+        return none
+    }
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set sides {
+    pix_*         west
+    bgi_*         north
+    bgo_*         north
+    dsp_*         south
+    tip_*         south
+    s_axi_*       south
+    clk           south
+    rst_n         south
+    axi_phase     south
+    scan_*        south
+}
+set bad {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected none
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} {
+            set expected $wanted
+            break
+        }
+    }
+    set actual [side $bterm]
+    if {$actual ne $expected} {
+        lappend bad "$name on $actual, not $expected"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[string match pix_* $name] && ($y < $band_a_low || $y > $band_a_high)} {
+        lappend bad "$name is not at band A"
+    }
+    if {[regexp {^bg[io]_} $name] && $x > $keepout_x} {
+        lappend bad "$name is not west of the keep-out"
+    }
+    if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
+        lappend bad "clk is not below the vertical channel"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ni $signal_layers} {
+                lappend bad "$name is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {[llength $bad]} {
+    fail "pins: [join [lrange $bad 0 5] {; }]"
+} else {
+    pass "pins on their sides by prefix, pixel pins at band A, clk below the channel"
+}
+
+# SIGNAL ROUTING LAYERS
+set bad {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+                lappend bad [$net getName]
+                break
+            }
+        }
+    }
+}
+if {[llength $bad]} {
+    fail "signal wires above Metal5 on [llength $bad] nets, such as [lrange $bad 0 4]"
+} else {
+    pass "signal wires and pins on Metal1 to Metal5"
+}
+
+# SCAN CHAINS
+# A chain runs from scan_in[i] through the scan inputs of its flops to scan_out[i]; port buffers
+# may sit at either end.
+proc follow_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend loads {*}[follow_buffers $out]
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [reaches_port $out $port]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc feeds_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+set lengths {}
+set bad {}
+set chains 8
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend bad "scan_in\[$chain\] is missing"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    while {![reaches_port $net "scan_out\[$chain\]"]} {
+        set next [lsearch -all -inline -regexp [lmap iterm [follow_buffers $net] {
+            expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : ""}
+        }] {.+}]
+        if {[llength $next] != 1} {
+            lappend bad "chain $chain breaks after $length flops ([llength $next] scan inputs on [$net getName])"
+            break
+        }
+        set last [[lindex $next 0] getInst]
+        set net [[$last findITerm Q] getNet]
+        incr length
+        if {$net eq "NULL" || $length > 100000} {
+            lappend bad "chain $chain has an open output after $length flops"
+            break
+        }
+    }
+    if {$last ne "" && [feeds_macro [[$last findITerm Q] getNet]]} {
+        lappend bad "chain $chain ends on [$last getName], which drives a macro input"
+    }
+    lappend lengths $length
+}
+if {[llength $plain_flops]} {
+    lappend bad "[llength $plain_flops] flops are not scan flops, such as [lrange $plain_flops 0 2]"
+}
+if {[llength $lengths] == $chains} {
+    set total [tcl::mathop::+ {*}$lengths]
+    if {$total != $scan_flops} {
+        lappend bad "chains hold $total of $scan_flops scan flops"
+    }
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend bad "chains are unbalanced: $lengths"
+    }
+}
+if {[llength $bad]} {
+    fail "scan: [join [lrange $bad 0 5] {; }]"
+} else {
+    pass "eight scan chains of $lengths flops, stitched from scan_in to scan_out"
+}
+
+# SUPPLIES
+set bad {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend bad "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+if {[llength $bad]} {
+    fail "[llength $bad] supply pins are not on a supply net, such as [lrange $bad 0 4]"
+} else {
+    pass "every supply pin is on its supply net"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result] || !$result} {
+        fail "the grid of $net does not reach every cell and macro"
+    } else {
+        pass "the grid of $net reaches every cell and macro"
+    }
+}
+
+# CONSTRAINTS
+# Every query in the constraints must match something, and every endpoint must be constrained.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command sdc_$command
+    proc $command {args} [format {
+        set result [sdc_%1$s {*}$args]
+        if {![llength $result] && "-quiet" ni $args} {
+            lappend ::unmatched "%1$s $args"
+        }
+        return $result
+    } $command]
+}
+read_sdc $root/constraints/gwe_func.sdc
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command {}
+    rename sdc_$command $command
+}
+if {[llength $unmatched]} {
+    fail "constraints that match nothing: [join [lrange $unmatched 0 4] {; }]"
+} else {
+    pass "every object that the constraints name exists"
+}
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    fail "the constraints leave endpoints unconstrained or clocks missing (see above)"
+} else {
+    pass "every endpoint is constrained"
+}
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,30 @@
+include = "signoff/gwe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gwe/synth/gwe.v"
+def = "build/gwe/final.def"
+gds = "build/gwe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gwe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gwe_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into eight chains after the first placement; the RTL ties the scan outputs low"
+
+[power]
+workload = "test=workload"
