@@ -270,6 +270,51 @@ M12 = clamp(M >>> 3, 0, 4095) at both resolutions.
 For N = 8 the constants are (Ck, Sk) = (1024, 0), (724, 724), (0, 1024),
 (-724, 724), (-1024, 0), (-724, -724), (0, -1024), (724, -724).
 
+Orientation count
+~~~~~~~~~~~~~~~~~
+
+The orientation count N is the block's sizing parameter, allowed from 6 to
+10, and is set from the first synthesis of the whole RTL to the value whose
+cell count lies nearest 32,000. The counts below come from that synthesis
+(slow corner, registers kept, before scan and placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - cells
+     - registers
+     - area (mm2, macros included)
+   * - 6
+     - 41,351
+     - 10,173
+     - 1.802
+   * - 7
+     - 46,052
+     - 11,096
+     - 1.883
+   * - 8
+     - 42,981
+     - 10,439
+     - 1.827
+   * - 9
+     - 47,086
+     - 11,280
+     - 1.901
+   * - 10
+     - 44,624
+     - 10,759
+     - 1.858
+
+Every count lies above 32,000, so N = 6, the default of the top's
+``ORIENTATIONS`` parameter. Odd counts lose the 90-degree symmetry of the
+constants and need more distinct multipliers, so N = 7 and N = 9 are larger
+than the even counts beside them. N moves the steering only (about 2,000
+cells a scale at N = 8); the 10,000 cells above the plan's estimate are the
+tracker (about 15,900 cells against 6,000 planned, most of it the 40-bit and
+48-bit register file, the shared multiplier and divider, and the exact
+corridor stepping) and the fixed-offset delay lines of the back end.
+
 Combining the scales
 ~~~~~~~~~~~~~~~~~~~~
 

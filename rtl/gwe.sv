@@ -1,6 +1,6 @@
 // Guidewire enhancement and tip localization engine.
 module gwe #(
-    parameter int ORIENTATIONS = 8
+    parameter int ORIENTATIONS = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 module gwe_tb;
     import gwe_tb_pkg::*;
 
-    localparam int ORIENTATIONS = 8;
+    localparam int ORIENTATIONS = 6;
     localparam int FIT_WAIT     = 4700;     // frame gap plus a margin, for the last fit of a run
 
     // CLOCK AND PHASE
