@@ -2,7 +2,8 @@
 GATESYN ?= $(shell command -v gatesyn)
 SYNTH_DIR = $(GWE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/gwe.v
-ORIENTATIONS ?= 8
+# Empty takes the RTL's default orientation count.
+ORIENTATIONS ?=
 
 $(SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -12,7 +13,7 @@ $(SYNTH_DIR)/files.f: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(shell cat $(SYNTH_DIR)/files.f 2>/dev/null) tools/synth.tcl $(FUNC_SDC)
 	SYNTH_TOP=gwe SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_PARAMETERS="ORIENTATIONS=$(ORIENTATIONS)" NUM_CORES=$(NUM_CORES) \
+	SYNTH_PARAMETERS="$(if $(ORIENTATIONS),ORIENTATIONS=$(ORIENTATIONS))" NUM_CORES=$(NUM_CORES) \
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
 
