@@ -8,7 +8,7 @@ PLACED_NETLIST = $(GWE_BUILD)/placed.v
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci check check-fails early design FORCE
+.PHONY: all ci check check-fails early design picture FORCE
 all: place
 
 # CI and clean rebuilds start without build/; it is then a plain folder.
@@ -35,7 +35,14 @@ check-fails: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/gwe.toml -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/gwe.early
 
+# The mutants repeat the bench runs many times, so they get every core the machine has.
 design:
-	signoff run signoff/gwe.toml -j $(NUM_CORES) --only lock,design,bench
+	signoff run signoff/gwe.toml -j $(shell nproc) --only lock,design,bench,mutants
+
+# LAYOUT PICTURE
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(GWE_BUILD)/placed.png PICTURE_WIDTH=640 \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(GWE_BUILD)/picture.log 2>&1
+	@echo "picture in $(GWE_BUILD)/placed.png"
 
 ci: design place equiv early check check-fails

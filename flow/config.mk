@@ -43,6 +43,7 @@ export GPL_TIMING_DRIVEN = 0
 # fifth of the rest for repair and the clock tree (about 0.60).
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GWE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(GWE_FLOW)/place_repair.tcl
 export SCAN_CHAINS = 8
 
 # REPAIR

@@ -367,8 +367,10 @@ module gwe_regs
             REG_READOUT_FRAME: read_value = {readout_holds, 15'd0, readout_frame};
             REG_CAND_HIGH:     read_value = {16'd0, cand_high};
             default: begin
-                if (read_word >= REG_FIT_COEF0 && read_word <= REG_FIT_COEF6) begin
-                    read_value = 32'(signed'(fit_coef[read_word[2:0] - 3'd4]));
+                for (int c = 0; c < 7; c++) begin
+                    if (read_word == REG_FIT_COEF0 + 10'(c)) begin
+                        read_value = 32'(signed'(fit_coef[c]));
+                    end
                 end
             end
         endcase

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a short record beside this table. WNS,
+TNS and hold are at the slow corner in ns (hold before the clock tree is
+read at ideal clocks); area is the placed cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+   * - synth-orientations
+     - 7afb9c9
+     - synthesis, N = 6 to 10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.802 to 1.901
+   * - place-1
+     - b584f75
+     - detailed placement, N = 8
+     - -2.78
+     - -219.2
+     - -0.56
+     - 
+     - 
+     - 2.048
+   * - place-2
+     - 6a3865b
+     - detailed placement with setup repair, N = 6
+     - +0.38
+     - 0.0
+     - -0.54
+     - 
+     - 
+     - 2.012
