@@ -18,7 +18,7 @@ PNR_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl
 PNR_INPUTS_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 PNR_INPUTS_3_2_place_iop =
 PNR_INPUTS_3_3_place_gp =
-PNR_INPUTS_3_4_place_resized =
+PNR_INPUTS_3_4_place_resized = flow/place_repair.tcl
 PNR_INPUTS_3_5_place_dp =
 
 $(PNR_KEYS)/tools.txt: FORCE
