@@ -80,6 +80,38 @@ module gwe_tracker (
         end
     end
 
+    // SOLVE REQUESTS
+    // The frame start and the candidates reach the solve a cycle late, from registers, so that the
+    // stage and abort decode stays off the solve's sequencer.
+    logic        load_request;
+    logic        candidate_request;
+    logic        last_request;
+    logic        solve_request;
+    logic [9:0]  request_x;
+    logic [9:0]  request_r;
+    logic [10:0] request_w;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_request      <= 1'b0;
+            candidate_request <= 1'b0;
+            solve_request     <= 1'b0;
+        end else begin
+            load_request      <= display_start;
+            candidate_request <= take_candidate && cand_entry[47];
+            solve_request     <= take_candidate && !cand_entry[47] && cand_band == 8'd255;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cand_write) begin
+            last_request <= cand_band == 8'd255;
+            request_x    <= cand_entry[46:37];
+            request_r    <= cand_entry[36:27];
+            request_w    <= cand_entry[26:16];
+        end
+    end
+
     // FIT
     logic        solved;
     logic        singular;
@@ -96,15 +128,15 @@ module gwe_tracker (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
-        .load_start        (display_start),
+        .load_start        (load_request),
         .lambda            (cfg_lambda),
         .mu                (cfg_mu),
-        .cand_start        (take_candidate && cand_entry[47]),
-        .cand_last         (cand_band == 8'd255),
-        .cand_x            (cand_entry[46:37]),
-        .cand_r            (cand_entry[36:27]),
-        .cand_w            (cand_entry[26:16]),
-        .solve_start       (take_candidate && !cand_entry[47] && cand_band == 8'd255),
+        .cand_start        (candidate_request),
+        .cand_last         (last_request),
+        .cand_x            (request_x),
+        .cand_r            (request_r),
+        .cand_w            (request_w),
+        .solve_start       (solve_request),
         .solved            (solved),
         .singular          (singular),
         .coef              (coef),

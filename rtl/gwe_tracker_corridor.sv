@@ -26,12 +26,19 @@ module gwe_tracker_corridor (
     // SLOT TIMING
     // The configuration copy lands in cycle 1 of the slot, so the row is started in cycle 2.
     logic [3:0] cycle;
+    logic [9:0] row;            // stage_row taken at the start pulse
     logic       row_begin;
     logic       frame_fit;
     logic       row_fit;
 
     assign row_begin = cycle == 4'd2;
-    assign row_fit   = (stage_row == 10'd0) ? fit_valid : frame_fit;
+    assign row_fit   = (row == 10'd0) ? fit_valid : frame_fit;
+
+    always_ff @(posedge clk) begin
+        if (stage_start) begin
+            row <= stage_row;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -45,36 +52,46 @@ module gwe_tracker_corridor (
             end else if (cycle != 4'd0) begin
                 cycle <= cycle + 4'd1;
             end
-            if (row_begin && stage_row == 10'd0) begin
+            if (row_begin && row == 10'd0) begin
                 frame_fit <= fit_valid;
             end
         end
     end
 
     // GENERATOR CONTROL
+    // A seed request only loads the phase and the coefficient index, so the coefficient is read from
+    // registers in phases 1 to 4 and added in during phases 2 to 5. The row's own request is decided
+    // in cycle 1, from the row taken at the start pulse.
+    logic       row_seed;
+    logic       row_step;
     logic       seed_request;
     logic       step_request;
-    logic [1:0] seed_span;
     logic       seed_work;
-    logic [2:0] seed_phase;     // 1 to 4: one coefficient each, 5 and 6: the differences
+    logic [7:1] phase;          // one-hot; 1 to 4 fetch, 2 to 5 add c0 to c3, 6 and 7 the differences
+    logic       stepping;       // no phase from 2 to 7, so a step request may load the generator
+    logic [2:0] coef_index;
 
-    assign seed_request = walk_active ? walk_seed : (row_begin && row_fit && stage_row[7:0] == 8'd0);
-    assign step_request = walk_active ? walk_step : (row_begin && row_fit && stage_row[7:0] != 8'd0);
+    assign seed_request = walk_active ? walk_seed : row_seed;
+    assign step_request = walk_active ? walk_step : row_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            seed_phase <= 3'd0;
-            seed_span  <= 2'd0;
+            row_seed   <= 1'b0;
+            row_step   <= 1'b0;
+            phase      <= 7'd0;
+            stepping   <= 1'b1;
             seed_work  <= 1'b0;
+            coef_index <= 3'd0;
         end else begin
+            row_seed <= cycle == 4'd1 && row_fit && row[7:0] == 8'd0;
+            row_step <= cycle == 4'd1 && row_fit && row[7:0] != 8'd0;
+            phase    <= seed_request ? 7'd1 : {phase[6:1], 1'b0};
+            stepping <= seed_request || phase[6:1] == 6'd0;
             if (seed_request) begin
-                seed_phase <= 3'd1;
-                seed_span  <= walk_active ? walk_span : stage_row[9:8];
                 seed_work  <= walk_active;
-            end else if (seed_phase == 3'd6) begin
-                seed_phase <= 3'd0;
-            end else if (seed_phase != 3'd0) begin
-                seed_phase <= seed_phase + 3'd1;
+                coef_index <= 3'(walk_active ? walk_span : row[9:8]);
+            end else if (phase[1] || phase[2] || phase[3]) begin
+                coef_index <= coef_index + 3'd1;
             end
         end
     end
@@ -86,33 +103,21 @@ module gwe_tracker_corridor (
     // COEFFICIENT OF THE PHASE
     // The coefficient and its triple are registered a phase ahead, and negative terms enter the adds
     // as a complement and a carry, so a phase costs one add.
-    logic [2:0]         coef_index;
     logic signed [25:0] coefficient;
     logic signed [25:0] plus;
     logic signed [27:0] triple;
 
-    always_comb begin
-        if (seed_request) begin
-            coef_index = 3'(walk_active ? walk_span : stage_row[9:8]);
-        end else begin
-            coef_index = 3'(seed_span) + 3'(seed_phase[1:0]);
-        end
-        if (seed_request ? walk_active : seed_work) begin
-            coefficient = work_coef[coef_index];
-        end else begin
-            coefficient = fit_coef[coef_index];
-        end
-    end
+    assign coefficient = seed_work ? work_coef[coef_index] : fit_coef[coef_index];
 
     always_ff @(posedge clk) begin
-        if (seed_request || (seed_phase != 3'd0 && seed_phase < 3'd4)) begin
+        if (phase[4:1] != 4'd0) begin
             plus   <= coefficient;
             triple <= (28'(coefficient) <<< 1) + 28'(coefficient);
         end
     end
 
     // FORWARD DIFFERENCES
-    // The four coefficients of the span come one a cycle and are summed into P = 2^24 (c0 + 4c1 + c2),
+    // The four coefficients of the span come one a phase and are summed into P = 2^24 (c0 + 4c1 + c2),
     // a1 = 196608 (c2 - c0), a2 = 768 (c0 - 2c1 + c2) and a3 = -c0 + 3c1 - 3c2 + c3; two more cycles
     // give D1 = a1 + a2 + a3, D2 = 2a2 + 6a3 and D3 = 6a3.
     logic signed [55:0] value;
@@ -133,64 +138,29 @@ module gwe_tracker_corridor (
     logic               load;
 
     always_comb begin
-        load         = 1'b1;
-        value_a      = value;
-        value_b      = 56'sd0;
-        first_a      = first;
-        first_b      = 50'sd0;
-        first_carry  = 1'b0;
-        second_a     = second;
-        second_b     = 42'sd0;
-        second_carry = 1'b0;
-        third_a      = third;
-        third_b      = 32'sd0;
-        third_carry  = 1'b0;
-        case (seed_phase)
-            3'd1: begin
-                value_a     = 56'sd0;
-                value_b     = 56'(plus) <<< 24;
-                first_a     = 50'sd0;
-                first_b     = ~(50'(triple) <<< 16);
-                first_carry = 1'b1;
-                second_a    = 42'sd0;
-                second_b    = 42'(triple) <<< 8;
-                third_a     = 32'sd0;
-                third_b     = ~32'(plus);
-                third_carry = 1'b1;
-            end
-            3'd2: begin
-                value_b      = 56'(plus) <<< 26;
-                second_b     = ~(42'(triple) <<< 9);
-                second_carry = 1'b1;
-                third_b      = 32'(triple);
-            end
-            3'd3: begin
-                value_b     = 56'(plus) <<< 24;
-                first_b     = 50'(triple) <<< 16;
-                second_b    = 42'(triple) <<< 8;
-                third_b     = ~32'(triple);
-                third_carry = 1'b1;
-            end
-            3'd4: begin
-                third_b = 32'(plus);
-            end
-            3'd5: begin
-                first_b = 50'(third);
-                third_a = third <<< 2;
-                third_b = third <<< 1;
-            end
-            3'd6: begin
-                first_b  = 50'(second);
-                second_a = second <<< 1;
-                second_b = 42'(third);
-            end
-            default: begin
-                load     = step_request;
-                value_b  = 56'(first);
-                first_b  = 50'(second);
-                second_b = 42'(third);
-            end
-        endcase
+        load         = stepping ? step_request : 1'b1;
+        value_a      = phase[2] ? 56'sd0 : value;
+        value_b      = ({56{phase[2] | phase[4]}} & (56'(plus) <<< 24))
+                     | ({56{phase[3]}} & (56'(plus) <<< 26))
+                     | ({56{stepping}} & 56'(first));
+        first_a      = phase[2] ? 50'sd0 : first;
+        first_b      = ({50{phase[2]}} & ~(50'(triple) <<< 16))
+                     | ({50{phase[4]}} & (50'(triple) <<< 16))
+                     | ({50{phase[6]}} & 50'(third))
+                     | ({50{phase[7] | stepping}} & 50'(second));
+        first_carry  = phase[2];
+        second_a     = phase[2] ? 42'sd0 : (phase[7] ? second <<< 1 : second);
+        second_b     = ({42{phase[2] | phase[4]}} & (42'(triple) <<< 8))
+                     | ({42{phase[3]}} & ~(42'(triple) <<< 9))
+                     | ({42{phase[7] | stepping}} & 42'(third));
+        second_carry = phase[3];
+        third_a      = phase[2] ? 32'sd0 : (phase[6] ? third <<< 2 : third);
+        third_b      = ({32{phase[2]}} & ~32'(plus))
+                     | ({32{phase[3]}} & 32'(triple))
+                     | ({32{phase[4]}} & ~32'(triple))
+                     | ({32{phase[5]}} & 32'(plus))
+                     | ({32{phase[6]}} & (third <<< 1));
+        third_carry  = phase[2] | phase[4];
     end
 
     always_ff @(posedge clk) begin
@@ -227,19 +197,24 @@ module gwe_tracker_corridor (
 
     always_ff @(posedge clk) begin
         if (row_begin) begin
-            ramp <= (stage_row == 10'd0) ? 21'sd0 : ramp + 21'(slope);
+            ramp <= (row == 10'd0) ? 21'sd0 : ramp + 21'(slope);
         end
     end
 
     // CORRIDOR EDGES
+    // The clamped column is registered in cycle 9, so the clamp and the edge adds fall in separate cycles.
+    logic signed [11:0] row_column;
     logic signed [12:0] low_edge;
     logic signed [12:0] high_edge;
 
     always_ff @(posedge clk) begin
+        if (cycle == 4'd9) begin
+            row_column <= curve_x;
+        end
         if (cycle == 4'd10) begin
             if (frame_fit) begin
-                low_edge  <= 13'(curve_x) - signed'({3'b000, half_width});
-                high_edge <= 13'(curve_x) + signed'({3'b000, half_width});
+                low_edge  <= 13'(row_column) - signed'({3'b000, half_width});
+                high_edge <= 13'(row_column) + signed'({3'b000, half_width});
             end else begin
                 low_edge  <= 13'(centre) - signed'({3'b000, acq_half});
                 high_edge <= 13'(centre) + signed'({3'b000, acq_half});

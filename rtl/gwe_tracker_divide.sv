@@ -62,12 +62,13 @@ module gwe_tracker_divide (
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state       <= MAGNITUDE;
-                        divisor_low <= divisor <= 34'sd0;
+                        state <= MAGNITUDE;
                     end
                 end
+                // The sign test of the divisor is taken from its register, off the read port's path.
                 MAGNITUDE: begin
-                    state <= ALIGN;
+                    state       <= ALIGN;
+                    divisor_low <= signed'(denominator) <= 34'sd0;
                 end
                 ALIGN: begin
                     state <= ITERATE;

@@ -79,6 +79,7 @@ module gwe_tracker_solve (
     } target_t;
 
     state_t      state;
+    state_t      after_write;   // state that follows the write of a product
     routine_t    routine;
     logic [4:0]  step;
     logic [2:0]  k;
@@ -95,21 +96,25 @@ module gwe_tracker_solve (
     logic [10:0] hold_w;
 
     // REGISTER FILE
-    // Addresses: 0rrrdd is entry (r, r + d) of the band, 100rrr is b[r], 101rrr is C[r].
+    // Addresses: 0rrrdd is entry (r, r + d) of the band, 100rrr is b[r], 101rrr is C[r]. Every entry
+    // has a read select, registered from the next read address, and the read port ORs the selected
+    // entries, so an address that names no entry reads as zero.
     logic        write_enable;
     logic [5:0]  write_address;
     logic [47:0] write_data;
+    logic [5:0]  read_next;
     logic [5:0]  read_address;
     logic [63:0] read_data;
-    logic [39:0] matrix [8][4];    // row 7 reads as zero
-    logic [47:0] rhs [8];
-    logic [25:0] coef_entry [8];
+    logic [39:0] matrix_term [7][4];
+    logic [47:0] rhs_term [7];
+    logic [25:0] coef_term [7];
 
     for (genvar r = 0; r < 7; r++) begin : g_row
         for (genvar d = 0; d < 4; d++) begin : g_diagonal
             if (r + d <= 6) begin : g_entry
                 logic        entry_clk;
                 logic [39:0] value;
+                logic        selected;
 
                 gwe_clock_gate u_gate (
                     .clk         (clk),
@@ -122,9 +127,13 @@ module gwe_tracker_solve (
                     value <= write_data[39:0];
                 end
 
-                assign matrix[r][d] = value;
+                always_ff @(posedge clk) begin
+                    selected <= read_next == {1'b0, 3'(r), 2'(d)};
+                end
+
+                assign matrix_term[r][d] = selected ? value : 40'd0;
             end else begin : g_none
-                assign matrix[r][d] = 40'd0;
+                assign matrix_term[r][d] = 40'd0;
             end
         end
 
@@ -132,6 +141,8 @@ module gwe_tracker_solve (
         logic        coef_clk;
         logic [47:0] rhs_value;
         logic [25:0] coef_value;
+        logic        rhs_selected;
+        logic        coef_selected;
 
         gwe_clock_gate u_rhs_gate (
             .clk         (clk),
@@ -155,9 +166,14 @@ module gwe_tracker_solve (
             coef_value <= write_data[25:0];
         end
 
-        assign rhs[r]        = rhs_value;
-        assign coef[r]       = coef_value;
-        assign coef_entry[r] = coef_value;
+        always_ff @(posedge clk) begin
+            rhs_selected  <= read_next == {3'b100, 3'(r)};
+            coef_selected <= read_next == {3'b101, 3'(r)};
+        end
+
+        assign coef[r]      = coef_value;
+        assign rhs_term[r]  = rhs_selected ? rhs_value : 48'd0;
+        assign coef_term[r] = coef_selected ? coef_value : 26'd0;
     end
 
     // Entries wrap to 34 bits (U) and 48 bits (bh) once normalised, and to 40 bits before.
@@ -165,22 +181,20 @@ module gwe_tracker_solve (
     logic [47:0] rhs_read;
     logic [25:0] coef_read;
 
-    assign matrix[7]     = '{40'd0, 40'd0, 40'd0, 40'd0};
-    assign rhs[7]        = 48'd0;
-    assign coef_entry[7] = 26'd0;
-
-    assign matrix_read = matrix[read_address[4:2]][read_address[1:0]];
-    assign rhs_read    = rhs[read_address[2:0]];
-    assign coef_read   = coef_entry[read_address[2:0]];
-
     always_comb begin
-        if (!read_address[5]) begin
-            read_data = row_mode ? 64'(signed'(matrix_read[33:0])) : 64'(signed'(matrix_read));
-        end else if (read_address[3]) begin
-            read_data = 64'(signed'(coef_read));
-        end else begin
-            read_data = row_mode ? 64'(signed'(rhs_read)) : 64'(signed'(rhs_read[39:0]));
+        matrix_read = 40'd0;
+        rhs_read    = 48'd0;
+        coef_read   = 26'd0;
+        for (int r = 0; r < 7; r++) begin
+            for (int d = 0; d < 4; d++) begin
+                matrix_read = matrix_read | matrix_term[r][d];
+            end
+            rhs_read  = rhs_read | rhs_term[r];
+            coef_read = coef_read | coef_term[r];
         end
+        read_data = (row_mode ? 64'(signed'(matrix_read[33:0])) : 64'(signed'(matrix_read)))
+                  | (row_mode ? 64'(signed'(rhs_read)) : 64'(signed'(rhs_read[39:0])))
+                  | 64'(signed'(coef_read));
     end
 
     // MULTIPLIER AND DIVIDER
@@ -364,35 +378,65 @@ module gwe_tracker_solve (
         endcase
     end
 
+    // REGISTERED DECODE
+    // The decode is registered every cycle. The counters always settle a cycle before a product
+    // reads its operands, so these registers hold the decode of the product in flight.
+    logic       a_from_file;
+    logic [3:0] a_immediate;        // t, u, w, factor
+    logic       b_from_file;
+    logic [5:0] b_immediate;        // t, u, t3, u3, x, basis
+    logic [1:0] product_basis;
+    logic [4:0] product_digits;
+    base_t      product_base;
+    target_t    product_target;
+    logic [5:0] product_address;
+
+    always_ff @(posedge clk) begin
+        a_from_file     <= op_a == OPERAND_FILE;
+        a_immediate     <= {op_a == OPERAND_FACTOR, op_a == OPERAND_W, op_a == OPERAND_U, op_a == OPERAND_T};
+        b_from_file     <= op_b == OPERAND_FILE;
+        b_immediate     <= {op_b == OPERAND_BASIS, op_b == OPERAND_X, op_b == OPERAND_U3, op_b == OPERAND_T3,
+                            op_b == OPERAND_U, op_b == OPERAND_T};
+        product_basis   <= op_basis;
+        product_digits  <= op_digits;
+        product_base    <= op_base;
+        product_target  <= op_target;
+        product_address <= op_address;
+    end
+
     // OPERAND STAGING
+    // u, t3 and u3 follow hold_r a cycle later, long before step 1 first reads one of them.
     logic [7:0]         t;
+    logic [8:0]         u_next;
     logic [8:0]         u;
     logic signed [11:0] t3;
     logic signed [11:0] u3;
+    logic [10:0]        basis_operand;
     logic [47:0]        immediate_b;
     logic [33:0]        immediate_a;
 
-    assign t  = hold_r[7:0];
-    assign u  = 9'd256 - {1'b0, t};
-    assign t3 = 12'sd3 * signed'({4'd0, t}) - 12'sd1536;
-    assign u3 = 12'sd3 * signed'({3'd0, u}) - 12'sd1536;
+    assign t      = hold_r[7:0];
+    assign u_next = 9'd256 - {1'b0, t};
 
-    always_comb begin
-        case (op_a)
-            OPERAND_T:      immediate_a = 34'(t);
-            OPERAND_U:      immediate_a = 34'(u);
-            OPERAND_W:      immediate_a = 34'(hold_w);
-            default:        immediate_a = div_factor;
-        endcase
-        case (op_b)
-            OPERAND_T:      immediate_b = 48'(t);
-            OPERAND_U:      immediate_b = 48'(u);
-            OPERAND_T3:     immediate_b = 48'(signed'(t3));
-            OPERAND_U3:     immediate_b = 48'(signed'(u3));
-            OPERAND_X:      immediate_b = 48'(hold_x);
-            default:        immediate_b = 48'(basis[op_basis]);
-        endcase
+    always_ff @(posedge clk) begin
+        u  <= u_next;
+        t3 <= 12'sd3 * signed'({4'd0, t}) - 12'sd1536;
+        u3 <= 12'sd3 * signed'({3'd0, u_next}) - 12'sd1536;
     end
+
+    assign basis_operand = basis[product_basis];
+
+    assign immediate_a = ({34{a_immediate[0]}} & 34'(t))
+                       | ({34{a_immediate[1]}} & 34'(u))
+                       | ({34{a_immediate[2]}} & 34'(hold_w))
+                       | ({34{a_immediate[3]}} & div_factor);
+
+    assign immediate_b = ({48{b_immediate[0]}} & 48'(t))
+                       | ({48{b_immediate[1]}} & 48'(u))
+                       | ({48{b_immediate[2]}} & 48'(signed'(t3)))
+                       | ({48{b_immediate[3]}} & 48'(signed'(u3)))
+                       | ({48{b_immediate[4]}} & 48'(hold_x))
+                       | ({48{b_immediate[5]}} & 48'(basis_operand));
 
     // SEQUENCER
     logic        multiply_first;
@@ -413,15 +457,15 @@ module gwe_tracker_solve (
     assign stream_row    = stream[4:2];
     assign stream_offset = stream[1:0];
 
-    always_comb begin
-        if (stream < 6'd28) begin
-            stream_address = {1'b0, stream[4:0]};
-            stream_entry   = 4'(stream_row) + 4'(stream_offset) <= 4'd6;
-        end else begin
-            stream_address = {3'b100, 3'(stream - 6'd28)};
-            stream_entry   = 1'b1;
+    function automatic logic [5:0] entry_address(logic [5:0] position);
+        if (position < 6'd28) begin
+            return {1'b0, position[4:0]};
         end
-    end
+        return {3'b100, 3'(position - 6'd28)};
+    endfunction
+
+    assign stream_address = entry_address(stream);
+    assign stream_entry   = stream >= 6'd28 || 4'(stream_row) + 4'(stream_offset) <= 4'd6;
 
     // D^T D of the second difference
     always_comb begin
@@ -450,6 +494,7 @@ module gwe_tracker_solve (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= IDLE;
+            after_write    <= IDLE;
             routine        <= ROUTINE_ACCUMULATE;
             step           <= 5'd0;
             k              <= 3'd0;
@@ -496,55 +541,55 @@ module gwe_tracker_solve (
                     state          <= OP_MULTIPLY;
                     multiply_first <= 1'b1;
                 end
+                // The counters move on when the product is captured, a cycle ahead of its write, so that
+                // the next step's decode and read address can be registered during the write.
                 OP_MULTIPLY: begin
                     if (mul_ready) begin
                         state <= OP_WRITE;
+                        case (routine)
+                            ROUTINE_ACCUMULATE: begin
+                                if (step == 5'd24) begin
+                                    step        <= 5'd0;
+                                    after_write <= last ? MAXIMUM : IDLE;
+                                end else begin
+                                    step        <= step + 5'd1;
+                                    after_write <= OP_READ;
+                                end
+                            end
+                            ROUTINE_ELIMINATE_ROW: begin
+                                after_write <= OP_READ;
+                                if (j == jmax) begin
+                                    routine <= ROUTINE_ELIMINATE_RHS;
+                                end else begin
+                                    j <= j + 3'd1;
+                                end
+                            end
+                            ROUTINE_ELIMINATE_RHS: begin
+                                after_write <= FACTOR_NUMERATOR;
+                                if (i != jmax) begin
+                                    i <= i + 3'd1;
+                                end else if (k != 3'd5) begin
+                                    k <= k + 3'd1;
+                                    i <= k + 3'd2;
+                                end else begin
+                                    after_write <= SUM_INIT;
+                                    k           <= 3'd6;
+                                end
+                            end
+                            default: begin
+                                if (j == jmax) begin
+                                    after_write <= QUOTIENT_START;
+                                end else begin
+                                    after_write <= OP_READ_FIRST;
+                                    j           <= j + 3'd1;
+                                end
+                            end
+                        endcase
                     end
                 end
                 OP_WRITE: begin
-                    case (routine)
-                        ROUTINE_ACCUMULATE: begin
-                            step <= step + 5'd1;
-                            if (step == 5'd24) begin
-                                if (last) begin
-                                    state  <= MAXIMUM;
-                                    stream <= 6'd0;
-                                end else begin
-                                    state <= IDLE;
-                                end
-                            end else begin
-                                state <= OP_READ;
-                            end
-                        end
-                        ROUTINE_ELIMINATE_ROW: begin
-                            state <= OP_READ;
-                            if (j == jmax) begin
-                                routine <= ROUTINE_ELIMINATE_RHS;
-                            end else begin
-                                j <= j + 3'd1;
-                            end
-                        end
-                        ROUTINE_ELIMINATE_RHS: begin
-                            state <= FACTOR_NUMERATOR;
-                            if (i != jmax) begin
-                                i <= i + 3'd1;
-                            end else if (k != 3'd5) begin
-                                k <= k + 3'd1;
-                                i <= k + 3'd2;
-                            end else begin
-                                state <= SUM_INIT;
-                                k     <= 3'd6;
-                            end
-                        end
-                        default: begin
-                            if (j == jmax) begin
-                                state <= QUOTIENT_START;
-                            end else begin
-                                state <= OP_READ_FIRST;
-                                j     <= j + 3'd1;
-                            end
-                        end
-                    endcase
+                    state  <= after_write;
+                    stream <= 6'd0;
                 end
                 MAXIMUM: begin
                     stream <= stream + 6'd1;
@@ -569,7 +614,9 @@ module gwe_tracker_solve (
                     end
                 end
                 FACTOR_NUMERATOR: begin
-                    state <= FACTOR_DIVISOR;
+                    state   <= FACTOR_DIVISOR;
+                    routine <= ROUTINE_ELIMINATE_ROW;
+                    j       <= i;
                 end
                 FACTOR_DIVISOR: begin
                     state <= FACTOR_WAIT;
@@ -577,8 +624,6 @@ module gwe_tracker_solve (
                 FACTOR_WAIT: begin
                     if (div_done) begin
                         state    <= OP_READ;
-                        routine  <= ROUTINE_ELIMINATE_ROW;
-                        j        <= i;
                         singular <= singular | div_divisor_low;
                     end
                 end
@@ -597,9 +642,11 @@ module gwe_tracker_solve (
                 default: begin
                     if (div_done) begin
                         singular <= singular | div_divisor_low;
+                        // The idle routine is step 0 of an accumulation, which the next candidate decodes.
                         if (k == 3'd0) begin
-                            state  <= IDLE;
-                            solved <= 1'b1;
+                            state   <= IDLE;
+                            routine <= ROUTINE_ACCUMULATE;
+                            solved  <= 1'b1;
                         end else begin
                             state <= SUM_INIT;
                             k     <= k - 3'd1;
@@ -624,19 +671,40 @@ module gwe_tracker_solve (
         else $error("solve request while busy");
 
     // READ PORT USE
+    // Each state loads the address that the state after it reads.
+    logic [5:0] operand_address;
+
+    assign operand_address = (op_b == OPERAND_FILE) ? op_b_address : op_a_address;
+
     always_comb begin
         case (state)
-            OP_READ_FIRST:    read_address = op_a_address;
-            OP_READ:          read_address = (op_b == OPERAND_FILE) ? op_b_address : op_a_address;
-            OP_MULTIPLY:      read_address = op_address;
-            MAXIMUM:          read_address = {1'b0, stream[2:0], 2'd0};
-            NORMALISE:        read_address = stream_address;
-            FACTOR_NUMERATOR: read_address = {1'b0, k, 2'(i - k)};
-            FACTOR_DIVISOR:   read_address = {1'b0, k, 2'd0};
-            SUM_INIT:         read_address = {3'b100, k};
-            QUOTIENT_START:   read_address = {1'b0, k, 2'd0};
-            default:          read_address = 6'd0;
+            OP_READ_FIRST:    read_next = operand_address;
+            OP_READ:          read_next = op_address;
+            OP_MULTIPLY:      read_next = op_address;
+            OP_WRITE: begin
+                case (after_write)
+                    OP_READ:          read_next = operand_address;
+                    OP_READ_FIRST:    read_next = op_a_address;
+                    FACTOR_NUMERATOR: read_next = {1'b0, k, 2'(i - k)};
+                    SUM_INIT:         read_next = {3'b100, k};
+                    QUOTIENT_START:   read_next = {1'b0, k, 2'd0};
+                    default:          read_next = 6'd0;
+                endcase
+            end
+            MAXIMUM:          read_next = {1'b0, stream[2:0] + 3'd1, 2'd0};
+            NORMALISE:        read_next = (stream == 6'd36) ? 6'd1 : entry_address(stream + 6'd1);
+            FACTOR_NUMERATOR: read_next = {1'b0, k, 2'd0};
+            FACTOR_DIVISOR:   read_next = operand_address;
+            FACTOR_WAIT:      read_next = operand_address;
+            SUM_INIT:         read_next = (k == 3'd6) ? {1'b0, k, 2'd0} : {1'b0, k, 2'd1};
+            QUOTIENT_START:   read_next = {3'b100, k - 3'd1};
+            QUOTIENT_WAIT:    read_next = {3'b100, k - 3'd1};
+            default:          read_next = 6'd0;
         endcase
+    end
+
+    always_ff @(posedge clk) begin
+        read_address <= read_next;
     end
 
     // OPERANDS AND DIAGONAL MAXIMUM
@@ -646,19 +714,19 @@ module gwe_tracker_solve (
     always_ff @(posedge clk) begin
         if (state == OP_READ_FIRST) begin
             operand_a <= read_data[33:0];
-        end else if (state == OP_READ && op_a != OPERAND_FILE) begin
+        end else if (state == OP_READ && !a_from_file) begin
             operand_a <= immediate_a;
-        end else if (state == OP_READ && op_b != OPERAND_FILE) begin
+        end else if (state == OP_READ && !b_from_file) begin
             operand_a <= read_data[33:0];
         end
         if (state == OP_READ) begin
-            operand_b <= (op_b == OPERAND_FILE) ? read_data[47:0] : immediate_b;
+            operand_b <= b_from_file ? read_data[47:0] : immediate_b;
         end else if (state == MAXIMUM || state == NORMALISE) begin
             operand_b <= read_data[47:0];
         end
         if (state == NORMALISE) begin
-            norm_address  <= stream_address;
-            norm_diagonal <= !stream_address[5] && stream_address[1:0] == 2'd0;
+            norm_address  <= read_address;
+            norm_diagonal <= !read_address[5] && read_address[1:0] == 2'd0;
         end
         maximum_valid <= state == MAXIMUM && stream != 6'd7;
         if (state == MAXIMUM && stream == 6'd0) begin
@@ -691,13 +759,14 @@ module gwe_tracker_solve (
     // MULTIPLIER START
     assign tip_request      = state == IDLE && tip_start;
     assign mul_start        = multiply_first || tip_request;
-    assign mul_digits       = tip_request ? tip_digits : op_digits;
+    assign mul_digits       = tip_request ? tip_digits : product_digits;
     assign mul_multiplicand = tip_request ? tip_multiplicand : operand_a;
     assign mul_multiplier   = tip_request ? tip_multiplier : operand_b;
 
     // ALIGN AND ADD
     logic [83:0] align_input;
     logic [5:0]  align_shift;
+    logic        complement;
     logic [63:0] aligned;
     logic [63:0] base_value;
     logic [63:0] p_shifted;
@@ -710,15 +779,27 @@ module gwe_tracker_solve (
     logic [5:0]  w_address;
     logic [63:0] w_result;
 
+    // The shift and the complement of a capture are registered from its source a cycle ahead. A
+    // product is captured no sooner than three cycles after its source takes the multiplier.
+    always_ff @(posedge clk) begin
+        if (state == NORMALISE) begin
+            align_shift <= 6'(norm_shift);
+        end else if (tip_owner) begin
+            align_shift <= tip_shift_hold;
+        end else begin
+            align_shift <= op_shift;
+        end
+        complement <= state != NORMALISE && !tip_owner && op_subtract;
+    end
+
     assign align_input = capture_norm ? 84'(signed'(operand_b)) : mul_product;
-    assign align_shift = capture_norm ? 6'(norm_shift) : (tip_owner ? tip_shift_hold : op_shift);
     assign aligned     = 64'(signed'(align_input) >>> align_shift);
 
     always_comb begin
         if (capture_norm) begin
             base_value = norm_diagonal ? (64'd1 << mu) : 64'd0;
         end else begin
-            case (op_base)
+            case (product_base)
                 BASE_ENTRY:     base_value = read_data;
                 BASE_NUMERATOR: base_value = div_numerator;
                 BASE_1024:      base_value = 64'd1024;
@@ -730,9 +811,9 @@ module gwe_tracker_solve (
     // A subtraction takes the complement here and its carry in the add, to keep the add's cycle short.
     always_ff @(posedge clk) begin
         if (capture) begin
-            p_shifted <= (!capture_norm && !tip_owner && op_subtract) ? ~aligned : aligned;
+            p_shifted <= complement ? ~aligned : aligned;
             base_hold <= base_value;
-            w_address <= capture_norm ? norm_address : op_address;
+            w_address <= capture_norm ? norm_address : product_address;
         end
     end
 
@@ -744,10 +825,10 @@ module gwe_tracker_solve (
             w_numerator <= 1'b0;
             w_tip       <= 1'b0;
         end else begin
-            w_subtract  <= capture && !capture_norm && !tip_owner && op_subtract;
-            w_file      <= capture_norm || (mul_ready && !tip_owner && op_target == TARGET_FILE);
-            w_basis     <= mul_ready && !tip_owner && op_target == TARGET_BASIS;
-            w_numerator <= mul_ready && !tip_owner && op_target == TARGET_NUMERATOR;
+            w_subtract  <= capture && complement;
+            w_file      <= capture_norm || (mul_ready && !tip_owner && product_target == TARGET_FILE);
+            w_basis     <= mul_ready && !tip_owner && product_target == TARGET_BASIS;
+            w_numerator <= mul_ready && !tip_owner && product_target == TARGET_NUMERATOR;
             w_tip       <= mul_ready && tip_owner;
         end
     end

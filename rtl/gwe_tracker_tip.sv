@@ -48,9 +48,10 @@ module gwe_tracker_tip (
     logic [9:0] row;
     logic [2:0] wait_count;
     logic [3:0] drain_count;
+    logic       limit_start;     // last cycle of the drain
 
     // WALK ALONG THE CURVE
-    // The last row of a span asks for the next seed, so each span costs six cycles of seeding.
+    // The last row of a span asks for the next seed, so each span costs seven cycles of seeding.
     logic row_valid;
     logic last_of_span;
 
@@ -70,7 +71,9 @@ module gwe_tracker_tip (
             row         <= 10'd0;
             wait_count  <= 3'd0;
             drain_count <= 4'd0;
+            limit_start <= 1'b0;
         end else begin
+            limit_start <= state == DRAIN && drain_count == 4'd8;
             case (state)
                 IDLE: begin
                     if (start) begin
@@ -81,7 +84,7 @@ module gwe_tracker_tip (
                 end
                 SEED: begin
                     wait_count <= wait_count + 3'd1;
-                    if (wait_count == 3'd5) begin
+                    if (wait_count == 3'd6) begin
                         state <= ROW;
                     end
                 end
@@ -315,7 +318,7 @@ module gwe_tracker_tip (
         mul_shift        = 6'd40;
         mul_multiplicand = 34'(second_weight);
         mul_multiplier   = 48'(second_clipped);
-        if (state == DRAIN && drain_count == 4'd9) begin
+        if (limit_start) begin
             mul_start        = 1'b1;
             mul_digits       = 5'd5;
             mul_shift        = 6'd38;

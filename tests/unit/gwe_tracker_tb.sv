@@ -697,7 +697,7 @@ module gwe_tracker_tb;
         // The next frame dropped at the input while this one's fit runs: the drop is kept
         run_frame(entries, 20, -1, "steep", 1000);
 
-        // A readout taken on the edge of the swap returns the bank read out previous_entry it.
+        // A readout taken on the edge of the swap returns the bank that was read out before it.
         clear_entries();
         add_wire(30, 200, 600, -100, 10, 250, 0);
         swap_expect = last_entries[77];
