@@ -647,3 +647,88 @@ clock pin to the port, and 3.0 ns of insertion delay with 5% OCV leaves only
 of wire. The base tree is therefore also timed against the ECO budgets, and
 the insertion delay at the background and display output registers is held
 near 2.4 ns, before it is frozen.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist at RTL freeze and is
+recomputed by the floorplan script on every run until then. The figures
+below are those of run place-2 (N = 6).
+
+* Cells 0.783 mm2 and macros 1.019 mm2 give 1.802 mm2. At 52% this needs
+  3.465 mm2 of core outside the keep-out, and the keep-out takes
+  (180 - 10.08) x (180 - 11.34) um = 0.029 mm2 of the core, so the core
+  needs 3.494 mm2.
+* A 3:2 core of that area is 1,526 um high. Rounded up to whole rows
+  (3.78 um) and sites (0.48 um) it is 2,291.04 x 1,527.12 um, and with a
+  margin of 21 sites and 3 rows on each side the die is
+  2,311.20 x 1,549.80 um, at 51.9% utilization.
+* The 180 x 180 um keep-out at the north-east corner of the die has a hard
+  placement blockage and a routing obstruction on every layer, the grid's
+  included. No pin of ours lies on its edges.
+
+The macros stand in four rows, each in R0 or MX so that their Metal4 supply
+pins stay upright, with their pins towards a logic band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation
+     - pins face
+   * - 1 (north edge)
+     - LB1, LB2, LB3, channel, HR0
+     - R0
+     - band A
+   * - 2
+     - LB6, LB5, LB4, channel, HR1
+     - MX
+     - band A
+   * - 3
+     - NMS0, NMS1, channel, ALIGN
+     - R0
+     - band B
+   * - 4 (south edge)
+     - CAND0, CAND1
+     - MX
+     - band B
+
+* Band A (full-resolution column logic, filters, steering, decimator) lies
+  between rows 1 and 2, band B (combination, suppression, tracker, AXI)
+  between rows 3 and 4. Rows 2 and 3 stand back to back.
+* The vertical channel is 60 um wide (x = 1,279 to 1,339 um) through the
+  three upper rows and carries the clock trunk and the wires between the
+  bands; the opening east of the rows carries the rest.
+* Each pin edge gets a 40 um channel with a soft blockage, so the column
+  logic sits in the band's middle and the 186 pins of each macro edge have
+  room on Metal2 and Metal3. Other macro edges get a 4.8 um halo, and
+  macros in a row stand 9.6 um apart.
+* Pins: ``pix_`` on the west edge at band A's height, ``bgi_`` and ``bgo_``
+  on the north edge just west of the keep-out, and everything else on the
+  south edge, with ``clk`` below the vertical channel. The register behind
+  each port is held within 40 um of its pin.
+
+Budgets
+~~~~~~~
+
+* SRAM read: the 512x32 read takes at most 6.69 ns at the slow corner, 7.02
+  ns with 5% OCV; with the capture register's setup time (at most 0.36 ns)
+  that is 7.38 ns of the 8.435 ns left after uncertainty, so the read data
+  go straight into registers at the macro's pins. The 256x48 read takes at
+  most 5.57 ns.
+* SRAM hold: the macros' inputs need 0.91 to 1.11 ns of hold at the slow
+  corner (data and mask pins worst, 256x48 worse than 512x32) and 0.36 to
+  0.43 ns at the fast corner. Hold repair keeps a 0.1 ns margin on them.
+* Ports: budgets count from the mean clock arrival at the registers, so
+  insertion delay cancels and only the skew of a port register counts. An
+  input with 3.5 ns outside leaves 8.695 - 0.26 - 3.5 = 4.935 ns for the
+  wire to the pin register and its setup; the AXI ports have two core
+  cycles less 8.7 ns, that is 8.43 ns.
+* Power grid: the chip feeds the block's TopMetal2 straps at its edges. A
+  strap of width w and pitch p across a die of width L, fed from both ends,
+  drops J p (R/w) L^2 / 8. At twice the expected 2.7e-8 A/um2, L = 2,160
+  um and 0.0145 ohm per square, 4 um every 150 um gives 17 mV (1.5%), half
+  of the 3% limit; TopMetal1 (2.2 um every 75.6 um) and the Metal1 rails add
+  under 0.2 mV. Metal5 straps (2 um every 30 um) cross each macro row over
+  the macros' Metal4 supply pins and take an eighth of its Metal5 tracks.
