@@ -290,6 +290,34 @@ An abort whose frame matches a timer's stage stops that timer in the cycle
 of the ``abort`` pulse. A word already in the ``cmb_`` or ``raw_`` register
 in that cycle is the last of the frame.
 
+Stage registers
+~~~~~~~~~~~~~~~
+
+The stage timing leaves ``gwe_input`` in cycle 0 through the start logic
+behind the pixel pin registers, and the pins are far from the line store. We
+therefore register ``stage_start``, ``stage_row`` and ``stage_frame`` where
+they enter the front end, and no path from a pin register goes further into
+it.
+
+* A timer sees its start in cycle 1. It shows cycle 1 from the registered
+  start and counts on from cycle 2. No stage works in cycle 1, so a timer is
+  active from cycle 2 to 1,055, and each active cycle follows the one before
+  it.
+* The line store, the half-resolution store and the alignment line decide
+  their port slots, word addresses, position loads and the half select of
+  the window column a cycle ahead, from the timer cycle plus one. Only the
+  abort acts in the same cycle.
+* The slot rows and macro pointers take effect from cycle 2, and the row
+  distances, selects and macro mask of the window from cycle 4.
+* The abort is compared with the registered frame, which differs from
+  ``stage_frame`` only in the cycle of a start. A timer whose frame is
+  aborted in that cycle stops in it.
+
+The stage 5 macro (for the raw word select) and the half-resolution flag of
+stage 4 (for the scale maximum) are taken from the registered start in
+cycle 1, so that the ``cmb_`` and ``raw_`` registers hold the same values in
+every cycle, valid or not, as they would with unregistered stage timing.
+
 Read offset
 ~~~~~~~~~~~
 
@@ -398,6 +426,12 @@ the frame gap count). A real row start therefore leaves ``gwe_input`` in
 its cycle 0 through a few gates, and ``stage_row`` and ``stage_frame`` show
 the new values during the start pulse. A 6-bit mask that fills by one stage
 a row gives row s to stage k only from s = k on.
+
+Base registers hold the row and frame that each stage shows in the next
+cycle unless a head start comes, which is its held row or the row of a tail
+slot that starts. A row start then passes the start logic and one
+multiplexer on its way out. ``gwe_back`` and ``gwe_tracker`` use the stage
+timing in cycle 0, and ``gwe_front`` registers it on entry.
 
 When row 1023 ends, a line timer takes over the row counter's count of
 cycles since row 1023 began and starts slots 1024 to 1028 every P cycles.
@@ -692,6 +726,19 @@ There is one read port and one write port. The read port sign-extends U from
 34 bits once the matrix is normalised, so the wraps of the specification
 fall out of the stored low bits.
 
+The read address is a register. Each state of the sequencer loads the
+address that the state after it reads, and every entry has a select register
+decoded from that address, so a read is an OR of the selected entries and an
+address that names no entry reads as zero. The decode of the current step
+(operand sources as one-hot selects, digit count, basis, base, target and
+write address) is also registered every cycle. The step counters move on
+when a product is captured, a cycle ahead of its write, so the decode and
+the read address of the next step are in their registers when its operands
+are read. The alignment shift and the complement of a subtraction are
+registered from their source in the same way. This keeps the sequencer's
+decode out of the cycle that reads the file. u, t3 and u3 are registered
+from ``hold_r`` a cycle after a candidate is taken.
+
 Every product goes through a fixed path of four steps: operand read, the
 multiplier's digits, alignment (an arithmetic right shift of the product,
 which also serves the normalising shift) and a 64-bit add or subtract into a
@@ -737,7 +784,8 @@ The divider is radix-2 restoring on magnitudes. A factor f takes 50 steps
 and keeps the low 34 bits of the signed quotient. A coefficient takes 26
 steps: when num >> 26 is not below U[k][k] the quotient is at least 2^26
 and is clamped at once. The divider also reports a divisor that is not
-positive, which marks the system singular.
+positive, which marks the system singular. It tests the divisor in the cycle
+after the start, on its own register, not on the read port.
 
 Gap work
 ~~~~~~~~
@@ -752,6 +800,9 @@ below is exact. The unit testbench measures it with every band filled.
    * - step
      - work
      - cycles
+   * - request
+     - the candidate is registered before it reaches the solve
+     - 1
    * - last band
      - 25 products of 6 digits, 9 cycles each
      - 225
@@ -765,9 +816,9 @@ below is exact. The unit testbench measures it with every band filled.
      - 7 quotients of 32 with the load of num, 15 products of 17
      - 479
    * - tip search
-     - seed request 1, four spans of 6 + 256, then residual 10, limit 6,
+     - seed request 1, four spans of 7 + 256, then residual 10, limit 6,
        decision 1
-     - 1,066
+     - 1,070
    * - result
      - every result register written at the end of the cycle
      - 1
@@ -776,11 +827,11 @@ below is exact. The unit testbench measures it with every band filled.
      - 1
    * - total
      -
-     - 3,623
+     - 3,628
 
-Without a candidate in band 255 the total is 3,398. The next display frame
+Without a candidate in band 255 the total is 3,403. The next display frame
 starts 4,034 cycles after the last candidate at the shortest gap, so the
-results and the corridor source are in place 411 cycles early. The corridor
+results and the corridor source are in place 406 cycles early. The corridor
 of the next frame is seeded at its display frame start, inside its first
 slot, and needs no time in the gap.
 
@@ -807,20 +858,22 @@ Corridor
 ~~~~~~~~
 
 The generator holds P (56 bits), D1 (50 bits), D2 (42 bits) and D3 (32 bits).
-A seed takes six cycles. The first four take c0 to c3 of the span, one a
-cycle (each registered with its triple a cycle ahead), and sum P = 2^24 (c0 + 4c1 + c2), a1 = 196608 (c2 - c0),
-a2 = 768 (c0 - 2c1 + c2) and a3 = -c0 + 3c1 - 3c2 + c3. The last two give
-D1 = a1 + a2 + a3, D2 = 2a2 + 6a3 and D3 = 6a3, which are the forward
-differences at t = 0.
+A seed takes seven cycles, counted by a one-hot phase. The request only
+loads the phase and the coefficient index. Phases 1 to 4 read c0 to c3 of
+the span from registers, one a cycle, with its triple, and phases 2 to 5 sum
+P = 2^24 (c0 + 4c1 + c2), a1 = 196608 (c2 - c0), a2 = 768 (c0 - 2c1 + c2)
+and a3 = -c0 + 3c1 - 3c2 + c3. Phases 6 and 7 give D1 = a1 + a2 + a3,
+D2 = 2a2 + 6a3 and D3 = 6a3, which are the forward differences at t = 0.
 A step adds D1 to P, D2 to D1 and D3 to D2. Every value is an exact integer,
 so the curve never drifts, and X is P[55:32] clamped to -1,024 to 2,047.
 
-Stage 5's start pulse starts a slot counter. The configuration copy lands in
-cycle 1, so the row is started in cycle 2, with a seed for rows 0, 256, 512
-and 768 of a fitted frame and a step for the others. X is ready in cycle 9,
-X - W and X + W are formed in cycle 10, and ``corr_lo`` and ``corr_hi`` take
-the clamped edges at the end of cycle 15, so they hold from cycle 16 to cycle
-15 of the next slot. The corridor source (fit or acquisition) is taken at
+Stage 5's start pulse starts a slot counter and takes the row number. The
+configuration copy lands in cycle 1, so the row is started in cycle 2, with a
+seed for rows 0, 256, 512 and 768 of a fitted frame and a step for the
+others, chosen in cycle 1. X is ready and registered in cycle 9, X - W and
+X + W are formed in cycle 10, and ``corr_lo`` and ``corr_hi`` take the
+clamped edges at the end of cycle 15, so they hold from cycle 16 to cycle 15
+of the next slot. The corridor source (fit or acquisition) is taken at
 row 0. The acquisition centre uses a ramp that adds ACQ_BOTTOM - ACQ_TOP once
 a row, which equals (ACQ_BOTTOM - ACQ_TOP) r exactly.
 
@@ -867,19 +920,19 @@ from a random start state.
      - cells
      - registers
    * - ``gwe_tracker`` (banks as macros)
-     - 15,895
-     - 3,202
+     - 16,163
+     - 3,384
    * - ``gwe_tracker_solve`` with multiplier and divider
-     - 8,942
-     - 2,118
+     - 9,180
+     - 2,234
    * - ``gwe_tracker_corridor``
-     - 3,660
-     - 312
+     - 3,658
+     - 342
    * - ``gwe_tracker_tip``
-     - 1,835
-     - 398
+     - 1,854
+     - 399
 
 The figures come from trial synthesis at the slow corner, where the estimate
-of the layout meets 8.695 ns with 0.08 ns to spare. The register file holds
+of the layout meets 8.695 ns with 0.07 ns to spare. The register file holds
 1,398 of the registers, with the widths that the arithmetic of the
-specification sets, and 36 clock gates.
+specification sets. It also has 36 read selects and 36 clock gates.

@@ -38,15 +38,37 @@ module gwe_align_line
     end
 
     // PORT SCHEDULE
-    logic [10:0] read_phase;
-    logic [10:0] write_phase;
+    // Slots and words are decided a cycle ahead from the timer cycles plus one, as in the
+    // line stores.
+    logic [10:0] read_ahead;
+    logic [10:0] write_ahead;
+    logic        read_due;
+    logic        write_due;
+    logic [8:0]  read_word;
+    logic [8:0]  write_word;
     logic        read_slot;
     logic        write_slot;
 
-    assign read_phase  = read_cycle - 11'(READ - 1);
-    assign write_phase = write_cycle - 11'(WRITE - 1);
-    assign read_slot   = read_active && !read_phase[0] && read_phase <= 11'd1022;
-    assign write_slot  = write_active && !write_phase[0] && write_phase <= 11'd1022;
+    assign read_ahead  = read_cycle - 11'(READ - 2);
+    assign write_ahead = write_cycle - 11'(WRITE - 2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_due  <= 1'b0;
+            write_due <= 1'b0;
+        end else begin
+            read_due  <= !read_ahead[0] && read_ahead <= 11'd1022;
+            write_due <= !write_ahead[0] && write_ahead <= 11'd1022;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_word  <= read_ahead[9:1];
+        write_word <= write_ahead[9:1];
+    end
+
+    assign read_slot  = read_active && read_due;
+    assign write_slot = write_active && write_due;
 
     logic        read_request;
     logic        write_request;
@@ -66,7 +88,7 @@ module gwe_align_line
     end
 
     always_ff @(posedge clk) begin
-        address    <= read_slot ? read_phase[9:1] : write_phase[9:1];
+        address    <= read_slot ? read_word : write_word;
         low_column <= delayed;
         write_data <= {delayed, low_column};
     end

@@ -42,24 +42,46 @@ module gwe_front
         return (value >= 4'd6) ? 3'(value - 4'd6) : value[2:0];
     endfunction
 
+    // STAGE REGISTERS
+    // The stage timing leaves the input unit in cycle 0, combined with the pixel pin
+    // registers. It is registered on entry, so every slot decision here starts from cycle 1.
+    logic [STAGES-1:0]       slot_start;    // stage_start one cycle late
+    logic [STAGES-1:0][9:0]  slot_row;      // stage_row one cycle late
+    logic [STAGES-1:0][15:0] slot_frame;    // stage_frame one cycle late
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_start <= '0;
+        end else begin
+            slot_start <= stage_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        slot_row   <= stage_row;
+        slot_frame <= stage_frame;
+    end
+
     // ABORT
+    // The registered frame differs from stage_frame only in the cycle of a start, before the
+    // stage's timer sees the start.
     logic [STAGES-1:0] stop;
 
     always_comb begin
         for (int k = 0; k < STAGES; k++) begin
-            stop[k] = abort && abort_frame == stage_frame[k];
+            stop[k] = abort && abort_frame == slot_frame[k];
         end
     end
 
     // Stage 1 has no work in the front end.
     logic unused_stage_one;
 
-    assign unused_stage_one = ^{stage_start[1], stage_row[1], stop[1]};
+    assign unused_stage_one = ^{slot_start[1], slot_row[1], stop[1]};
 
     // STAGE TIMERS
     logic        write_active;
     logic [10:0] write_cycle;
-    logic        window_start;
+    logic        window_begin;
     logic        window_stop;
     logic        window_active;
     logic [10:0] window_cycle;
@@ -67,16 +89,18 @@ module gwe_front
     logic [10:0] combine_cycle;
     logic        raw_active;
     logic [10:0] raw_cycle;
-    logic        window_full;      // stage 3 has a row in this slot
+    logic        window_full;      // stage 3 has a row in this slot, from cycle 2
+    logic        window_full_now;  // the same from cycle 1
     logic        window_half;      // stage 2 has an even row in this slot
 
-    assign window_start = stage_start[2] | stage_start[3];
-    assign window_stop  = window_full ? stop[3] : stop[2];
+    assign window_begin    = slot_start[2] | slot_start[3];
+    assign window_full_now = window_begin ? slot_start[3] : window_full;
+    assign window_stop     = window_full_now ? stop[3] : stop[2];
 
     gwe_stage_timer u_write_timer (
         .clk    (clk),
         .rst_n  (rst_n),
-        .start  (stage_start[0]),
+        .start  (slot_start[0]),
         .stop   (stop[0]),
         .active (write_active),
         .cycle  (write_cycle)
@@ -85,7 +109,7 @@ module gwe_front
     gwe_stage_timer u_window_timer (
         .clk    (clk),
         .rst_n  (rst_n),
-        .start  (window_start),
+        .start  (window_begin),
         .stop   (window_stop),
         .active (window_active),
         .cycle  (window_cycle)
@@ -94,7 +118,7 @@ module gwe_front
     gwe_stage_timer u_combine_timer (
         .clk    (clk),
         .rst_n  (rst_n),
-        .start  (stage_start[4]),
+        .start  (slot_start[4]),
         .stop   (stop[4]),
         .active (combine_active),
         .cycle  (combine_cycle)
@@ -103,18 +127,23 @@ module gwe_front
     gwe_stage_timer u_raw_timer (
         .clk    (clk),
         .rst_n  (rst_n),
-        .start  (stage_start[5]),
+        .start  (slot_start[5]),
         .stop   (stop[5]),
         .active (raw_active),
         .cycle  (raw_cycle)
     );
 
     // SLOT ROWS
+    // These registers load in cycle 1 and hold from cycle 2. The copies marked now are valid
+    // from cycle 1, because they reach the cmb_ and raw_ registers, which load in every cycle.
     logic [10:0] window_row;       // slot row s of the window
     logic        window_row_odd;
     logic [1:0]  half_write_row;   // decimated row written by stage 2, modulo 4
     logic [8:0]  half_row;         // decimated row of the stage 4 response
     logic        half_present;
+    logic        half_present_now;
+
+    assign half_present_now = slot_start[4] ? slot_row[4] != 10'd0 : half_present;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -122,24 +151,24 @@ module gwe_front
             window_half  <= 1'b0;
             half_present <= 1'b0;
         end else begin
-            if (window_start) begin
-                window_full <= stage_start[3];
-                window_half <= stage_start[2] && !stage_row[2][0];
+            if (window_begin) begin
+                window_full <= slot_start[3];
+                window_half <= slot_start[2] && !slot_row[2][0];
             end
-            if (stage_start[4]) begin
-                half_present <= stage_row[4] != 10'd0;
+            if (slot_start[4]) begin
+                half_present <= slot_row[4] != 10'd0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (window_start) begin
-            window_row     <= stage_start[3] ? 11'(stage_row[3]) + 11'd3 : 11'(stage_row[2]) + 11'd2;
-            window_row_odd <= stage_start[3] ? !stage_row[3][0] : stage_row[2][0];
-            half_write_row <= stage_row[2][2:1];
+        if (window_begin) begin
+            window_row     <= slot_start[3] ? 11'(slot_row[3]) + 11'd3 : 11'(slot_row[2]) + 11'd2;
+            window_row_odd <= slot_start[3] ? !slot_row[3][0] : slot_row[2][0];
+            half_write_row <= slot_row[2][2:1];
         end
-        if (stage_start[4]) begin
-            half_row <= 9'((stage_row[4] - 10'd1) >> 1);
+        if (slot_start[4]) begin
+            half_row <= 9'((slot_row[4] - 10'd1) >> 1);
         end
     end
 
@@ -152,9 +181,13 @@ module gwe_front
     logic [2:0] write_macro;       // macro of the stage 0 row
     logic [2:0] write_macro_next;
     logic [2:0] window_macro;      // macro of the window's slot row
-    logic [2:0] raw_macro;         // macro of the stage 5 row
+    logic [2:0] raw_macro;         // macro of the stage 5 row, from cycle 2
+    logic [2:0] raw_macro_next;
+    logic [2:0] raw_macro_now;     // the same from cycle 1
 
-    assign write_macro_next = (stage_row[0] == 10'd0) ? head_macro : macro_add(write_macro, 3'd1);
+    assign write_macro_next = (slot_row[0] == 10'd0) ? head_macro : macro_add(write_macro, 3'd1);
+    assign raw_macro_next   = (slot_row[5] == 10'd0) ? frame_base : macro_add(raw_macro, 3'd1);
+    assign raw_macro_now    = slot_start[5] ? raw_macro_next : raw_macro;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,23 +197,23 @@ module gwe_front
             window_macro <= 3'd0;
             raw_macro    <= 3'd0;
         end else begin
-            if (stage_start[0]) begin
+            if (slot_start[0]) begin
                 write_macro <= write_macro_next;
-                if (stage_row[0] == 10'd0) begin
+                if (slot_row[0] == 10'd0) begin
                     frame_base <= head_macro;
                 end
-                if (stage_row[0] == 10'(HEIGHT - 1)) begin
+                if (slot_row[0] == 10'(HEIGHT - 1)) begin
                     head_macro <= macro_add(write_macro_next, 3'd1);
                 end
             end
-            if (stage_start[3]) begin
-                window_macro <= (stage_row[3] == 10'd0) ? macro_add(frame_base, 3'd3) : macro_add(window_macro, 3'd1);
-            end else if (stage_start[2]) begin
+            if (slot_start[3]) begin
+                window_macro <= (slot_row[3] == 10'd0) ? macro_add(frame_base, 3'd3) : macro_add(window_macro, 3'd1);
+            end else if (slot_start[2]) begin
                 // Stage 2 starts a slot without stage 3 only in slot 2 of a frame.
                 window_macro <= macro_add(frame_base, 3'd2);
             end
-            if (stage_start[5]) begin
-                raw_macro <= (stage_row[5] == 10'd0) ? frame_base : macro_add(raw_macro, 3'd1);
+            if (slot_start[5]) begin
+                raw_macro <= raw_macro_next;
             end
         end
     end
@@ -205,7 +238,7 @@ module gwe_front
         .column        (column),
         .raw_active    (raw_active),
         .raw_cycle     (raw_cycle),
-        .raw_macro     (raw_macro),
+        .raw_macro     (raw_macro_now),
         .raw_valid     (raw_valid),
         .raw_data      (raw_data)
     );
@@ -365,7 +398,7 @@ module gwe_front
         .rst_n        (rst_n),
         .active       (combine_active),
         .cycle        (combine_cycle),
-        .half_present (half_present),
+        .half_present (half_present_now),
         .aligned      (aligned),
         .half_valid   (half_best_valid),
         .half_best    ({half_index, half_magnitude}),

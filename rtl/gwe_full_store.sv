@@ -65,20 +65,27 @@ module gwe_full_store
     end
 
     // WINDOW ROWS
-    // The rows of a slot are fixed once the slot has started, so the selects are registered
-    // and take effect from cycle 2.
+    // The rows of a slot are fixed once the slot has started, so the row distances and then
+    // the selects are registered, and take effect from cycle 4.
+    logic [2:0] distance [7];
     logic [2:0] select_next [7];
     logic [5:0] mask_next;
     logic [2:0] select [7];
     logic [5:0] window_mask;
 
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 7; k++) begin
+            distance[k] <= row_distance(window_row, 3'(k));
+        end
+    end
+
     always_comb begin
         mask_next = '0;
         for (int k = 0; k < 7; k++) begin
-            if (row_distance(window_row, 3'(k)) == 3'd0) begin
+            if (distance[k] == 3'd0) begin
                 select_next[k] = 3'(ARRIVING);
             end else begin
-                select_next[k] = macro_back(window_macro, row_distance(window_row, 3'(k)));
+                select_next[k] = macro_back(window_macro, distance[k]);
                 mask_next[select_next[k]] = 1'b1;
             end
         end
@@ -90,21 +97,48 @@ module gwe_full_store
     end
 
     // PORT SCHEDULE
-    logic [10:0] window_phase;
-    logic [10:0] write_phase;
-    logic [10:0] raw_phase;
+    // Slots and words are decided a cycle ahead from the timer cycles plus one, so that only
+    // the abort reaches the macro ports in the same cycle.
+    logic [10:0] window_ahead;
+    logic [10:0] write_ahead;
+    logic [10:0] raw_ahead;
+    logic        window_due;
+    logic        write_due;
+    logic [5:0]  raw_due;          // by macro
+    logic [8:0]  window_word;
+    logic [8:0]  write_word;
+    logic [8:0]  raw_word_address;
     logic        window_slot;
     logic        write_slot;
-    logic        raw_slot;
+    logic [5:0]  raw_slot;
 
-    assign window_phase = window_cycle - 11'(READ_OFFSET - 1);
-    assign write_phase  = write_cycle - 11'(READ_OFFSET);
-    assign raw_phase    = raw_cycle - 11'(RAW_READ - 1);
+    assign window_ahead = window_cycle - 11'(READ_OFFSET - 2);
+    assign write_ahead  = write_cycle - 11'(READ_OFFSET - 1);
+    assign raw_ahead    = raw_cycle - 11'(RAW_READ - 2);
 
-    assign window_slot = window_active && !window_phase[0] && window_phase <= 11'd1022;
-    assign write_slot  = write_active && !write_phase[0] && write_phase <= 11'd1022
-                         && valid_delay[READ_OFFSET - 1] && valid_delay[READ_OFFSET];
-    assign raw_slot    = raw_active && !raw_phase[0] && raw_phase <= 11'd1022;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_due <= 1'b0;
+            write_due  <= 1'b0;
+            raw_due    <= '0;
+        end else begin
+            window_due <= !window_ahead[0] && window_ahead <= 11'd1022;
+            write_due  <= !write_ahead[0] && write_ahead <= 11'd1022;
+            for (int m = 0; m < 6; m++) begin
+                raw_due[m] <= !raw_ahead[0] && raw_ahead <= 11'd1022 && raw_macro == 3'(m);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        window_word      <= window_ahead[9:1];
+        write_word       <= write_ahead[9:1];
+        raw_word_address <= raw_ahead[9:1];
+    end
+
+    assign window_slot = window_active && window_due;
+    assign write_slot  = write_active && write_due && valid_delay[READ_OFFSET - 1] && valid_delay[READ_OFFSET];
+    assign raw_slot    = {6{raw_active}} & raw_due;
 
     logic [5:0]       read_request;
     logic [5:0]       write_request;
@@ -118,7 +152,7 @@ module gwe_full_store
             write_request <= '0;
         end else begin
             for (int m = 0; m < 6; m++) begin
-                read_request[m]  <= (window_slot && window_mask[m]) || (raw_slot && raw_macro == 3'(m));
+                read_request[m]  <= (window_slot && window_mask[m]) || raw_slot[m];
                 write_request[m] <= write_slot && write_macro == 3'(m);
             end
         end
@@ -127,11 +161,11 @@ module gwe_full_store
     always_ff @(posedge clk) begin
         for (int m = 0; m < 6; m++) begin
             if (window_slot && window_mask[m]) begin
-                address[m] <= window_phase[9:1];
-            end else if (raw_slot && raw_macro == 3'(m)) begin
-                address[m] <= raw_phase[9:1];
+                address[m] <= window_word;
+            end else if (raw_slot[m]) begin
+                address[m] <= raw_word_address;
             end else begin
-                address[m] <= write_phase[9:1];
+                address[m] <= write_word;
             end
         end
         write_data <= {pixel_delay[READ_OFFSET - 1], pixel_delay[READ_OFFSET]};
@@ -149,10 +183,14 @@ module gwe_full_store
     );
 
     // WINDOW COLUMN
+    // The half select is registered from the window cycle plus one, which holds in every
+    // cycle that the column is used.
+    logic        high_select;
     logic [15:0] high_half [6];
     logic [15:0] source [7];
 
     always_ff @(posedge clk) begin
+        high_select <= !window_cycle[0];
         for (int m = 0; m < 6; m++) begin
             high_half[m] <= read_data[m][31:16];
         end
@@ -160,7 +198,7 @@ module gwe_full_store
 
     always_comb begin
         for (int m = 0; m < 6; m++) begin
-            source[m] = window_cycle[0] ? high_half[m] : read_data[m][15:0];
+            source[m] = high_select ? high_half[m] : read_data[m][15:0];
         end
         source[ARRIVING] = pixel_delay[PIXEL_DELAY];
     end

@@ -32,18 +32,42 @@ module gwe_half_store #(
     endfunction
 
     // PORT SCHEDULE
-    logic [10:0] read_phase;
-    logic [10:0] write_phase;
+    // Slots and words are decided a cycle ahead from the timer cycles plus one, as in the
+    // full-resolution store.
+    logic [10:0] read_ahead;
+    logic [10:0] write_ahead;
+    logic        older_due;
+    logic        newer_due;
+    logic        write_due;
+    logic [7:0]  read_word;
+    logic [7:0]  write_word;
     logic        older_slot;
     logic        newer_slot;
     logic        write_slot;
 
-    assign read_phase  = read_cycle - 11'(READ - 1);
-    assign write_phase = write_cycle - 11'(WRITE - 1);
+    assign read_ahead  = read_cycle - 11'(READ - 2);
+    assign write_ahead = write_cycle - 11'(WRITE - 2);
 
-    assign older_slot = read_active && read_phase[1:0] == 2'd0 && read_phase <= 11'd1020;
-    assign newer_slot = read_active && read_phase[1:0] == 2'd1 && read_phase <= 11'd1021;
-    assign write_slot = write_active && write_phase[1:0] == 2'd0 && write_phase <= 11'd1020;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_due <= 1'b0;
+            newer_due <= 1'b0;
+            write_due <= 1'b0;
+        end else begin
+            older_due <= read_ahead[1:0] == 2'd0 && read_ahead <= 11'd1020;
+            newer_due <= read_ahead[1:0] == 2'd1 && read_ahead <= 11'd1021;
+            write_due <= write_ahead[1:0] == 2'd0 && write_ahead <= 11'd1020;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_word  <= read_ahead[9:2];
+        write_word <= write_ahead[9:2];
+    end
+
+    assign older_slot = read_active && older_due;
+    assign newer_slot = read_active && newer_due;
+    assign write_slot = write_active && write_due;
 
     // Row R sits in macro R[0] at address {R[1], word}.
     logic older_even;
@@ -74,14 +98,14 @@ module gwe_half_store #(
 
     always_ff @(posedge clk) begin
         if (write_slot && !write_row[0]) begin
-            address[0] <= {write_row[1], write_phase[9:2]};
+            address[0] <= {write_row[1], write_word};
         end else begin
-            address[0] <= {older_slot ? older_even : newer_even, read_phase[9:2]};
+            address[0] <= {older_slot ? older_even : newer_even, read_word};
         end
         if (write_slot && write_row[0]) begin
-            address[1] <= {write_row[1], write_phase[9:2]};
+            address[1] <= {write_row[1], write_word};
         end else begin
-            address[1] <= {older_slot ? older_odd : newer_odd, read_phase[9:2]};
+            address[1] <= {older_slot ? older_odd : newer_odd, read_word};
         end
         write_data <= {formed, formed_held};
     end
@@ -117,14 +141,27 @@ module gwe_half_store #(
     // POSITION REGISTERS
     // Each position loads once every four cycles, from its older or newer read, so each has a
     // clock gate.
-    logic [10:0] load_phase;
+    logic [10:0] load_ahead;
+    logic        older_load_due;
+    logic        newer_load_due;
     logic        older_load;
     logic        newer_load;
     logic [31:0] position [4];
 
-    assign load_phase = read_cycle - 11'(LOAD);
-    assign older_load     = read_active && load_phase[1:0] == 2'd0 && load_phase <= 11'd1020;
-    assign newer_load     = read_active && load_phase[1:0] == 2'd1 && load_phase <= 11'd1021;
+    assign load_ahead = read_cycle - 11'(LOAD - 1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_load_due <= 1'b0;
+            newer_load_due <= 1'b0;
+        end else begin
+            older_load_due <= load_ahead[1:0] == 2'd0 && load_ahead <= 11'd1020;
+            newer_load_due <= load_ahead[1:0] == 2'd1 && load_ahead <= 11'd1021;
+        end
+    end
+
+    assign older_load = read_active && older_load_due;
+    assign newer_load = read_active && newer_load_due;
 
     for (genvar k = 0; k < 4; k++) begin : g_position
         logic        gated_clk;

@@ -27,10 +27,9 @@ module gwe_input_stages
     logic [15:0]      tail_frame;
     logic             tail_due;
     logic [5:0]       tail_start;
-    logic [5:0][9:0]  tail_row;
 
-    logic [5:0][9:0]  held_row;
-    logic [5:0][15:0] held_frame;
+    logic [5:0][9:0]  base_row;      // row of each stage unless a head start comes
+    logic [5:0][15:0] base_frame;
 
     // HEAD OF A FRAME
     // Row r reaches stage k when r >= k, so the mask fills one stage a row.
@@ -67,7 +66,6 @@ module gwe_input_stages
             tail_due_count <= 11'd0;
             tail_frame     <= 16'd0;
             tail_start     <= 6'd0;
-            tail_row       <= '0;
         end else begin
             if (frame_done) begin
                 tail_active    <= 1'b1;
@@ -85,39 +83,42 @@ module gwe_input_stages
 
             for (int k = 0; k < STAGES; k++) begin
                 tail_start[k] <= tail_due & (3'(k) > tail_index);
-                if (tail_due) begin
-                    tail_row[k] <= 10'(11'(HEIGHT) + 11'(tail_index) - 11'(k));
-                end
             end
         end
     end
 
     // STAGE OUTPUTS
-    // A tail start and a head start never reach one stage in the same cycle, because the
-    // tail of stage k ends before slot k of the next frame.
-    always_comb begin
-        for (int k = 0; k < STAGES; k++) begin
-            stage_start[k] = head_start[k] | tail_start[k];
-            if (tail_start[k]) begin
-                stage_row[k]   = tail_row[k];
-                stage_frame[k] = tail_frame;
-            end else if (head_start[k]) begin
-                stage_row[k]   = (k == 0 && frame_start) ? 10'd0 : head_row[k];
-                stage_frame[k] = head_frame;
-            end else begin
-                stage_row[k]   = held_row[k];
-                stage_frame[k] = held_frame[k];
+    // Everything but a head start is prepared a cycle ahead in the base registers, so that a
+    // row start passes one multiplexer on its way out. A tail start and a head start never
+    // reach one stage in the same cycle, because the tail of stage k ends before slot k of the
+    // next frame.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base_row   <= '0;
+            base_frame <= '0;
+        end else begin
+            for (int k = 0; k < STAGES; k++) begin
+                if (tail_due && 3'(k) > tail_index) begin
+                    base_row[k]   <= 10'(11'(HEIGHT) + 11'(tail_index) - 11'(k));
+                    base_frame[k] <= tail_frame;
+                end else begin
+                    base_row[k]   <= stage_row[k];
+                    base_frame[k] <= stage_frame[k];
+                end
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            held_row   <= '0;
-            held_frame <= '0;
-        end else begin
-            held_row   <= stage_row;
-            held_frame <= stage_frame;
+    always_comb begin
+        for (int k = 0; k < STAGES; k++) begin
+            stage_start[k] = head_start[k] | tail_start[k];
+            if (head_start[k]) begin
+                stage_row[k]   = (k == 0 && frame_start) ? 10'd0 : head_row[k];
+                stage_frame[k] = head_frame;
+            end else begin
+                stage_row[k]   = base_row[k];
+                stage_frame[k] = base_frame[k];
+            end
         end
     end
 
