@@ -44,3 +44,12 @@ read at ideal clocks); area is the placed cell and macro area.
      - 
      - 
      - 2.012
+   * - place-3
+     - 095c479
+     - detailed placement with setup repair, N = 6, pipelined tracker and front end
+     - +1.01
+     - 0.0
+     - -0.55
+     - 
+     - 
+     - 2.034

@@ -1,0 +1,61 @@
+# GWE: guidewire enhancement and tip localization engine
+
+GWE takes the fluoroscopy pixel stream (16 bits, 1,024 x 1,024 frames), finds
+the guidewire as a dark ridge at two scales with steered second-derivative
+filters, fits a cubic B-spline to the ridge once a frame, reports the wire's
+tip, and sends the display a temporally filtered image with the wire drawn
+over it. It is one flat block in IHP SG13G2 at 115 MHz with 13 single-port
+SRAMs, signed off as the level `gwe`.
+
+![placed layout](doc/images/gwe_placed.png)
+
+*Placed layout (run place-3 in `runs/`): six line stores and the
+half-resolution store in the two northern macro rows, suppression and
+alignment lines below them, the candidate banks on the south edge, and the
+180 x 180 um keep-out at the north-east corner.*
+
+## Status
+
+The design is **not signed off**. The RTL, reference model, testbench,
+constraints and the flow through placement are in place; the clock tree,
+routing, GDS and the full sign-off run are not done yet. Figures come from
+commit 095c479 unless a row names another run.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| clock, slow corner | 8.695 ns | placed WNS +1.01 ns, TNS 0 (ideal clock, placement wires; -0.99 ns before setup repair) | place-3 |
+| hold, slow and fast | met | -0.55 ns before the clock tree (SRAM inputs) | place-3 |
+| throughput | 110 Mpixel/s | 111.11 Mpixel/s | bench workload |
+| latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
+| fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
+| cells | about 32,000 | 42,001 synthesized at 6 orientations | place-3 |
+| outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out (not frozen) | place-3 |
+| clock insertion and skew | 3.0 ns, 0.6 ns | not built yet | |
+| static IR drop | 3% | not run | |
+| ECO disturbance | 2% | not run | |
+
+What is closed:
+
+* the specification (`doc/plan.rst`), interface (`doc/interface.rst`),
+  review table (`doc/design_review.rst`) and unit notes
+  (`doc/microarchitecture.rst`);
+* a bit-exact reference model and a self-checking testbench of eleven runs,
+  all passing on the RTL in the sign-off bench check;
+* synthesis, floorplan, power grid, scan swap and stitch (eight chains),
+  placement with setup repair, equivalence of the placed netlist with the
+  RTL, the early sign-off check and the floorplan check.
+
+What is open is listed in `signoff/pending` and in `runs/`.
+
+## Building
+
+`make ci` is the test command; `.ci/run` installs what it needs and calls it.
+It runs the sign-off command's lock, design, bench and mutant checks,
+synthesis, the flow through placement, the equivalence proof, the early
+sign-off check and the floorplan check. `make place` stops after placement;
+`make picture` draws the layout.
+
+The project needs the installed sign-off command `signoff`, the kit in
+`$PDK_ROOT` and the stock flow in `$FLOW_HOME`. The synthesis, layout,
+simulation and equivalence tools, their versions and which step each runs
+are described in `tools/README.rst`. Build results go to `build/`.
