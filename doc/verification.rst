@@ -192,13 +192,17 @@ time on the RTL, with the bench built as the sign-off command builds it.
      - every register read and written whole and by byte, with RREADY and
        BREADY held high and toggled; SLVERR cases; a write and a read of
        one register on one AXI edge; candidate reads while ``rst_n`` is
-       low; a W1C and a ``FORMAT_ERRORS`` write from three edges before to
+       low, and with ``rst_n`` falling from five edges before to three
+       after the read handshake, each with a read of ``ID`` queued behind
+       it; a W1C and a ``FORMAT_ERRORS`` write from three edges before to
        three after a format error; the AXI reset alone
      - 0
      - 0.1
    * - tracking
-     - first frame with clutter all over the acquisition corridor; a wire
-       from row 100 to its tip at row 900; a near-horizontal wire (invalid)
+     - first frame with clutter all over the acquisition corridor and two
+       deep straight segments across orientation 1 (full-resolution M12
+       of 2,048 to 4,094); a wire from row 100 to its tip at row 900; a
+       near-horizontal wire (invalid)
      - 3
      - 19
    * - geometry
@@ -212,7 +216,9 @@ time on the RTL, with the bench built as the sign-off command builds it.
        before the last band of the frame ahead closes (stale tip), the next
        frame at the new blanking, a line-length error at row 2 while the
        fit ahead runs, and one at row 600 with the display a prefix of the
-       model's frame; ``STATUS``, ``FORMAT_ERRORS``, ``LINE_PERIOD``,
+       model's frame; three more drops at row 2, and after each of the four
+       a frame 40 or 41 idle cycles later, in all four parities of drop
+       column and gap; ``STATUS``, ``FORMAT_ERRORS``, ``LINE_PERIOD``,
        ``FRAME_COUNT``, ``TIP_RESULT``, ``FIT_COEF``
      - 2.6
      - 16
@@ -225,7 +231,9 @@ time on the RTL, with the bench built as the sign-off command builds it.
    * - dma_late
      - first background word 500 cycles late (raw blend, ``bg_late``),
        the next frame on time against the right background; ``bgo_ready``
-       low for 64 cycles in a line (filler words, ``bg_overflow``, restart)
+       low for 64 cycles in a line (filler words, ``bg_overflow``, restart);
+       a wire from the top with its tip near row 430, so valid tips in the
+       upper half
      - 3
      - 19
    * - timing
@@ -292,17 +300,27 @@ How the checks work
 * The AXI master changes its inputs only just after AXI edges. A monitor
   checks the handshakes, one outstanding transfer each way, responses held
   until ready, no response without a request, and ready and valid low
-  during the AXI reset. The assertion ``axi_stable`` fails when an AXI
-  output changes after a core edge that is not an AXI edge.
+  during the AXI reset. Every transfer must get its response within 400
+  edges of its start. The master can queue a second read by keeping
+  ``arvalid`` high from the handshake of the first, which shows a slave
+  that takes the second read before it answers the first. The assertion
+  ``axi_stable`` fails when an AXI output changes after a core edge that
+  is not an AXI edge.
 * ``bgi_ready``, ``bgo_valid`` and ``dsp_valid`` must be low once ``rst_n``
   has been sampled low at two edges.
 * Runs whose case rests on the model's verdict (workload, stalls, tracking,
-  geometry, timing) fail when the model does not give the intended verdict
-  or tip, so a changed scene cannot drop its case silently.
+  geometry, dma_late, timing) fail when the model does not give the
+  intended verdict or tip, so a changed scene cannot drop its case
+  silently.
 
 Choices where the specification is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* A candidate read whose handshake edge, or an earlier edge, samples
+  ``rst_n`` low must return SLVERR and 0. A read taken before ``rst_n`` is
+  sampled low may return OKAY with any data, or SLVERR and 0.
+* A frame may start at once after a dropped frame, because the frame gap
+  is measured from the last complete frame.
 * The first cycle after a reset ends is the cycle whose inputs are sampled
   at the first edge that samples the reset high. Pixel (0, 0) of a frame is
   sent in that cycle. An AXI access is offered in the AXI cycle that ends
@@ -333,10 +351,12 @@ Not covered
 * A register write or AXI reset on the edge of a configuration copy (the
   write that is taken one frame later).
 * Early frame start, short frame gap and a saturated ``FORMAT_ERRORS``.
-  A missing frame start is run only as single pixels between frames.
+  A missing frame start is run only as single pixels between frames, and
+  a frame that closely follows a drop only after line-length errors at
+  rows 2 and 8.
 * A candidate read on the exact edge of a swap. Reads within a few edges of
   it accept either bank.
-* Tags that repeat after 16 frames, orientation counts other than 8, and
+* Tags that repeat after 16 frames, orientation counts other than 6, and
   scan shift.
 * RTL runs start from zeroed registers. Random starts come from the
   gate-level runs of the sign-off command. We ran the axi, resets and
@@ -344,3 +364,70 @@ Not covered
   assertions off, and they passed. With the assertions on,
   ``axi_edge_only`` in ``gwe_axi_slave`` and ``request_when_idle`` in
   ``gwe_tracker_solve`` fire before the first reset has acted.
+
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off command draws 30 mutants over all
+modules and 20 more in control logic. Seven survived the runs before the
+cases for them were added, and five of those now fail a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - failing run and first difference
+   * - bit 2 of the stage 2 frame number inverted
+     - format: the display of the frame after a row 2 drop, from pixel
+       (0, 0), because the drop no longer stops the stage 2 reads of slot 2
+   * - bit 9 of the top walk's tip row stuck at 1
+     - dma_late: ``tip_y`` at the first display pixel of frame 1
+   * - bit 13 of the positive quotient of steering candidate 1 stuck at 0
+     - tracking: the display of frame 0 on the deep segments
+   * - ``hold_valid`` of the AXI slave inverted
+     - axi: the queued read is taken before the candidate read is answered
+   * - the core-reset term of the window SLVERR stuck at 0
+     - axi: the candidate read met by ``rst_n`` never gets a response
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught after
+     - needed
+   * - all modules
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 19 of 20
+     - 14
+
+The RTL changed between the two checks, so the later draw differs in a
+few mutants. Its four survivors cannot be caught by any test:
+
+* The clock of the clock gate of entry 15 of the background input FIFO
+  inverted. The entry then loads on the falling edge in the middle of the
+  push cycle with the same data, because the FIFO input comes from pin
+  registers. The head is used only while the FIFO is not empty, so the
+  entry is never read in the cycle of its own write. A zero-delay
+  simulation cannot see the half-cycle path, but timing analysis can.
+* Bit 0 stuck at 1 in the window select of the newest row in the line
+  store. It changes only the clamped bottom row of the tail slots, and
+  only when row 1023 lies in macro 4. Every frame starts in an even macro
+  and 1,024 rows later the next one does too, so row 1023 always lies in
+  an odd macro.
+* Bit 9 of the stage 0 frame number inverted. Only the stage 0 stop after
+  a drop reads it, and a stage 0 write that runs on after a drop stores
+  pixels that no frame reads, in the slot where the dropped row would have
+  been written anyway.
+* The load of the tip walk's ``tip_x`` inverted, so it loads in every
+  cycle but the decision. The walk registers hold still from the end of
+  the walk to the decision, so the value taken at the end is the same.
+
+The mutant ``column_phase[2]`` stuck at 0 in ``column_phase <= 11'd1023``
+of the scale combination survived the first check only because its proof
+ran out of time. The comparison depends on bit 10 alone, and the second
+check proved it equivalent.

@@ -3,6 +3,7 @@ module gwe_tb;
 
     localparam int ORIENTATIONS = 6;
     localparam int FIT_WAIT     = 4700;     // frame gap plus a margin, for the last fit of a run
+    localparam int RESPONSE_WAIT = 400;     // edges from the start of an AXI transfer to its response
 
     // CLOCK AND PHASE
 
@@ -1073,6 +1074,14 @@ module gwe_tb;
     longint       write_edge = 0;
     longint       read_edge = 0;
 
+    // A follow-up read keeps arvalid high from the handshake of the read before it.
+    bit           follow_read = 0;
+    logic [11:0]  follow_address = '0;
+    bit           follow_waiting = 0;   // its address phase waits for the first response
+    bit           follow_taken = 0;     // the first response is in
+    logic [31:0]  follow_data = '0;
+    logic [1:0]   follow_response = '0;
+
     function void master_axi();
         case (write_state)
             IDLE:
@@ -1130,24 +1139,48 @@ module gwe_tb;
                     read_data     = 'x;
                     read_response = 2'bxx;
                     read_finished = 1;
+                    follow_read   = 0;
+                    follow_taken  = 0;
                     read_state    = IDLE;
                 end else if (s_axi_arvalid && s_axi_arready) begin
-                    read_edge = edge_count;
-                    master_arvalid <= 1'b0;
-                    master_araddr  <= 12'(draw.next());
-                    read_state     = RESPONSE;
+                    if (!follow_taken)
+                        read_edge = edge_count;
+                    if (follow_read) begin
+                        follow_read    = 0;
+                        follow_waiting = 1;
+                        master_araddr  <= follow_address;
+                    end else begin
+                        master_arvalid <= 1'b0;
+                        master_araddr  <= 12'(draw.next());
+                    end
+                    read_state = RESPONSE;
                 end
             RESPONSE:
                 if (axi_reset_count != read_resets) begin
-                    read_data     = 'x;
-                    read_response = 2'bxx;
-                    read_finished = 1;
-                    read_state    = IDLE;
+                    master_arvalid <= 1'b0;
+                    read_data      = 'x;
+                    read_response  = 2'bxx;
+                    read_finished  = 1;
+                    follow_waiting = 0;
+                    follow_taken   = 0;
+                    read_state     = IDLE;
                 end else if (s_axi_rvalid && s_axi_rready) begin
-                    read_data     = s_axi_rdata;
-                    read_response = s_axi_rresp;
-                    read_finished = 1;
-                    read_state    = IDLE;
+                    if (follow_taken) begin
+                        follow_data     = s_axi_rdata;
+                        follow_response = s_axi_rresp;
+                        follow_taken    = 0;
+                        read_state      = IDLE;
+                    end else begin
+                        read_data     = s_axi_rdata;
+                        read_response = s_axi_rresp;
+                        read_finished = 1;
+                        read_state    = IDLE;
+                    end
+                    if (follow_waiting) begin
+                        follow_waiting = 0;
+                        follow_taken   = 1;
+                        read_state     = ADDRESS;
+                    end
                 end
             default: ;
         endcase
@@ -1170,8 +1203,11 @@ module gwe_tb;
         write_start    = start;
         write_finished = 0;
         write_request  = 1;
-        while (!write_finished)
+        while (!write_finished) begin
             @(posedge clk);
+            if (edge_count > start + RESPONSE_WAIT)
+                fail($sformatf("write to %h started at edge %0d has no response", address, start));
+        end
         response = write_response;
     endtask
 
@@ -1185,8 +1221,11 @@ module gwe_tb;
         read_start    = start;
         read_finished = 0;
         read_request  = 1;
-        while (!read_finished)
+        while (!read_finished) begin
             @(posedge clk);
+            if (edge_count > start + RESPONSE_WAIT)
+                fail($sformatf("read of %h started at edge %0d has no response", address, start));
+        end
         data = read_data;
         response = read_response;
     endtask
@@ -1323,8 +1362,24 @@ module gwe_tb;
         return curve(380.0 + 2 * index, -20.0, 360.0, 200.0, 640.0, 420.0, 610.0 + 3 * index, 640.0 + 10 * index);
     endfunction
 
+    // The tip lies in the upper half, so the walk from the top ends above row 512.
+    function gwe_wire short_wire_from_top(int index);
+        return curve(380.0 + 2 * index, -20.0, 360.0, 126.0, 560.0, 260.0, 540.0 + 3 * index, 420.0 + 6 * index);
+    endfunction
+
     function gwe_wire wire_from_bottom(int index);
         return curve(650.0, 1043.0, 700.0, 800.0, 420.0, 560.0, 430.0 - 2 * index, 330.0 - 10 * index);
+    endfunction
+
+    // A straight dark segment across orientation 1 (30 degrees). At depths of 4,000 and 5,500 its
+    // full-resolution M12 runs from 2,048 to 4,094, so the top bits of the steered sum count and the
+    // clamp hides none of them.
+    function gwe_wire steep_segment(real column, real row, int depth);
+        real length;
+        length = 160.0;
+        return curve(column, row, column - length / 6.0, row + 0.866 * length / 3.0,
+                     column - length / 3.0, row + 0.866 * 2.0 * length / 3.0,
+                     column - length / 2.0, row + 0.866 * length, 2.5, depth);
     endfunction
 
     function gwe_wire full_height_wire(real column);
@@ -1440,7 +1495,7 @@ module gwe_tb;
         logic [1:0]  response;
         logic [1:0]  read_response;
         int          set_delay, clear_delay, write_delay;
-        longint      start;
+        longint      start, handshake;
         longint      rise;
 
         wait_edges(16);
@@ -1506,6 +1561,32 @@ module gwe_tb;
             axi_read(CANDIDATE0 + 12'h010, data, response);
             if (response !== OKAY)
                 fail($sformatf("candidate read after rst_n: response %0d", response));
+
+            // rst_n falling around the handshake of a candidate read, with a read of ID queued behind it
+            start = axi_edge_from(edge_count + 4);
+            axi_read(CANDIDATE0 + 12'h014, data, response, start);
+            handshake = read_edge - start;
+            for (int offset = -5; offset <= 3; offset++) begin
+                wait_edges(8);
+                start = axi_edge_from(edge_count + 8);
+                core_fall_at = start + handshake + offset;
+                core_rise_at = core_fall_at + 6;
+                follow_address = ID;
+                follow_read = 1;
+                axi_read(CANDIDATE0 + 12'h014, data, response, start);
+                if (core_fall_at < read_edge ? (response !== SLVERR || data !== 0)
+                                             : !(response === OKAY || (response === SLVERR && data === 0)))
+                    fail($sformatf("candidate read taken at edge %0d with rst_n low from edge %0d: %h response %0d",
+                                   read_edge, core_fall_at + 1, data, response));
+                while (read_state != IDLE) begin
+                    @(posedge clk);
+                    if (edge_count > start + RESPONSE_WAIT)
+                        fail("the read queued behind a candidate read has no response");
+                end
+                if (follow_response !== OKAY || follow_data !== 32'h4757_4501)
+                    fail($sformatf("read of ID queued behind a candidate read: %h response %0d", follow_data, follow_response));
+                wait_until(core_rise_at + 4);
+            end
         end
 
         // STATUS set by the engine on the edge of a W1C
@@ -1586,6 +1667,8 @@ module gwe_tb;
         gwe_frame frame [3];
         scene = new(seed);
         scene.add_clutter(150);
+        scene.clutter.push_back(steep_segment(760.0, 150.0, 4000));
+        scene.clutter.push_back(steep_segment(900.0, 600.0, 5500));
         scene.wires.push_back(curve(300.0, 100.0, 420.0, 350.0, 380.0, 650.0, 520.0, 900.0));
         frame[0] = new_frame("cluttered");
         scene.render(frame[0], 0);
@@ -1639,27 +1722,43 @@ module gwe_tb;
 
     // Frame 1 is dropped at its row 1, before the last band of frame 0 closes; frame 3 is dropped at its
     // row 2, while the fit of frame 2 runs. Both drops are newer than those fits.
+    //
+    // A drop in row 2 must stop the stage 2 work of slot 2, which reads rows 0 and 1 from the line store.
+    // Frames 4, 6, 8 and 10 follow such a drop after 40 or 41 idle cycles, so their own rows 0 and 1 are
+    // written while that work would still run, and their first display rows show whether it stopped.
+    // The drop column and the gap take all four parity pairs, since the store's ports alternate by cycle.
     task automatic run_format();
         gwe_scene scene;
-        gwe_frame frame [5];
+        gwe_frame frame [11];
         scene = new(seed);
         scene.wires.push_back(wire_from_top(0));
-        for (int f = 0; f < 5; f++) begin
+        for (int f = 0; f < 11; f++) begin
             frame[f] = new_frame($sformatf("format %0d", f), f == 0 ? 32 : 64);
             scene.render(frame[f], f);
         end
         frame[1].stop_after_row_start = 1;
         frame[3].hole_row = 2;
-        frame[3].hole_col = 100;
+        frame[3].hole_col = 101;
+        frame[4].gap = 41;
         frame[4].hole_row = 600;
         frame[4].hole_col = 500;
-        for (int f = 0; f < 5; f++)
+
+        // row 2 drops and their followers
+        for (int i = 0; i < 3; i++) begin
+            frame[5 + 2 * i].hole_row = 2;
+            frame[5 + 2 * i].hole_col = i == 1 ? 101 : 100;
+            frame[6 + 2 * i].gap      = i == 2 ? 41 : 40;
+            frame[6 + 2 * i].hole_row = 8;
+            frame[6 + 2 * i].hole_col = 300;
+        end
+
+        for (int f = 0; f < 11; f++)
             queue_frame(frame[f]);
         wait_quiet();
         wait_edges(FIT_WAIT);
-        check_status(4'h3, "after three format errors");
-        read_expect(FORMAT_ERRORS, 3);
-        check_core_registers(frame[4]);
+        check_status(4'h3, "after nine format errors");
+        read_expect(FORMAT_ERRORS, 9);
+        check_core_registers(frame[10]);
         finish_run();
     endtask
 
@@ -1692,10 +1791,10 @@ module gwe_tb;
         gwe_scene scene;
         gwe_frame frame [4];
         scene = new(seed);
-        scene.wires.push_back(wire_from_top(0));
+        scene.wires.push_back(short_wire_from_top(0));
         for (int f = 0; f < 4; f++) begin
             frame[f] = new_frame($sformatf("dma late %0d", f));
-            scene.wires[0] = wire_from_top(f);
+            scene.wires[0] = short_wire_from_top(f);
             scene.render(frame[f], f);
         end
         frame[1].late_first = 500;
@@ -1716,6 +1815,8 @@ module gwe_tb;
         check_status(4'h9, "after a background overflow");
         if (!frame[3].restart)
             fail("the frame after an overflow is not a restart frame");
+        for (int f = 0; f < 3; f++)
+            expect_tip_near(frame[f], short_wire_from_top(f));
         $display("BENCH PASS");
         $finish;
     endtask
