@@ -283,7 +283,9 @@ if {[llength $bad]} {
 # SCAN CHAINS
 # A chain runs from scan_in[i] through the scan inputs of its flops to scan_out[i]; port buffers
 # may sit at either end.
-proc follow_buffers {net} {
+# Setup repair may put buffers or inverter pairs between a flop and the next scan input, so the
+# trace walks through both and keeps only loads reached through an even number of inverters.
+proc follow_buffers {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -294,9 +296,14 @@ proc follow_buffers {net} {
         if {[string match sg13g2_buf_* $master]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
-                lappend loads {*}[follow_buffers $out]
+                lappend loads {*}[follow_buffers $out $inverted]
             }
-        } else {
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend loads {*}[follow_buffers $out [expr {!$inverted}]]
+            }
+        } elseif {!$inverted} {
             lappend loads $iterm
         }
     }
