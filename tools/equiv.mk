@@ -9,7 +9,7 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 
 $(EQUIV_DIR)/ref/gwe.v: $(SYNTH_DIR)/files.f $(shell cat $(SYNTH_DIR)/files.f 2>/dev/null)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top gwe $(addprefix --lib ,$(EQUIV_LIBS)) -G ORIENTATIONS=$(ORIENTATIONS) \
+	$(GATESYN) ref --top gwe $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(ORIENTATIONS),-G ORIENTATIONS=$(ORIENTATIONS)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt --threads $(NUM_CORES) \
 		-o $@ $$(cat $(SYNTH_DIR)/files.f) > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
 
