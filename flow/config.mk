@@ -31,6 +31,7 @@ export IO_CONSTRAINTS = $(GWE_FLOW)/io.tcl
 
 # POWER GRID
 export PDN_TCL = $(GWE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(GWE_FLOW)/pdn_trim.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
@@ -46,10 +47,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GWE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(GWE_FLOW)/place_repair.tcl
 export SCAN_CHAINS = 8
 
-# REPAIR
-# The SRAM inputs need hold buffering, and their Liberty figures leave no room below 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.1
-
 # FINISH
 # Decap cells break rule M1.b once routed, so only fill cells are placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# CLOCK TREE TO GDS
+# These settings stand in a file of their own, keyed into the clock tree stage, so that a change
+# there starts the flow again at the tree and not at synthesis.
+include $(GWE_FLOW)/route.mk

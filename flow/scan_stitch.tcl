@@ -139,9 +139,10 @@ while {[llength $sinks] > 8} {
     set next {}
     set number 0
     foreach group [split_groups $sinks 8] {
-        set name "scan_en_tree_${level}_${number}"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # Buffer and net get different names: a SPEF that names both alike loses the net's parasitics
+        # at sign-off.
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_${number}"]
+        set net [odb::dbNet_create $block "scan_en_net_${level}_${number}"]
         [$buffer findITerm X] connect $net
         set x 0
         set y 0

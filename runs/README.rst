@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a short record beside this table. WNS,
 TNS and hold are at the slow corner in ns (hold before the clock tree is
-read at ideal clocks); area is the placed cell and macro area.
+read at ideal clocks, and after routing on extracted wires); area is the
+placed cell and macro area. DRC is the router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,30 @@ read at ideal clocks); area is the placed cell and macro area.
      - 
      - 
      - 2.034
+   * - cts-1
+     - 4e84e17, work tree
+     - clock tree and repair, N = 6
+     - +0.91
+     - 0.0
+     - +0.34
+     - 
+     - 
+     - 
+   * - route-1
+     - 4e84e17, work tree
+     - final report, extracted
+     - +1.09
+     - 0.0
+     - +0.18
+     - 0
+     - 0
+     - 2.071
+   * - route-2
+     - 4e84e17, work tree
+     - GDS
+     - +1.08
+     - 0.0
+     - +0.26
+     - 0
+     - 0
+     - 2.072

@@ -1,0 +1,152 @@
+# SRAMS ON THE REGISTER TREE
+# The tree builder hangs the SRAM clock pins four levels up, about 0.4 ns ahead of the registers,
+# which alone spends most of the 0.6 ns skew budget. Each leaf buffer that drives only SRAMs is
+# moved onto the net that feeds the nearest register leaf of the free-running clock, so that the
+# SRAMs are clocked with the registers around them.
+set block [ord::get_db_block]
+set clock_root [[$block findBTerm clk] getNet]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# A net hangs on the free-running clock when only buffers lie between it and the clock port.
+proc on_free_clock {net root} {
+    while {$net ne $root} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set register_leaves {}
+set sram_leaves {}
+foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+        continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [loads_of $net]
+    set macros 0
+    set registers 0
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr macros
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$macros && $macros == [llength $loads]} {
+        lappend sram_leaves $inst
+    } elseif {$registers && [on_free_clock [[$inst findITerm A] getNet] $clock_root]} {
+        lappend register_leaves $inst
+    }
+}
+
+set moved 0
+foreach leaf $sram_leaves {
+    lassign [centre $leaf] x y
+    set best NULL
+    set best_distance 0
+    foreach candidate $register_leaves {
+        set parent [[$candidate findITerm A] getNet]
+        if {[llength [loads_of $parent]] >= $::env(CTS_CLUSTER_SIZE)} {
+            continue
+        }
+        lassign [centre $candidate] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $parent
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::warn FLW 910 "No register leaf with room was found for [$leaf getName]."
+        continue
+    }
+
+    set input [$leaf findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    incr moved
+
+    # Buffers left with no load are taken out, up the tree.
+    while {$old ne $clock_root && ![llength [loads_of $old]]} {
+        set driver [driver_of $old]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $above
+    }
+}
+utl::report "Moved $moved SRAM clock leaves onto the register tree."
+
+# CONSTRAINTS ON THE TREE
+# The port delays now refer to a register at the tree's mean arrival, at every corner.
+set ::clock_tree_built 1
+source $::env(GWE_SDC_FILE)
+
+# Extraction took up to 0.06 ns of hold slack off the SRAM inputs at the fast corner, against the
+# estimates that the repairs see. Their clock pins get 0.1 ns more hold uncertainty for the repairs
+# here and after global routing; a margin of 0.2 ns on every end instead padded 6,400 scan inputs.
+set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min

@@ -1,0 +1,139 @@
+# INSERTION DELAY AND SKEW OF A PLACED OR ROUTED DEF
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set insertion_limit 3.0
+set skew_limit 0.6
+set output_aim 2.4
+
+# LIBRARIES AND DESIGN
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+    read_liberty -corner slow $sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+read_def $::env(CLOCK_DEF)
+read_sdc $::env(CLOCK_SDC)
+
+# Latencies are read without the OCV derates, so early and late are the same tree at each corner.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef -corner slow $::env(CLOCK_SPEF)
+    read_spef -corner fast $::env(CLOCK_SPEF)
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from the placement"
+}
+
+# SINKS
+# Every register and macro clock pin counts, except those of clock gates, whose outputs are clocks.
+set sinks {}
+set macro_pins 0
+foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $out]} {
+            set gate 1
+        }
+    }
+    if {$gate} {
+        continue
+    }
+    lappend sinks $pin
+    if {[[$cell liberty_cell] name] in $macros} {
+        incr macro_pins
+    }
+}
+if {![llength $sinks]} {
+    puts "FAIL: no register reached by a clock"
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+
+set output_ports [get_ports {bgo_valid bgo_frame_start bgo_frame_tag* bgo_data* bgi_ready dsp_*}]
+set output_registers {}
+foreach cell [get_fanin -to $output_ports -startpoints_only -only_cells] {
+    lappend output_registers [get_full_name $cell]
+}
+
+# LATENCIES
+# The rising edge's arrival at each pin, by corner, from the paths that the timer keeps.
+proc arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} {
+            continue
+        }
+        dict set found $corner [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+    return $found
+}
+
+report_worst_slack -max
+set latencies {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    dict for {corner time} [arrivals $pin] {
+        dict set latencies $corner $name $time
+    }
+}
+
+# REPORT
+puts "Clock latency of $::env(CLOCK_DEF), wires $wires"
+puts [format "%d sinks: %d register and %d macro clock pins" [llength $sinks] [expr {[llength $sinks] - $macro_pins}] $macro_pins]
+puts ""
+puts [format "%-6s %7s %7s %7s %7s %7s %7s" corner sinks min mean max skew outputs]
+set failures {}
+foreach corner {slow fast} {
+    if {![dict exists $latencies $corner] || [dict size [dict get $latencies $corner]] != [llength $sinks]} {
+        lappend failures "$corner: not every sink has a clock arrival"
+        continue
+    }
+    set times [dict get $latencies $corner]
+    set values [dict values $times]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {$high - $low}]
+    set outputs [lmap name $output_registers { dict get $times $name/CLK }]
+    set output_high [tcl::mathfunc::max {*}$outputs]
+    puts [format "%-6s %7d %7.3f %7.3f %7.3f %7.3f %7.3f" $corner [llength $values] $low $mean $high $skew $output_high]
+    if {$high > $insertion_limit} {
+        lappend failures [format "%s: insertion delay %.3f ns over %.1f ns" $corner $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+        lappend failures [format "%s: skew %.3f ns over %.1f ns" $corner $skew $skew_limit]
+    }
+    if {$output_high > $output_aim} {
+        puts [format "note: %s: background and display output registers reach %.3f ns, above the %.1f ns aim" $corner $output_high $output_aim]
+    }
+    set ranked [lsort -real -stride 2 -index 1 $times]
+    puts "  earliest: [join [lmap {name time} [lrange $ranked 0 5] { format "%s %.3f" $name $time }] {, }]"
+    puts "  latest:   [join [lmap {name time} [lrange $ranked end-5 end] { format "%s %.3f" $name $time }] {, }]"
+}
+puts ""
+puts [format "Limits: insertion delay %.1f ns, skew %.1f ns at each corner; output registers aimed at %.1f ns" \
+    $insertion_limit $skew_limit $output_aim]
+foreach failure $failures {
+    puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+puts "CLOCK REPORT PASS"
