@@ -81,3 +81,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 2.072
+   * - route-3
+     - 5ee03c9
+     - GDS, clean copy of the commit
+     - +0.96
+     - 0.0
+     - +0.21
+     - 0
+     - 0
+     - 
