@@ -14,6 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all ci check check-fails early design picture route-picture clock-report clock-report-fails FORCE
+.PHONY: scan-sim scan-sim-fails xcheck xcheck-fails
 all: place
 
 # CI and clean rebuilds start without build/; it is then a plain folder.
@@ -22,6 +23,7 @@ $(shell test -d $(BUILD) || { rm -f $(BUILD); mkdir -p $(BUILD); })
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 # CHECKS
 check: $(PLACED_DEF)
@@ -75,4 +77,67 @@ clock-report-fails: $(CTS_DEF)
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(GWE_BUILD)/clock_broken.log 2>&1
 	grep -E '^(FAIL|CLOCK REPORT)' $(GWE_BUILD)/clock_broken.log
 
-ci: design place equiv early check check-fails
+ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails
+
+# SIMULATION MODELS
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+
+# SCAN SHIFT
+# Every chain is traced in the netlist, and the shift test then expects each scan output to return
+# its scan input delayed by exactly the traced length. The routed netlist runs the same way
+# (SCAN_NETLIST=$(ROUTED_NETLIST)).
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR = $(GWE_BUILD)/scan
+SCAN_STEM = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))
+
+$(SCAN_STEM)_chains.f: $(SCAN_NETLIST) FORCE
+	@mkdir -p $(@D)
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) -o $@
+
+$(SCAN_STEM)_files.f: $(SCAN_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/gwe_scan_tb.sv > $@
+
+scan-sim: $(SCAN_STEM)_files.f $(SCAN_STEM)_chains.f
+	$(call simulate_gates,$^,gwe_scan_tb,$(SCAN_STEM)_shift.log); \
+		status=$$?; tail -12 $(SCAN_STEM)_shift.log; exit $$status
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_STEM)_shift.log
+
+# The check must fail on a copy of the netlist in which two neighbouring flops of chain 3 have their
+# scan inputs swapped: the trace finds a flop off the chains, and the shift test, given the lengths
+# of the intact netlist, finds chain 3 one flop short.
+scan-sim-fails: $(SCAN_STEM)_chains.f
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_STEM)_broken.v --chain 3
+	! python3 tests/scan/scan_chains.py $(SCAN_STEM)_broken.v -o $(SCAN_STEM)_broken_chains.f \
+		> $(SCAN_STEM)_broken_trace.log 2>&1
+	grep '^FAIL' $(SCAN_STEM)_broken_trace.log
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_STEM)_broken.v tests/scan/gwe_scan_tb.sv \
+		> $(SCAN_STEM)_broken_files.f
+	! $(call simulate_gates,$(SCAN_STEM)_broken_files.f $<,gwe_scan_tb,$(SCAN_STEM)_broken_shift.log)
+	grep -m 1 'chain 3: shift' $(SCAN_STEM)_broken_shift.log
+	grep 'SCAN SHIFT FAIL' $(SCAN_STEM)_broken_shift.log
+
+# RESET CHECK
+# The RTL starts with every register and memory word unknown, and no control output may be
+# unknown from the first cycle after both resets.
+XCHECK_DIR = $(GWE_BUILD)/xcheck
+
+$(XCHECK_DIR)/files.f: $(SYNTH_DIR)/files.f
+	@mkdir -p $(@D)
+	@{ cat $<; printf '%s\n' $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv tests/xcheck/gwe_xcheck_tb.sv; } > $@
+
+xcheck: $(XCHECK_DIR)/files.f
+	$(call simulate,$<,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck.log); \
+		status=$$?; tail -15 $(XCHECK_DIR)/xcheck.log; exit $$status
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# The check must fail on a copy of the tracker whose tip_valid register has lost its reset.
+xcheck-fails: $(XCHECK_DIR)/files.f
+	@mkdir -p $(XCHECK_DIR)/broken
+	sed "0,/^ *tip_valid *<= 1'b0;/{//d}" rtl/gwe_tracker.sv > $(XCHECK_DIR)/broken/gwe_tracker.sv
+	@! cmp -s rtl/gwe_tracker.sv $(XCHECK_DIR)/broken/gwe_tracker.sv || { echo "the broken copy is unchanged"; exit 1; }
+	sed 's#^rtl/gwe_tracker.sv$$#$(XCHECK_DIR)/broken/gwe_tracker.sv#' $< > $(XCHECK_DIR)/broken/files.f
+	! $(call simulate,$(XCHECK_DIR)/broken/files.f,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck_broken.log)
+	grep -E 'tip_valid is|XCHECK FAIL' $(XCHECK_DIR)/xcheck_broken.log

@@ -431,3 +431,151 @@ The mutant ``column_phase[2]`` stuck at 0 in ``column_phase <= 11'd1023``
 of the scale combination survived the first check only because its proof
 ran out of time. The comparison depends on bit 10 alone, and the second
 check proved it equivalent.
+
+Own checks
+----------
+
+Two short checks of our own cover what the sign-off command does not: a
+shift through every scan chain of the netlist, and a four-state run of the
+RTL in which no control output may be unknown after the resets. Both run
+in the simulator in a few seconds and are part of ``make ci``. Each has a
+second target that runs the same check on a broken copy and passes only
+when the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - broken copy (``-fails`` target)
+   * - ``make scan-sim``
+     - shift through the eight chains of the placed netlist
+     - scan inputs of two neighbouring flops of chain 3 swapped
+   * - ``make xcheck``
+     - control outputs of the RTL known from the first cycle after reset
+     - reset of ``tip_valid`` removed from the tracker
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/scan_chains.py`` traces each chain in the netlist, from
+``scan_in[i]`` through the ``SCD`` pins to ``scan_out[i]``, and passes over
+buffers, delay cells and inverters on the way. It fails where a net reaches
+no scan input or more than one, and where a scan flop lies on no chain. The
+lengths it finds are handed to the testbench ``tests/scan/gwe_scan_tb.sv``.
+
+The testbench holds ``scan_en``, ``rst_n`` and ``s_axi_aresetn`` high and
+every other input low, and shifts at 25 MHz. Each chain gets its own 32-bit
+LFSR sequence for the length of the longest chain plus 256 cycles. Every
+``scan_out[i]`` must return its sequence delayed by exactly the traced
+length, inverted where the trace passed an odd number of inverters, and an
+unknown bit counts as a difference. The netlist runs with the kit's cell
+and SRAM models, with their specify blocks off.
+
+The flops behind the clock gates, and after routing behind the clock tree,
+see their clock a few delta cycles after the flops that feed them. We add
+no delay to the models, because the simulator still shifts them correctly.
+A lost bit would show as a chain one flop short.
+
+The check takes ``build/gwe/placed.v`` so that it needs only ``make
+place``. The routed netlist runs with ``SCAN_NETLIST=build/gwe/final.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - scan flops
+     - chain lengths
+     - cycles
+     - result
+   * - placed
+     - 10,538
+     - 1,318 (chains 3 and 7), 1,317 (the others)
+     - 1,574
+     - pass
+
+In the broken copy the trace finds 10,537 of 10,538 flops on the chains,
+and the testbench, given the lengths of the intact netlist, sees chain 3
+one flop short (128 of 257 bits differ).
+
+Reset check
+~~~~~~~~~~~
+
+The testbench ``tests/xcheck/gwe_xcheck_tb.sv`` runs the RTL of
+``design.json`` with the kit's SRAM models (``FUNCTIONAL``) and the clock
+gate model ``tb/models/sg13g2_slgcp_1.sv``. Every register and memory word
+starts unknown. The run fails if no control output is unknown before the
+first edge, because the check would then show nothing.
+
+Both resets are held for their minimum length together. ``axi_phase`` is
+high in the cycles that end on odd edges, ``rst_n`` is low on edges 0 to 3
+and ``s_axi_aresetn`` on the AXI edges 1 and 3, and both rise after edge 3.
+From the next cycle on, the outputs below are sampled on every falling edge
+for one frame and its gap (1,128,112 cycles):
+
+* ``bgi_ready``, ``bgo_valid``, ``bgo_frame_start``
+* ``dsp_valid``, ``dsp_frame_start``, ``dsp_line_end``
+* ``tip_valid``, ``tip_irq``
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+  ``s_axi_rvalid``
+* ``s_axi_bresp`` and ``s_axi_rresp`` while their valid is high. Their
+  registers have no reset, and AXI leaves them open otherwise.
+
+The data buses, ``tip_x``, ``tip_y``, ``tip_frame``, ``bgo_frame_tag`` and
+``scan_out`` are not checked.
+
+The traffic starts in the first cycle after the resets:
+
+* one frame of random pixels with 64 cycles of blanking
+* a background stream whose first word carries the flag and tag 0, and
+  ``bgo_ready`` low in one cycle of 256 at random
+* AXI accesses at the start, in mid-frame and after the fit: reads of
+  ``ID``, ``STATUS``, ``TIP_RESULT``, ``CANDIDATE0`` and an unmapped
+  address (SLVERR), writes of ``THRESHOLD`` and ``IRQ_ENABLE``, and a write
+  and a read of ``THRESHOLD`` taken on one AXI edge. ``STATUS.tip_done``
+  must be set after the gap, so the fit is known to have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - cycles high
+     - cycles unknown
+   * - ``bgi_ready``
+     - 1,128,110
+     - 0
+   * - ``bgo_valid``
+     - 1,052,680
+     - 0
+   * - ``dsp_valid``
+     - 1,048,576
+     - 0
+   * - ``dsp_line_end``
+     - 1,024
+     - 0
+   * - ``bgo_frame_start``, ``dsp_frame_start``
+     - 1
+     - 0
+   * - ``tip_valid``
+     - 0
+     - 0
+   * - ``tip_irq``
+     - 4,954
+     - 0
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``
+     - 18
+     - 0
+   * - ``s_axi_arready``, ``s_axi_rvalid``
+     - 44
+     - 0
+
+In the broken copy ``tip_valid`` is unknown from edge 3 until the fit
+writes it, 1,123,156 cycles later.
+
+Not covered here:
+
+* Scan capture, and shift timing. The shift runs at zero delay.
+* A valid fit. The random frame gives none, so ``tip_valid`` is checked
+  only at 0.
+* Each reset alone and a reset in mid-traffic, which the testbench's
+  ``resets`` run covers.
