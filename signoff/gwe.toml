@@ -28,3 +28,8 @@ reason = "the flops become scan flops after the floorplan and are stitched into 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word on a word address, and the byte lanes of a write come from s_axi_wstrb, so the two low address bits select nothing"
