@@ -211,7 +211,8 @@ be outstanding at a time. ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2).
 
 * A write to an unmapped or read-only address, or a read of an unmapped
   address, returns SLVERR and changes nothing; a read returns 0 then.
-* ``wstrb`` selects the bytes written.
+* ``wstrb`` selects the bytes written. Registers sit on word addresses and
+  the two low address bits are ignored.
 * A read of the candidate window while ``rst_n`` is low returns SLVERR and 0.
 
 Registers
