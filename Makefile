@@ -141,3 +141,10 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	sed 's#^rtl/gwe_tracker.sv$$#$(XCHECK_DIR)/broken/gwe_tracker.sv#' $< > $(XCHECK_DIR)/broken/files.f
 	! $(call simulate,$(XCHECK_DIR)/broken/files.f,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck_broken.log)
 	grep -E 'tip_valid is|XCHECK FAIL' $(XCHECK_DIR)/xcheck_broken.log
+
+# SIGN-OFF
+# The whole sign-off command on the routed layout, after the project's own checks of it.
+.PHONY: signoff
+signoff: $(GDS)
+	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
+	signoff run signoff/gwe.toml -j $(shell nproc) --out $(BUILD)/signoff/gwe

@@ -90,3 +90,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - signoff-1
+     - 5ee03c9
+     - whole sign-off run on route-3
+     - +0.92
+     - 
+     - +0.045
+     - 0
+     - 0
+     - 

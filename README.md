@@ -16,11 +16,12 @@ alignment lines below them, the candidate banks on the south edge, and the
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, testbench,
-constraints and the flow to GDS are in place, and the routed layout meets
-setup and hold at both corners with the flow's own timing; the full
-sign-off run (DRC, LVS, IR drop, power, gate-level simulation) has not
-passed yet. Figures come from commit 5ee03c9 (runs place-3 and route-3 in
+The design is **not signed off**. The first whole run of the sign-off
+command on the routed layout (signoff-1) passed 28 checks, among them
+slack, DRC, LVS, IR drop and gate-level simulation, and failed two:
+structure (two unread AXI address bits, now listed with their reason and
+passing) and record (no recorded figures yet). Both stand in
+`signoff/pending` until the next whole run. Figures come from commit 5ee03c9 (runs place-3 and route-3 in
 `runs/`) unless a row names another run.
 
 | target | limit | measured | run |
@@ -35,7 +36,9 @@ passed yet. Figures come from commit 5ee03c9 (runs place-3 and route-3 in
 | outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out (not frozen) | place-3 |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
 | router DRC and antennas | none | 0 and 0 | route-3 |
-| static IR drop | 3% | not run | |
+| static IR drop | 3% | 0.13% with the grid fed at every strap (edge-fed estimate 1.5%) | signoff-1 |
+| DRC and LVS (kit decks) | clean | clean | signoff-1 |
+| power | | 87.6 mW on the workload | signoff-1 |
 | ECO disturbance | 2% | not run | |
 
 What is closed:
@@ -50,13 +53,18 @@ What is closed:
   placement with setup repair, equivalence of the placed netlist with the
   RTL, the early sign-off check and the floorplan check;
 * clock tree, routing and GDS with clean router DRC and antenna checks, and
-  the clock tree within its insertion and skew limits at both corners.
+  the clock tree within its insertion and skew limits at both corners;
+* the scan shift simulation through all eight chains and the four-state
+  reset check, both in CI.
+
+`make signoff` rebuilds the routed layout, runs the project's own checks on
+it and then the whole sign-off command.
 
 What is open is listed in `signoff/pending` and in `runs/`: the cell count
 is about 10,000 over the plan's estimate (the tracker), the outline is not
-frozen, coverage is not yet part of CI, and the kit's DRC and LVS, IR drop,
-power and gate-level simulation in a full sign-off run, the scan shift and
-four-state simulations, and the ECO remain.
+frozen, coverage is not yet part of CI, the ECO outputs are not yet timed
+against the ECO budgets, IR drop with the chip's real feed points has not
+been run, and the ECO itself remains.
 
 ## Building
 
