@@ -20,7 +20,7 @@ The design is **not signed off**. The first whole run of the sign-off
 command on the routed layout (signoff-1) passed 28 checks, among them
 slack, DRC, LVS, IR drop and gate-level simulation, and failed two:
 structure (two unread AXI address bits, now listed with their reason and
-passing) and record (no recorded figures yet). Both stand in
+passing) and record (no recorded figures yet), which stands in
 `signoff/pending` until the next whole run. Figures come from commit 5ee03c9 (runs place-3 and route-3 in
 `runs/`) unless a row names another run.
 
