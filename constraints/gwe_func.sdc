@@ -36,14 +36,25 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 3.5 [get_ports pix_*]
 set_input_delay {*}$outside -min 0.0 [get_ports pix_*]
 
+# REVISION
+# The I/O ECO moves both background buses to the east edge, and the chip then leaves less of the
+# cycle to the background and display ports.
+if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) eq "eco"} {
+    set background_budget 4.7
+    set display_budget 4.3
+} else {
+    set background_budget 3.9
+    set display_budget 3.5
+}
+
 # BACKGROUND IN AND OUT
-set_input_delay {*}$outside -max 3.9 [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
+set_input_delay {*}$outside -max $background_budget [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
-set_output_delay {*}$outside -max 3.9 [get_ports {bgi_ready bgo_valid bgo_frame_start bgo_frame_tag* bgo_data*}]
+set_output_delay {*}$outside -max $background_budget [get_ports {bgi_ready bgo_valid bgo_frame_start bgo_frame_tag* bgo_data*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bgi_ready bgo_valid bgo_frame_start bgo_frame_tag* bgo_data*}]
 
 # DISPLAY OUT
-set_output_delay {*}$outside -max 3.5 [get_ports dsp_*]
+set_output_delay {*}$outside -max $display_budget [get_ports dsp_*]
 set_output_delay {*}$outside -min 0.0 [get_ports dsp_*]
 
 # TIP RESULT
