@@ -31,20 +31,24 @@ check: $(PLACED_DEF)
 		2>&1 | tee $(GWE_BUILD)/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(GWE_BUILD)/check_floorplan.log
 
-# The check must fail on a copy of the placed design with one macro turned to R180.
+# The check must fail on a copy of the placed design with one macro turned to R180 and a die one
+# row taller than the frozen outline.
 check-fails: $(PLACED_DEF)
-	sed -E 's/^( *- [^ ]*u_align[^ ]* RM_[^ ]* \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS) ;/\1 S ;/' $(PLACED_DEF) > $(GWE_BUILD)/broken.def
+	sed -E -e 's/^( *- [^ ]*u_align[^ ]* RM_[^ ]* \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS) ;/\1 S ;/' \
+		-e 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( \1 $$((\2 + 3780)) ) ;"/e' \
+		$(PLACED_DEF) > $(GWE_BUILD)/broken.def
 	@! cmp -s $(PLACED_DEF) $(GWE_BUILD)/broken.def || { echo "the broken copy is unchanged"; exit 1; }
 	! CHECK_DEF=$(GWE_BUILD)/broken.def openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 		> $(GWE_BUILD)/check_broken.log 2>&1
 	grep '^FAIL: macro placement' $(GWE_BUILD)/check_broken.log
+	grep '^FAIL: die is' $(GWE_BUILD)/check_broken.log
 
 early: $(PLACED_DEF)
 	signoff run signoff/gwe.toml -j $(NUM_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/gwe.early
 
 # The mutants repeat the bench runs many times, so they get every core the machine has.
 design:
-	signoff run signoff/gwe.toml -j $(shell nproc) --only lock,design,bench,mutants
+	signoff run signoff/gwe.toml -j $(shell nproc) --only lock,design,bench,mutants,coverage
 
 # LAYOUT PICTURE
 picture: $(PLACED_DEF)

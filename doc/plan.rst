@@ -651,18 +651,21 @@ near 2.4 ns, before it is frozen.
 Floorplan
 ---------
 
-The outline is sized from the synthesized netlist at RTL freeze and is
-recomputed by the floorplan script on every run until then. The figures
-below are those of run place-2 (N = 6).
+The outline was fixed at RTL freeze from the synthesized netlist of the
+frozen RTL (N = 6, run place-3). The floorplan script now takes it as it
+stands and only reports the utilization inside it.
 
-* Cells 0.783 mm2 and macros 1.019 mm2 give 1.802 mm2. At 52% this needs
-  3.465 mm2 of core outside the keep-out, and the keep-out takes
+* Cells 0.803 mm2 and macros 1.019 mm2 give 1.821 mm2. At 52% this needs
+  3.502 mm2 of core outside the keep-out, and the keep-out takes
   (180 - 10.08) x (180 - 11.34) um = 0.029 mm2 of the core, so the core
-  needs 3.494 mm2.
-* A 3:2 core of that area is 1,526 um high. Rounded up to whole rows
-  (3.78 um) and sites (0.48 um) it is 2,291.04 x 1,527.12 um, and with a
-  margin of 21 sites and 3 rows on each side the die is
-  2,311.20 x 1,549.80 um, at 51.9% utilization.
+  needs 3.531 mm2.
+* A 3:2 core of that area is 1,534.3 um high. Rounded up to whole rows
+  (406 of 3.78 um) and sites (4,796 of 0.48 um) it is
+  2,302.08 x 1,534.68 um, and with a margin of 21 sites and 3 rows on each
+  side the die is 2,322.24 x 1,557.36 um, at 52.0% utilization.
+* Scan flops, the scan enable tree and port buffers bring the placed
+  design to 58.0% of the same area (place-3), and the clock tree, hold
+  buffers and timing repair to 59.4% once routed (route-3).
 * The 180 x 180 um keep-out at the north-east corner of the die has a hard
   placement blockage and a routing obstruction on every layer, the grid's
   included. No pin of ours lies on its edges.

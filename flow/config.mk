@@ -25,7 +25,11 @@ export CORNERS = slow fast
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(GWE_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(GWE_FLOW)/tracks.tcl
+# The outline is frozen. It was derived from the synthesized area at 52% utilization of the core
+# less the keep-out; the plan gives the derivation.
 export FLOORPLAN_UTILIZATION = 0.52
+export DIE_AREA = 0 0 2322.24 1557.36
+export CORE_AREA = 10.08 11.34 2312.16 1546.02
 export POST_FLOORPLAN_TCL = $(GWE_FLOW)/scan.tcl
 export IO_CONSTRAINTS = $(GWE_FLOW)/io.tcl
 

@@ -23,30 +23,22 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at the planned utilization over its area less the keep-out,
-# is 3:2 with the long side east-west, and is rounded up to whole sites and rows.
-set utilization $::env(FLOORPLAN_UTILIZATION)
+# The outline was fixed at RTL freeze from the synthesized area (see the plan), so the script only
+# reports the utilization that the netlist gives inside it.
 set keepout 180.0
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set keepout_in_core [expr {($keepout - $margin_x) * ($keepout - $margin_y)}]
-set core_needed [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
-set core_height [expr {ceil(sqrt($core_needed / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_area $::env(DIE_AREA)
+set core_area $::env(CORE_AREA)
+lassign $die_area die_x1 die_y1 die_width die_height
+lassign $core_area core_x1 core_y1 core_x2 core_y2
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+set keepout_in_core [expr {($keepout - ($die_width - $core_x2)) * ($keepout - ($die_height - $core_y2))}]
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
 
 utl::report [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $core_utilization}]]
 
-set die_area [list 0 0 $die_width $die_height]
-set core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
-
-# The flow initializes the floorplan once more after this script, from these two variables.
-set ::env(DIE_AREA) $die_area
-set ::env(CORE_AREA) $core_area
 
 # place_macro needs the tracks; the flow makes them again after its own initialization.
 source $::env(MAKE_TRACKS)

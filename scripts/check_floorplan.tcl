@@ -126,6 +126,15 @@ if {$utilization < $utilization_target - 0.005 || $utilization > $utilization_ta
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um less the keep-out)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_width $core_height]
 }
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [um $value]}]
+    set frozen [lmap value [dict get $settings $name] {format %.2f $value}]
+    if {$placed ne $frozen} {
+        fail "[string tolower [string map {_AREA ""} $name]] is $placed, not the frozen $frozen"
+    } else {
+        pass "[string tolower [string map {_AREA ""} $name]] is the frozen $frozen"
+    }
+}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.5) > 0.01} {
     fail [format "core aspect %.3f is not 3:2" $aspect]
