@@ -146,9 +146,18 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	! $(call simulate,$(XCHECK_DIR)/broken/files.f,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck_broken.log)
 	grep -E 'tip_valid is|XCHECK FAIL' $(XCHECK_DIR)/xcheck_broken.log
 
+# SUPPLY FEED POINTS
+# The ends of the TopMetal2 straps at the die's edges, where the chip joins them, for the IR drop
+# check. The file is committed, so that the sign-off configuration reads without a layout.
+.PHONY: power-sources
+power-sources: $(ROUTED_DEF)
+	SOURCES_DEF=$(ROUTED_DEF) SOURCES_TOML=signoff/gwe_sources.toml \
+		openroad -no_init -exit scripts/power_sources.tcl > $(GWE_BUILD)/power_sources.log 2>&1; \
+		status=$$?; tail -3 $(GWE_BUILD)/power_sources.log; exit $$status
+
 # SIGN-OFF
 # The whole sign-off command on the routed layout, after the project's own checks of it.
 .PHONY: signoff
-signoff: $(GDS)
+signoff: $(GDS) power-sources
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/gwe.toml -j $(shell nproc) --out $(BUILD)/signoff/gwe

@@ -1,4 +1,4 @@
-include = "signoff/gwe.limits.toml"
+include = ["signoff/gwe.limits.toml", "signoff/gwe_sources.toml"]
 design = "design.json"
 
 [files]
