@@ -640,13 +640,17 @@ macro clock pins. The clock enters at the south edge below the vertical
 channel, and the trunk runs up the channel, so no clock wire crosses a
 macro row.
 
-The ECO tightens the background budget to 4.7 ns with the tree frozen. A
-background output register then has 8.695 - 0.26 - 4.7 = 3.735 ns from the
-clock pin to the port, and 3.0 ns of insertion delay with 5% OCV leaves only
-0.585 ns for its clock-to-output delay, the output buffer and up to 250 um
-of wire. The base tree is therefore also timed against the ECO budgets, and
-the insertion delay at the background and display output registers is held
-near 2.4 ns, before it is frozen.
+The ECO tightens the background budget to 4.7 ns and the display budget
+to 4.3 ns with the tree frozen. Port budgets count from the mean clock
+arrival at the registers, so the insertion delay itself does not reduce
+them. A background output register has 8.695 - 0.26 - 4.7 = 3.735 ns from
+its clock edge to the port, less any lateness of its own clock against the
+mean, for its clock-to-output delay, buffers and wire. We timed the base
+layout against the ECO budgets before freezing the tree (run eco-outputs):
+every background and display output keeps at least 2.9 ns of slack at the
+slow corner with the pins where the base puts them, and the ``bgo_ready``
+input 1.15 ns. The move to the east edge has that margin for its wire and
+buffers.
 
 Floorplan
 ---------

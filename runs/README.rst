@@ -99,3 +99,21 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - eco-outputs
+     - 57804bd
+     - STA of the routed base at slow with the ECO budgets
+     - +0.96
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+   * - ir-edge
+     - 57804bd
+     - sign-off IR check, feeds at the strap ends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
