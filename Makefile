@@ -158,6 +158,9 @@ power-sources: $(ROUTED_DEF)
 # SIGN-OFF
 # The whole sign-off command on the routed layout, after the project's own checks of it.
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_FLAGS ?=
 signoff: $(GDS) power-sources
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
-	signoff run signoff/gwe.toml -j $(shell nproc) --out $(BUILD)/signoff/gwe
+	signoff run signoff/gwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe
