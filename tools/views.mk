@@ -1,0 +1,66 @@
+# Hand-off views of each routed revision, written by laypnr from the revision's database.
+# The base comes from the frozen flow; the I/O ECO is a flow variant of its own, with its exported
+# files in $(ECO_BUILD).
+ECO_RESULTS = $(PNR_DIR)/results/ihp-sg13g2/gwe/eco
+VIEWS_DB_base = $(PNR_RESULTS)/6_final.odb
+VIEWS_DB_eco = $(ECO_RESULTS)/6_final.odb
+VIEWS_SPEF_base = $(ROUTED_SPEF)
+VIEWS_SPEF_eco = $(ECO_BUILD)/final.spef
+
+PNR_LIBS_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+
+$(addprefix $(VIEWS_DIR)/base/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(ROUTED_SPEF)
+$(addprefix $(VIEWS_DIR)/eco/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(VIEWS_DB_eco) $(VIEWS_SPEF_eco)
+
+# $(1): corner, $(2): its libraries, $(3): revision, $(4): 1 where the session also writes the
+# abstract, netlist and constraints
+define write_views
+	@mkdir -p $(VIEWS_DIR)/$(3) $(VIEWS_DIR)/logs
+	GWE_REVISION=$(3) VIEWS_CORNER=$(1) VIEWS_LIBS="$(2)" VIEWS_ABSTRACT=$(4) VIEWS_DIR=$(VIEWS_DIR)/$(3) \
+	VIEWS_DB=$(VIEWS_DB_$(3)) VIEWS_SPEF=$(VIEWS_SPEF_$(3)) VIEWS_SDC=$(VIEWS_SDC) \
+		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl \
+		> $(VIEWS_DIR)/logs/$(3)_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(3)_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/%/gwe_slow.lib $(VIEWS_DIR)/%/gwe.lef $(VIEWS_DIR)/%/gwe.v $(VIEWS_DIR)/%/gwe.sdc $(VIEWS_DIR)/%/gwe.spef: \
+		scripts/write_views.tcl $(VIEWS_SDC)
+	$(call write_views,slow,$(PNR_LIBS_SLOW),$*,1)
+
+$(VIEWS_DIR)/%/gwe_typ.lib: scripts/write_views.tcl $(VIEWS_SDC)
+	$(call write_views,typ,$(PNR_LIBS_TYP),$*,0)
+
+$(VIEWS_DIR)/%/gwe_fast.lib: scripts/write_views.tcl $(VIEWS_SDC)
+	$(call write_views,fast,$(PNR_LIBS_FAST),$*,0)
+
+# CHECK
+VIEWS_LIBERTY = gwe_slow.lib gwe_typ.lib gwe_fast.lib
+define check_views
+VIEWS_DESIGN=gwe VIEWS_LEF=$(1)/gwe.lef VIEWS_NETLIST=$(1)/gwe.v VIEWS_LIBERTY="$(2)" \
+		$(LAYPNR) -exit -no_splash scripts/check_views.tcl > $(3) 2>&1
+endef
+
+$(VIEWS_DIR)/logs/%_check.log: $(addprefix $(VIEWS_DIR)/%/,$(VIEWS_LIBERTY) gwe.lef gwe.v) scripts/check_views.tcl
+	@mkdir -p $(@D)
+	$(call check_views,$(VIEWS_DIR)/$*,$(addprefix $(VIEWS_DIR)/$*/,$(VIEWS_LIBERTY)),$@.new) \
+		|| { grep -E '^(FAIL|VIEWS CHECK)' $@.new; exit 1; }
+	@grep -E '^(gwe_|VIEWS CHECK)' $@.new
+	@mv $@.new $@
+
+# The check must fail on a copy of the slow model that has lost the pin tip_irq.
+.PHONY: views-check-fails
+views-check-fails: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_LIBERTY) gwe.lef gwe.v)
+	@mkdir -p $(VIEWS_DIR)/broken
+	sed '/^    pin("tip_irq") {/,/^    }/d' $(VIEWS_DIR)/base/gwe_slow.lib > $(VIEWS_DIR)/broken/gwe_slow.lib
+	@! cmp -s $(VIEWS_DIR)/base/gwe_slow.lib $(VIEWS_DIR)/broken/gwe_slow.lib || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call check_views,$(VIEWS_DIR)/base,$(VIEWS_DIR)/broken/gwe_slow.lib,$(VIEWS_DIR)/broken/check.log)
+	grep '^FAIL: gwe_slow lacks tip_irq' $(VIEWS_DIR)/broken/check.log
+	grep '^VIEWS CHECK FAIL' $(VIEWS_DIR)/broken/check.log
+
+# PIN ORDER
+$(VIEWS_DIR)/%/gwe_pins.csv: scripts/pin_order.tcl
+	@mkdir -p $(@D) $(VIEWS_DIR)/logs
+	PINS_DB=$(VIEWS_DB_$*) PINS_CSV=$@ PINS_COMMAND="make $(if $(filter base,$*),,$*-)pin-order" \
+		$(LAYPNR) -exit -no_splash scripts/pin_order.tcl > $(VIEWS_DIR)/logs/$*_pin_order.log 2>&1; \
+		status=$$?; tail -2 $(VIEWS_DIR)/logs/$*_pin_order.log; exit $$status
