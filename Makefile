@@ -164,3 +164,39 @@ SIGNOFF_FLAGS ?=
 signoff: $(GDS) power-sources
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
 	signoff run signoff/gwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe
+
+# HAND-OFF VIEWS
+# Each revision's views are written from its own routed database into build/views/REVISION. The
+# I/O ECO's exported layout lies in a build folder of its own.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_SDC = $(VIEWS_DIR)/gwe_views_input.sdc
+ECO_BUILD = $(BUILD)/gwe_eco
+VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv
+
+# The views are written without set_driving_cell, because the model writer would add the clock
+# port's driver to every arc.
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "set_driving_cell is left in $@"; rm $@; exit 1; }
+
+include tools/views.mk
+
+$(VIEWS_DIR)/base/gwe.gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/eco/gwe.gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views eco-views pin-order eco-pin-order
+views: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/base_check.log
+eco-views: $(addprefix $(VIEWS_DIR)/eco/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/eco_check.log
+
+# The pin order for the top is committed for each revision.
+pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
+	cp $< doc/pins_base.csv
+
+eco-pin-order: $(VIEWS_DIR)/eco/gwe_pins.csv
+	cp $< doc/pins_eco.csv
