@@ -32,35 +32,69 @@ if {$::env(VIEWS_ABSTRACT)} {
     # ABSTRACT
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-    # The abstract writer counts the keep-out's own obstructions as occupied, so it closes every
-    # layer over the whole die. The layers are closed again around the keep-out, and the outline
-    # (OVERLAP) leaves it out, so that the chip can place its monitor there.
-    set die [$block getDieArea]
-    set x1 [$die xMin]
-    set y1 [$die yMin]
-    set x2 [$die xMax]
-    set y2 [$die yMax]
-    set keepout [lindex [$block getObstructions] 0]
-    if {$keepout eq ""} {
-        set pieces [list [list $x1 $y1 $x2 $y2]]
-    } else {
-        set box [$keepout getBBox]
-        set kx1 [$box xMin]
-        set ky1 [$box yMin]
-        set kx2 [$box xMax]
-        set ky2 [$box yMax]
+    # The abstract writer closes every layer in use over the whole die, the keep-out included,
+    # because it counts the keep-out's own obstructions as occupied. Each layer is closed again
+    # around the keep-out, and the outline (OVERLAP) leaves it out, so that the chip can place its
+    # monitor there. The grid layers are closed only over the grid, which ends 10 um inside the
+    # die, so that the chip's supply can reach the ends of the TopMetal2 straps.
+    set grid_layers {TopMetal1 TopMetal2}
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$keepout ne "" && $corners ne $keepout} {
+            utl::error FLW 921 "An obstruction other than the keep-out lies on [[$box getTechLayer] getName]."
+        }
+        set keepout $corners
+    }
+
+    proc around_keepout {area keepout} {
+        if {$keepout eq ""} {
+            return [list $area]
+        }
+        lassign $area x1 y1 x2 y2
+        lassign $keepout kx1 ky1 kx2 ky2
+        set kx1 [expr {max($kx1, $x1)}]
+        set ky1 [expr {max($ky1, $y1)}]
+        set kx2 [expr {min($kx2, $x2)}]
+        set ky2 [expr {min($ky2, $y2)}]
+        if {$kx1 >= $kx2 || $ky1 >= $ky2} {
+            return [list $area]
+        }
         set pieces {}
-        foreach piece [list [list $x1 $y1 $x2 $ky1] [list $x1 $ky2 $x2 $y2] [list $x1 $ky1 $kx1 $ky2] [list $kx2 $ky1 $x2 $ky2]] {
+        foreach piece [list [list $x1 $y1 $x2 $ky1] [list $x1 $ky2 $x2 $y2] \
+                [list $x1 $ky1 $kx1 $ky2] [list $kx2 $ky1 $x2 $ky2]] {
             lassign $piece a b c d
             if {$c > $a && $d > $b} {
                 lappend pieces $piece
             }
         }
+        return $pieces
     }
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box xMin] != $kx1 || [$box yMin] != $ky1 || [$box xMax] != $kx2 || [$box yMax] != $ky2} {
-            utl::error FLW 921 "An obstruction other than the keep-out lies on [[$box getTechLayer] getName]."
+
+    set die [$block getDieArea]
+    set extent [dict create OVERLAP [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {$layer ni $grid_layers} {
+                    continue
+                }
+                if {[dict exists $extent $layer]} {
+                    lassign [dict get $extent $layer] x1 y1 x2 y2
+                    set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+                }
+                dict set extent $layer $corners
+            }
         }
     }
 
@@ -72,8 +106,12 @@ if {$::env(VIEWS_ABSTRACT)} {
     }
     set obstructions "\n  OBS\n"
     foreach layer [concat OVERLAP [lsort -unique [regexp -all -inline -- {(?:Metal|TopMetal)\d} $body]]] {
+        set area [dict get $extent OVERLAP]
+        if {[dict exists $extent $layer]} {
+            set area [dict get $extent $layer]
+        }
         append obstructions "    LAYER $layer ;\n"
-        foreach piece $pieces {
+        foreach piece [around_keepout $area $keepout] {
             append obstructions "     RECT  [join [lmap value $piece {ord::dbu_to_microns $value}]] ;\n"
         }
     }
