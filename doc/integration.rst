@@ -1,0 +1,365 @@
+GWE integration notes
+=====================
+
+GWE is one flat block in IHP SG13G2, the level ``gwe`` with top module
+``gwe``. Its die is 2,322.24 x 1,557.36 um and holds 13 single-port SRAMs
+and about 42,000 cells. It runs on one clock at 115 MHz and needs one supply
+pair. These notes tell the chip team how to place, supply, clock and time it.
+The ports and registers are specified in the GWE interface specification, and
+the floorplan and budgets are derived in the GWE specification (Floorplan,
+Budgets).
+
+The block is flat. It has no hardened partition inside, so flat timing
+across a hierarchy does not apply within it, and its IR drop figure is that
+of a single level. At the chip it is one partition, timed either through its
+models or flat from its netlist and SPEF.
+
+Revisions
+---------
+
+GWE ships in two revisions, because the move of the chip's frame-store DMA
+and display controller still awaits the chip's floorplan approval. The I/O
+ECO is a script on the routed base database. It moves the background pins,
+sizes, buffers and moves data cells only, leaves the clock tree exactly as it
+is, adds no flop, and is proved equivalent to the base netlist. At most 2% of
+the instances may be added or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - I/O ECO
+   * - ``bgi_`` and ``bgo_`` pins
+     - north edge, x = 1,959.36 to 2,132.16 um, just west of the keep-out
+     - east edge, below the keep-out
+   * - background budget (in and out)
+     - 3.9 ns
+     - 4.7 ns
+   * - display budget
+     - 3.5 ns
+     - 4.3 ns
+   * - other pins and budgets
+     - as listed below
+     - unchanged
+   * - clock tree
+     - run route-3
+     - the base tree, frozen
+   * - views
+     - ``make views``, into ``build/views/base``
+     - ``make eco-views``, into ``build/views/eco``
+   * - pin order
+     - ``doc/pins_base.csv``
+     - ``doc/pins_eco.csv``
+
+One constraints file serves both revisions. With ``GWE_REVISION=eco`` in the
+environment it applies the ECO's budgets, and otherwise the base's.
+
+Views
+-----
+
+Each revision's views are written from its own routed database, and each
+timing model in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``gwe.gds``
+     - layout with the SRAMs merged in
+   * - ``gwe.lef``
+     - abstract: outline, signal pins, supply straps and obstructions
+   * - ``gwe.v``
+     - routed netlist, flat, without supply connections and fill cells
+   * - ``gwe.spef``
+     - parasitics extracted by the flow after routing
+   * - ``gwe.sdc``
+     - function-mode constraints as read behind the clock tree at the slow
+       corner, without driving cells (port delays refer to a register at the
+       mean clock arrival)
+   * - ``gwe_slow.lib``, ``gwe_typ.lib``, ``gwe_fast.lib``
+     - timing models (cell ``gwe``) at 1.08 V and 125 C, 1.20 V and 25 C,
+       1.32 V and -40 C (SRAMs -55 C)
+   * - ``gwe_pins.csv``
+     - pin order, the same as the committed file
+
+``make views`` builds the base's views and ``make eco-views`` the ECO's. The
+ECO's views need its routed database and its exported SPEF and GDS in
+``build/gwe_eco``, and make stops without them. Both targets end with a check
+that reads every model back and compares its pins with the abstract and the
+netlist. ``make views-check-fails`` shows that the check fails on a copy of
+the slow model that has lost ``tip_irq``.
+
+The constraints for the views are the function-mode SDC without its
+``set_driving_cell`` line. The model writer would otherwise add the clock
+port's driver to every arc, which at the top would read hold better than it
+is. The models are written one corner a session, because with several
+corners loaded the fast model takes the slow corner's clock-to-output and
+hides hold misses at the top.
+
+Base views, from ``make views`` on the route-3 layout (rebuilt at commit
+27880a6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - pins
+     - setup and hold arcs
+     - clock-to-output arcs
+     - check
+   * - ``gwe_slow``
+     - 249
+     - 115 and 115
+     - 258
+     - pass
+   * - ``gwe_typ``
+     - 249
+     - 115 and 115
+     - 258
+     - pass
+   * - ``gwe_fast``
+     - 249
+     - 115 and 115
+     - 258
+     - pass
+
+Note the following about the models:
+
+* They hold arcs, not exceptions. The AXI4-Lite ports have two core cycles
+  (multicycle setup 2, hold 1), and the chip's constraints must give them
+  that, as ``gwe.sdc`` does.
+* ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no load and no arc.
+  Registers sit on word addresses, and the byte lanes come from
+  ``s_axi_wstrb``.
+* ``scan_en`` is free in them, so they carry the scan paths too.
+* One extraction serves all three corners, whereas sign-off extracts with
+  maximum RC at the slow corner and minimum RC at the fast one. Figures taken
+  from the models, and every figure of the typical corner, are estimates.
+* The shift mode has no model. Its constraints are the shift-mode SDC of the
+  repository (40 ns, every port 10.0 ns).
+
+The abstract closes Metal1 to Metal5 over the whole die except the
+keep-out, and TopMetal1 and TopMetal2 over the grid only, which ends about
+10 um inside the die. Its OVERLAP outline leaves out the keep-out.
+
+Pins
+----
+
+Every signal pin lies on the die's edge, and none on the edges of the
+keep-out. The pin order lists one row a pin with its name, direction, edge,
+the centre in um, its layer and its interface. Rows run south to north along
+the west and east edges and west to east along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (base)
+     - pins
+     - layer
+     - span (um)
+     - pitch (um)
+   * - west
+     - 19, pixel in
+     - Metal3
+     - y = 1,092.00 to 1,160.04
+     - 3.78
+   * - north
+     - 46, background in and out
+     - Metal2
+     - x = 1,959.36 to 2,132.16
+     - 3.84
+   * - south
+     - ``clk`` alone, then 183 others
+     - Metal2
+     - ``clk`` at x = 1,309.44, the rest x = 1,349.76 to 2,048.64
+     - 3.84
+
+Pin shapes are 0.2 x 1.0 um, the long side across the edge. The ECO's pin
+order is written by ``make eco-pin-order`` once its layout exists.
+
+Clock
+-----
+
+``clk`` enters on the south edge at x = 1,309.44 um, below the vertical
+channel between the macro columns. The root buffer sits at the channel, and
+the trunk runs north up the channel, so no clock wire crosses a macro row.
+There is no other clock and no generated clock. The AXI4-Lite clock is not
+taken in (see Resets, phase and scan).
+
+Insertion delay and skew over the 10,551 register and SRAM clock pins, from
+run route-3 with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+     - skew (ns)
+   * - slow
+     - 1.331
+     - 1.435
+     - 1.509
+     - 0.178
+   * - fast
+     - 0.597
+     - 0.637
+     - 0.670
+     - 0.073
+
+The limits are 3.0 ns of insertion delay and 0.6 ns of skew. The ECO leaves
+the tree as it is. The port budgets count from the mean arrival, so the
+chip's registers that talk to GWE should be clocked together with GWE's mean
+register, 1.435 ns after its ``clk`` pin at slow and 0.637 ns at fast. Any
+difference comes out of the budgets.
+
+The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. A much
+sharper clock edge at the pin takes margin from the scan paths inside. With
+an ideal edge the worst hold slack at the fast corner fell from +0.05 to
++0.01 ns (an estimate, from the flow's extraction), so the chip's clock
+driver should give an edge at the pin no sharper than that cell does.
+
+Port budgets
+------------
+
+A budget is the delay that the chip may spend outside the block, counted
+from the mean clock arrival at GWE's registers. Every port also has a
+minimum external delay of 0 ns. Sign-off assumed ``sg13g2_buf_4`` drivers
+and 20 fF loads, 0.26 ns of setup and 50 ps of hold uncertainty, and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - base (ns)
+     - I/O ECO (ns)
+   * - pixel in
+     - ``pix_*``
+     - 3.5 in
+     - 3.5 in
+   * - background inputs
+     - ``bgi_valid``, ``bgi_frame_start``, ``bgi_frame_tag``, ``bgi_data``,
+       ``bgo_ready``
+     - 3.9 in
+     - 4.7 in
+   * - background outputs
+     - ``bgo_valid``, ``bgo_frame_start``, ``bgo_frame_tag``, ``bgo_data``,
+       ``bgi_ready``
+     - 3.9 out
+     - 4.7 out
+   * - display out
+     - ``dsp_*``
+     - 3.5 out
+     - 4.3 out
+   * - tip result
+     - ``tip_*``
+     - 4.3 out
+     - 4.3 out
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - 8.7, over two core cycles
+     - 8.7, over two core cycles
+   * - control, reset and scan
+     - ``rst_n``, ``axi_phase``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - 3.5
+     - 3.5
+
+In shift mode (40 ns) every port has 10.0 ns. Note that ``s_axi_aresetn``
+is an AXI input and takes the AXI budget. ``bgo_ready`` drives the load
+enable of the background output's skid buffer, so under the ECO budget its
+wire from the east edge is the tightest port path (1.15 ns of slack at the
+slow corner with the base pins, run eco-outputs).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+is joined to ``VDD`` inside the block. The supply pins are TopMetal2 straps
+that run east-west, 4 um wide, with ``VDD`` and ``VSS`` alternating every
+75 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centres (y, um)
+     - feed points
+   * - ``VDD``
+     - 10
+     - 116.34 to 1,466.34, every 150
+     - 19
+   * - ``VSS``
+     - 11
+     - 41.34 to 1,541.34, every 150
+     - 20
+
+The straps run from x = 10.08 to 2,312.16 um. The three that the keep-out
+cuts (``VDD`` at 1,466.34, ``VSS`` at 1,391.34 and 1,541.34) end at
+x = 2,140.24 um. Below them lie TopMetal1 straps running north-south, the
+Metal1 rails, and Metal5 straps across each macro row to the SRAMs' Metal4
+supply pins.
+
+The chip must join every strap at its ends on the west and east edges, and
+the cut straps at their west end. With the supply fed only there, the static
+IR drop was 0.63% on ``VDD`` and 0.60% on ``VSS`` (run ir-edge, at the
+workload's 87.6 mW). The drops of the chip's grid and ours add. We count the
+3% limit for their sum, which leaves the chip 2.37% on ``VDD`` and 2.40% on
+``VSS`` up to the ends of the straps.
+
+Keep-out
+--------
+
+The 180 x 180 um keep-out at the north-east corner (x = 2,142.24 to
+2,322.24 um, y = 1,377.36 to 1,557.36 um) belongs to the chip's process
+monitor and thermal sensor. It holds no cell, wire, grid shape or pin of
+ours. The abstract leaves it open on every layer. Every signal layer is
+closed over the rest of the block, so the chip's wires to the monitor and
+sensor must come in from the north or the east. Under the ECO the background
+pins lie on the east edge directly below it.
+
+Resets, phase and scan
+----------------------
+
+Both resets are active low and synchronous to ``clk``, and each is captured
+in a register inside before it is used. The chip drives them from registers
+on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - minimum length
+   * - ``rst_n``
+     - 4 core cycles
+   * - ``s_axi_aresetn``
+     - 2 AXI cycles (4 core cycles), sampled on AXI edges
+
+What each reset clears and keeps is given in the GWE specification (Resets).
+No port accepts a transfer while the logic behind it is in reset.
+
+The chip's AXI4-Lite clock runs at half the core rate and is not taken in.
+``axi_phase`` gives its phase instead. It must be 1 in every second core
+cycle, and the core edge that ends such a cycle must be an AXI clock edge
+(GWE specification, Clocking and modes). The chip drives it from a register
+on ``clk`` in step with its AXI clock divider.
+
+There are eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, of
+1,317 or 1,318 flops each (GWE verification, Scan shift). The SRAMs are not
+in the chains. Shift runs on ``clk`` at up to 25 MHz with ``scan_en`` at 1
+and both resets held at 1. In function mode ``scan_en`` must be 0. The clock
+gates take ``scan_en`` as their test enable.
+
+What was run
+------------
+
+* ``make views``, ``make views-check-fails`` and ``make pin-order`` on the
+  base layout of route-3, rebuilt at commit 27880a6.
+* Not run: ``make eco-views`` and ``make eco-pin-order``, because the ECO's
+  routed layout was not in the same checkout. The models were not compared
+  with flat timing of the netlist at a top, and the abstract was not placed
+  or routed in a top.
