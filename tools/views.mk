@@ -1,7 +1,7 @@
 # Hand-off views of each routed revision, written by laypnr from the revision's database.
 # The base comes from the frozen flow; the I/O ECO is a flow variant of its own, with its exported
 # files in $(ECO_BUILD).
-ECO_RESULTS = $(PNR_DIR)/results/ihp-sg13g2/gwe/eco
+ECO_RESULTS ?= $(PNR_DIR)/results/ihp-sg13g2/gwe/eco
 VIEWS_DB_base = $(PNR_RESULTS)/6_final.odb
 VIEWS_DB_eco = $(ECO_RESULTS)/6_final.odb
 VIEWS_SPEF_base = $(ROUTED_SPEF)
