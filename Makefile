@@ -170,7 +170,7 @@ signoff: $(GDS) power-sources
 # I/O ECO's exported layout lies in a build folder of its own.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_SDC = $(VIEWS_DIR)/gwe_views_input.sdc
-ECO_BUILD = $(BUILD)/gwe_eco
+ECO_BUILD ?= $(BUILD)/gwe_eco
 VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv
 
 # The views are written without set_driving_cell, because the model writer would add the clock
