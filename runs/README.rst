@@ -117,3 +117,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 
      - 
+   * - views-base
+     - 27880a6
+     - hand-off views of the routed base, constraints without driving cells
+     - +0.96
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
