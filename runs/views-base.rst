@@ -7,8 +7,8 @@ session took about 3 s.
 
 The first abstract closed every layer over the whole die, the keep-out
 included. The abstract writer counts the keep-out's own obstructions as
-occupied, and with its default growth of shapes in place of whole layers it
-still closed the keep-out on Metal1 to Metal3. The chip could then have
+occupied, and with its default growth of shapes in place of whole layers its
+obstructions still reached into the keep-out on every layer. The chip could then have
 placed nothing in the corner that belongs to it. The view script now writes
 the obstructions itself, and the abstract that follows is the one in the
 views.
