@@ -74,7 +74,11 @@ synthesis, the flow through placement, the equivalence proof, the early
 sign-off check and the floorplan check. `make place` stops after placement,
 `make gds` goes on to the routed layout and its GDS, `make clock-report`
 measures the clock tree, and `make picture` and `make route-picture` draw
-the layout.
+the layout. `make views` and `make eco-views` write the hand-off views of the
+base and the I/O ECO (GDS, abstract, netlist, SPEF, constraints and timing
+models at three corners) into `build/views/`, and `make pin-order` and
+`make eco-pin-order` the pin order for the top. The GWE integration notes
+describe them.
 
 The project needs the installed sign-off command `signoff`, the kit in
 `$PDK_ROOT` and the stock flow in `$FLOW_HOME`. The synthesis, layout,
