@@ -6,7 +6,7 @@ pin shape of VDD and VSS, which is the command's default. That puts an
 ideal supply along the full length of every strap and read 0.13%. The chip
 can reach the straps only where they meet the die's west and east edges,
 so we gave the sign-off command those points as power sources: both ends of
-each strap, and only the west end of the four straps that the keep-out cuts
+each strap, and only the west end of the three straps that the keep-out cuts
 short. ``make power-sources`` writes them from the routed DEF.
 
 ``signoff run signoff/gwe.toml --only ir -j 4`` on the routed base
