@@ -126,3 +126,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 
      - 
+   * - signoff-2
+     - 27880a6
+     - whole sign-off run on the rebuilt route-3 layout, recorded
+     - +0.92
+     - 
+     - +0.045
+     - 0
+     - 0
+     - 
