@@ -365,6 +365,24 @@ Not covered
   ``axi_edge_only`` in ``gwe_axi_slave`` and ``request_when_idle`` in
   ``gwe_tracker_solve`` fire before the first reset has acted.
 
+Coverage
+~~~~~~~~
+
+The sign-off command measures line and branch coverage over the bench runs
+on the RTL. It runs in CI since the RTL freeze. In signoff-2 (commit
+27880a6) 2,061 of 2,085 lines (98.85%) and 886 of 902 branches (98.23%)
+were covered, against the specification's 90%. No code is excluded. The 16
+branches that no run reaches fall into three groups:
+
+* saturation and clamping that the bench's frames never reach: the divider's
+  overflow and quotient limits, the corridor's column and edge limits, the
+  12-bit clamp of the best value, the temporal filter's underflow and the
+  normalization shift of small sums;
+* the adding branch of the low part of the steering products, which the
+  constants select at elaboration and no constant of N = 6 takes;
+* a replaced background word that is also the first of its frame, and an
+  empty corridor whose low edge lies above its high edge.
+
 Mutants
 ~~~~~~~
 

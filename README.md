@@ -16,61 +16,75 @@ alignment lines below them, the candidate banks on the south edge, and the
 
 ## Status
 
-The design is **not signed off**. The first whole run of the sign-off
-command on the routed layout (signoff-1) passed 28 checks, among them
-slack, DRC, LVS, IR drop and gate-level simulation, and failed two:
-structure (two unread AXI address bits, now listed with their reason and
-passing) and record (no recorded figures yet), which stands in
-`signoff/pending` until the next whole run. Figures come from commit 5ee03c9 (runs place-3 and route-3 in
-`runs/`) unless a row names another run.
+The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
+1,557.36 um, 52.0% of the core less the keep-out, derived in the GWE
+specification (Floorplan). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+The base revision is **not yet signed off**. Its whole sign-off run
+signoff-2 (commit 27880a6) passed all 29 checks that judge the design and
+failed only the record check, because a pending row had gone stale. The
+figures that it recorded are committed, and the next whole run compares
+against them. The I/O ECO has not been run through sign-off. Figures come
+from commit 27880a6 (runs route-3, signoff-2 and ir-edge in `runs/`) unless a
+row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner | 8.695 ns | routed WNS +0.96 ns, TNS 0 (placed: +1.01 ns, -0.99 ns before setup repair) | route-3, place-3 |
+| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-2, route-3 |
 | setup, fast corner | met | routed WNS +3.46 ns | route-3 |
-| hold, slow and fast | met | routed +0.21 ns slow, +0.05 ns fast | route-3 |
-| throughput | 110 Mpixel/s | 111.11 Mpixel/s | bench workload |
+| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-2, route-3 |
+| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-2, bench workload |
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
-| cells | about 32,000 | 42,001 synthesized at 6 orientations | place-3 |
-| outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out (not frozen) | place-3 |
+| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-2 |
+| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-2 |
+| outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out, frozen | place-3 |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
-| router DRC and antennas | none | 0 and 0 | route-3 |
-| static IR drop | 3% | 0.13% with the grid fed at every strap (edge-fed estimate 1.5%) | signoff-1 |
-| DRC and LVS (kit decks) | clean | clean | signoff-1 |
-| power | | 87.6 mW on the workload | signoff-1 |
+| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-2, ir-edge |
+| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-2 |
+| coverage | 90% | lines 98.85%, branches 98.23% | signoff-2 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20 | signoff-2 |
+| power | | 87.6 mW on the workload | signoff-2 |
+| ECO port budgets | background 4.7, display 4.3 ns | not run | |
 | ECO disturbance | 2% | not run | |
 
 What is closed:
 
-* the specification (`doc/plan.rst`), interface (`doc/interface.rst`),
-  review table (`doc/design_review.rst`) and unit notes
-  (`doc/microarchitecture.rst`);
+* the specification, the interface specification, the review table and
+  the unit notes in `doc/`;
 * a bit-exact reference model and a self-checking testbench of eleven runs,
-  all passing on the RTL in the sign-off bench check, which catch 27 of 30
-  general and 19 of 20 control mutants (bars 26 and 14);
+  all passing on the RTL and on both netlists, whose mutant and coverage
+  figures are above;
 * synthesis, floorplan, power grid, scan swap and stitch (eight chains),
   placement with setup repair, equivalence of the placed netlist with the
   RTL, the early sign-off check and the floorplan check;
 * clock tree, routing and GDS with clean router DRC and antenna checks, and
   the clock tree within its insertion and skew limits at both corners;
 * the scan shift simulation through all eight chains and the four-state
-  reset check, both in CI.
+  reset check, in CI on the placed netlist and in `make signoff` on the
+  routed one;
+* every check of the sign-off command on the base layout (signoff-2);
+* the hand-off views of the base and its pin order (`doc/pins_base.csv`).
+
+The block is flat, a single level, so flat timing across a hierarchy does
+not apply and the IR-drop limit is not shared out between levels.
+
+What is open stands in `signoff/pending`: the cell count is about 10,000
+over the requirements' estimate (the tracker), and the specification's cell
+limit is twice that estimate. The I/O ECO, its sign-off, views and pin
+order remain.
 
 `make signoff` rebuilds the routed layout, runs the project's own checks on
-it and then the whole sign-off command.
-
-What is open is listed in `signoff/pending` and in `runs/`: the cell count
-is about 10,000 over the plan's estimate (the tracker), the outline is not
-frozen, coverage is not yet part of CI, the ECO outputs are not yet timed
-against the ECO budgets, IR drop with the chip's real feed points has not
-been run, and the ECO itself remains.
+it (clock report, scan shift of the routed netlist, reset check) and then
+the whole sign-off command.
 
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-It runs the sign-off command's lock, design, bench and mutant checks,
-synthesis, the flow through placement, the equivalence proof, the early
+It runs the sign-off command's lock, design, bench, mutant and coverage checks,
+synthesis, the flow through placement, the equivalence proof, the scan shift
+simulation of the placed netlist, the four-state reset check, the early
 sign-off check and the floorplan check. `make place` stops after placement,
 `make gds` goes on to the routed layout and its GDS, `make clock-report`
 measures the clock tree, and `make picture` and `make route-picture` draw
