@@ -442,6 +442,11 @@ in the simulator in a few seconds and are part of ``make ci``. Each has a
 second target that runs the same check on a broken copy and passes only
 when the check fails.
 
+GWE is one flat block, a single level with no hardened partition below it.
+There is no hierarchy to time across, so a flat timing run across levels
+does not apply, and the sign-off command's timing of the block covers every
+path.
+
 .. list-table::
    :header-rows: 1
 
