@@ -389,48 +389,168 @@ cases for them were added, and five of those now fail a run:
    * - the core-reset term of the window SLVERR stuck at 0
      - axi: the candidate read met by ``rst_n`` never gets a response
 
+The RTL changed after that, so the draw moved by a few mutants. The
+figures below come from the mutant check of the whole sign-off run on
+commit 27880a6.
+
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught before
-     - caught after
+     - caught
+     - proved equivalent by the command
+     - set aside by the command
      - needed
    * - all modules
-     - 25 of 30
      - 27 of 30
+     - 0
+     - 0
      - 26
    * - control logic
-     - 18 of 20
      - 19 of 20
+     - 1
+     - 1
      - 14
 
-The RTL changed between the two checks, so the later draw differs in a
-few mutants. Its four survivors cannot be caught by any test:
+Four mutants survived that check. None of them changes what the ports
+show, so no test can catch them. We tried each by hand on commit 27880a6,
+with the mutant applied to a scratch copy of its file and ``rtl/`` left
+unchanged.
 
-* The clock of the clock gate of entry 15 of the background input FIFO
-  inverted. The entry then loads on the falling edge in the middle of the
-  push cycle with the same data, because the FIFO input comes from pin
-  registers. The head is used only while the FIFO is not empty, so the
-  entry is never read in the cycle of its own write. A zero-delay
-  simulation cannot see the half-cycle path, but timing analysis can.
-* Bit 0 stuck at 1 in the window select of the newest row in the line
-  store. It changes only the clamped bottom row of the tail slots, and
-  only when row 1023 lies in macro 4. Every frame starts in an even macro
-  and 1,024 rows later the next one does too, so row 1023 always lies in
-  an odd macro.
-* Bit 9 of the stage 0 frame number inverted. Only the stage 0 stop after
-  a drop reads it, and a stage 0 write that runs on after a drop stores
-  pixels that no frame reads, in the slot where the dropped row would have
-  been written anyway.
-* The load of the tip walk's ``tip_x`` inverted, so it loads in every
-  cycle but the decision. The walk registers hold still from the end of
-  the walk to the decision, so the value taken at the end is the same.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
 
-The mutant ``column_phase[2]`` stuck at 0 in ``column_phase <= 11'd1023``
-of the scale combination survived the first check only because its proof
-ran out of time. The comparison depends on bit 10 alone, and the second
-check proved it equivalent.
+   * - number
+     - mutant
+     - result
+   * - 8
+     - ``column_phase[2]`` stuck at 0 in ``column_phase <= 11'd1023`` of
+       the scale combination
+     - proved equivalent for the whole design by the equivalence proof
+   * - 13
+     - bit 0 stuck at 1 in the ``value[2:0]`` arm of ``macro_back`` for
+       the newest window row (k = 6) of the line store
+     - equivalent by the argument below
+   * - 27
+     - bit 9 of ``base_frame[0]`` inverted where it becomes
+       ``stage_frame[0]``
+     - equivalent by the argument below
+   * - 94
+     - ``state == DECIDE`` inverted in the load of ``tip_x`` in the tip
+       search
+     - proved by a property proof of the tip search, with the tracker's
+       use of the value argued below
+
+The equivalence proof ran as ``tools/equiv.mk`` runs it for the placed
+netlist: the mutated RTL was synthesized with the project's synthesis
+script and proved against the reference of the unchanged RTL (mode
+replace, ``scan_en`` held at 0, and an unknown of the reference, such as a
+read past an array's end, allowed any value). The property proofs ran in SymbiYosys with the
+``abc pdr`` engine, on harnesses that hold the unchanged modules together
+with a shadow of the mutated logic and assert that the two agree wherever
+the design uses the value. Each harness assumes a reset in its first cycle
+and starts from any state. The figures are from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - equivalence, mutant 8
+     - equivalent
+     - 7 s
+   * - equivalence, ``column_phase[10]`` stuck at 0 instead (visible)
+     - no answer (exit 2), so the job fails
+     - 657 s
+   * - equivalence, mutant 94, mode replace
+     - no answer (exit 2), no relation found between the registers
+     - 575 s
+   * - equivalence, mutant 94, mode reset with both resets held 4 cycles
+     - no answer (exit 2)
+     - 684 s
+   * - property, mutant 94, ``gwe_tracker_tip``
+     - proved
+     - 23 s
+   * - property, mutant 94 with the shadow loaded only in ``IDLE``
+     - counterexample found
+     - 622 s
+
+Mutant 8. An 11-bit value is at most 1023 exactly when its bit 10 is
+clear, so the comparison reads no other bit. The proof of the whole design
+confirms it.
+
+Mutant 94. With the mutant, the tip search's ``tip_x`` loads in every
+cycle but ``DECIDE`` and holds in ``DECIDE``. The tracker reads it only in
+the cycle after ``DECIDE``, when ``done`` is high, so it sees the value of
+the last ``LIMIT`` cycle instead of the value of ``DECIDE``. These are equal,
+because ``top_x``, ``bottom_x``, ``band_first`` and ``band_last`` change
+only with ``second_valid``, and the last band's ``second_valid`` comes five
+cycles after row 1023, within the ten ``DRAIN`` cycles. The property proof
+asserts ``tip_x`` equal to the shadow whenever ``done`` is high, and every
+other output of the module is unchanged because ``tip_x`` feeds nothing
+inside it. In ``gwe_tracker`` the value is used only as ``fit_x`` under
+``fit_done && fit_valid``.
+
+Mutant 13. For k = 6 the function is used only when ``distance[6]`` is
+not 0, which happens only in the tail slots, where the newest row is
+clamped to row 1023. The select is then the macro of row 1023, and the
+mutant can change it only when that macro is even. It never is:
+
+* Rows take the six macros in turn. A frame's row 0 goes to
+  ``head_macro``, which is 0 after ``rst_n``, and the start of row 1023 sets
+  it to the macro after that row's.
+* Row 1023 lies 1023 rows, which is 3 modulo 6, after row 0. A frame that
+  starts in macro h therefore ends in h + 3 and leaves h + 4 for the next
+  frame, so ``head_macro`` steps through 0, 4 and 2 and is always even.
+  A dropped frame never reaches row 1023 and leaves it unchanged.
+* ``window_macro`` is set from ``frame_base`` only in slots 2 and 3 of a
+  frame and then steps one macro a slot, through the tail as well. A frame
+  that is dropped has no tail. In tail slot 1024 + i, ``distance[6]`` is
+  1 + i and ``window_macro`` is h + 1024 + i modulo 6, so the select is
+  h + 3, the macro of row 1023, which is odd.
+
+The select and the mask are used only from cycle 4 of a window slot, when
+they come from that slot's own row, so the values left from before a reset
+do not matter.
+
+Mutant 27. Stage 0's frame number is read only by the stage 0 stop after
+a drop. With the mutant, ``base_frame[0]`` takes the inverted bit back
+every cycle, so bit 9 is wrong in every second cycle of a row and the stop
+is missed when the drop falls in such a cycle. The write timer of the
+dropped row then runs on, and the line store writes the last pixels that
+were accepted before the error and are still in its input delay (five at
+most). Every such write is the one that the row would have made at the
+same cycle without the drop, and the original design skips it. Nothing
+reads those words before they are written again:
+
+* The dropped frame's other stages are stopped by the same drop, and it
+  has no tail.
+* The last complete frame before it has finished reading. Row r of the
+  frame that follows it (r from 0 to 5) takes the macro of its row
+  1018 + r, whose last window or raw read is in slot 1024 + r at the
+  latest and so ends (r + 2)P after its row 1023 starts. The following
+  frame can start only 1,024 + 4,096 cycles after that row start, and its
+  rows keep the same P, so its row r comes 5,120 + rP cycles after it at
+  the earliest. With P at most 1,280 the margin is at least 2,560 cycles,
+  and later rows and later frames come later still.
+* The next frame starts at the same ``head_macro`` and reads only rows that
+  it has written in an earlier slot. A row whose own write is cut short
+  belongs to a dropped frame whose reads are stopped.
+* Window reads take the odd cycles of a slot and writes the even ones, and
+  the raw read of the same cycle is of row s - 5, which lies in another
+  macro than row s. So an extra write never meets a read of its macro,
+  which would have written through at the read address.
+
+The macro's output holds during a write without a read, so the extra
+writes are seen only through the stored words.
+
+An earlier draw also left the clock of the clock gate of entry 15 of the
+background input FIFO inverted. The entry then loads on the falling edge
+in the middle of its push cycle with the same data, which a zero-delay
+simulation cannot see and the timing checks cover. The latest draw does
+not contain it.
 
 Own checks
 ----------
