@@ -431,11 +431,11 @@ unchanged.
    * - 13
      - bit 0 stuck at 1 in the ``value[2:0]`` arm of ``macro_back`` for
        the newest window row (k = 6) of the line store
-     - equivalent by the argument below
+     - equivalent by the argument below. The property proof gave no answer
    * - 27
      - bit 9 of ``base_frame[0]`` inverted where it becomes
        ``stage_frame[0]``
-     - equivalent by the argument below
+     - equivalent by the argument below. The property proof gave no answer
    * - 94
      - ``state == DECIDE`` inverted in the load of ``tip_x`` in the tip
        search
@@ -476,6 +476,20 @@ and starts from any state. The figures are from these runs.
    * - property, mutant 94 with the shadow loaded only in ``IDLE``
      - counterexample found
      - 622 s
+   * - property, mutant 13, ``gwe_input`` and ``gwe_front``, select and
+       mask of the newest row in every cycle that uses them
+     - no answer, stopped at the time limit. A bounded check to 40 cycles
+       passed, which reaches no tail
+     - 2,700 s
+   * - property, mutant 27, ``gwe_input`` and ``gwe_front``, extra writes
+       of the line store never read before both designs write the word
+     - no answer, stopped at the time limit. A bounded check to 40 cycles
+       passed
+     - 2,700 s
+   * - bounded, mutant 27, equal write requests asserted instead
+     - fails 6 cycles after a frame start whose first line ends after three
+       pixels, on the extra write described below
+     - 1 s
 
 Mutant 8. An 11-bit value is at most 1023 exactly when its bit 10 is
 clear, so the comparison reads no other bit. The proof of the whole design
