@@ -413,9 +413,9 @@ commit 27880a6.
      - 14
 
 Four mutants survived that check, the same four as in signoff-2. None of
-them changes what the ports show, so no test can catch them. We tried each by hand on commit 27880a6,
-with the mutant applied to a scratch copy of its file and ``rtl/`` left
-unchanged.
+them changes what the ports show, so no test can catch them. We tried each
+by hand on commit 27880a6, with the mutant applied to a scratch copy of
+its file and ``rtl/`` left unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +449,9 @@ replace, ``scan_en`` held at 0, and an unknown of the reference, such as a
 read past an array's end, allowed any value). The property proofs ran in
 SymbiYosys with the ``abc pdr`` engine, on harnesses that hold the
 unchanged modules together with a shadow of the mutated logic and assert
-that the two agree wherever the design uses the value. Each harness assumes a reset in its first cycle
-and starts from any state. The figures are from these runs.
+that the two agree wherever the design uses the value. Each harness
+assumes a reset in its first cycle and starts from any state. The figures
+are from these runs.
 
 .. list-table::
    :header-rows: 1
