@@ -408,32 +408,46 @@ cases for them were added, and five of those now fail a run:
      - axi: the candidate read met by ``rst_n`` never gets a response
 
 The RTL changed after that, so the draw moved by a few mutants. The
-figures below come from the mutant check of the whole sign-off run on
-commit 27880a6.
+figures below come from the mutant checks of the whole sign-off runs
+signoff-2 (commit 27880a6) and signoff-3 (commit c762b5b, same RTL and
+bench).
 
 .. list-table::
    :header-rows: 1
 
    * - draw
+     - run
      - caught
      - proved equivalent by the command
      - set aside by the command
      - needed
    * - all modules
+     - signoff-2
      - 27 of 30
      - 0
      - 0
      - 26
+   * - all modules
+     - signoff-3
+     - 27 of 30
+     - 1 (mutant 8, redrawn as mutant 30)
+     - 0
+     - 26
    * - control logic
+     - both
      - 19 of 20
      - 1
      - 1
      - 14
 
-Four mutants survived that check, the same four as in signoff-2. None of
-them changes what the ports show, so no test can catch them. We tried each
-by hand on commit 27880a6, with the mutant applied to a scratch copy of
-its file and ``rtl/`` left unchanged.
+The command's own proof of mutant 8 ended without an answer in signoff-2
+and proved it in signoff-3, so the later draw replaced it with mutant 30. The survivors are mutants 8, 13, 27 and 94 in signoff-2,
+and 13, 27, 30 and 94 in signoff-3.
+
+None of the five survivors changes what the ports show, so no test can
+catch them. We tried mutants 8, 13, 27 and 94 by hand on commit 27880a6,
+with the mutant applied to a scratch copy of its file and ``rtl/`` left
+unchanged. Mutant 30 is discussed after them.
 
 .. list-table::
    :header-rows: 1
@@ -579,11 +593,13 @@ reads those words before they are written again:
 The macro's output holds during a write without a read, so the extra
 writes are seen only through the stored words.
 
-An earlier draw also left the clock of the clock gate of entry 15 of the
-background input FIFO inverted. The entry then loads on the falling edge
-in the middle of its push cycle with the same data, which a zero-delay
-simulation cannot see and the timing checks cover. The latest draw does
-not contain it.
+Mutant 30 inverts the clock of the clock gate of entry 15 of the
+background input FIFO. The entry then loads on the falling edge in the
+middle of its push cycle with the same data, because the FIFO input comes
+from pin registers. The head is used only while the FIFO is not empty, so
+the entry is never read in the cycle of its own write. A zero-delay
+simulation cannot see the half-cycle path, and timing analysis covers it.
+No proof of it was run.
 
 Own checks
 ----------
