@@ -135,3 +135,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - signoff-3
+     - c762b5b
+     - whole sign-off run, SIGNOFF PASS
+     - +0.92
+     - 
+     - +0.045
+     - 0
+     - 0
+     - 

@@ -21,31 +21,30 @@ The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
 specification (Floorplan). Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The base revision is **not yet signed off**. Its whole sign-off run
-signoff-2 (commit 27880a6) passed all 29 checks that judge the design and
-failed only the record check, because a pending row had gone stale. The
-figures that it recorded are committed, and the next whole run compares
-against them. The I/O ECO has not been run through sign-off. Figures come
-from commit 27880a6 (runs route-3, signoff-2 and ir-edge in `runs/`) unless a
-row names another run.
+The base revision is **signed off**: the whole run signoff-3 of `make
+signoff` on commit c762b5b ended in SIGNOFF PASS, 30 checks passed and none
+open, after the project's own checks of the routed layout passed. The I/O
+ECO revision has not yet been through sign-off. Figures come from commit
+c762b5b (runs signoff-3, signoff-2, route-3 and ir-edge in `runs/`, all on
+the same layout) unless a row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-2, route-3 |
+| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-3, route-3 |
 | setup, fast corner | met | routed WNS +3.46 ns | route-3 |
-| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-2, route-3 |
-| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-2, bench workload |
+| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-3, route-3 |
+| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-3, bench workload |
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
-| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-2 |
-| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-2 |
+| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-3 |
+| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-3 |
 | outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out, frozen | place-3 |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
-| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-2, ir-edge |
-| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-2 |
-| coverage | 90% | lines 98.85%, branches 98.23% | signoff-2 |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20 | signoff-2 |
-| power | | 87.6 mW on the workload | signoff-2 |
+| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-3, ir-edge |
+| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-3 |
+| coverage | 90% | lines 98.85%, branches 98.23% | signoff-3 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | signoff-3 |
+| power | | 87.6 mW on the workload | signoff-3 |
 | ECO port budgets | background 4.7, display 4.3 ns | not run | |
 | ECO disturbance | 2% | not run | |
 
@@ -64,7 +63,7 @@ What is closed:
 * the scan shift simulation through all eight chains and the four-state
   reset check, in CI on the placed netlist and in `make signoff` on the
   routed one;
-* every check of the sign-off command on the base layout (signoff-2);
+* the whole sign-off command on the base layout (signoff-3, SIGNOFF PASS);
 * the hand-off views of the base and its pin order (`doc/pins_base.csv`).
 
 The block is flat, a single level, so flat timing across a hierarchy does
