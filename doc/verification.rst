@@ -370,8 +370,9 @@ Coverage
 
 The sign-off command measures line and branch coverage over the bench runs
 on the RTL. It runs in CI since the RTL freeze. In signoff-2 and signoff-3
-(commits 27880a6 and c762b5b, same RTL and bench) 2,061 of 2,085 lines (98.85%) and 886 of 902 branches (98.23%)
-were covered, against the specification's 90%. No code is excluded. The 16
+(commits 27880a6 and c762b5b, same RTL and bench) 2,061 of 2,085 lines
+(98.85%) and 886 of 902 branches (98.23%) were covered, against the
+specification's 90%. No code is excluded. The 16
 branches that no run reaches fall into three groups:
 
 * saturation and clamping that the bench's frames never reach: the divider's
