@@ -112,12 +112,12 @@ PNR_LIBS_FAST = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-# $(1): database, $(2): wires, $(3): stem of the reports
+# $(1): database, $(2): wires, $(3): stem of the reports, $(4): settings for the constraints
 define pnr_corner_timing
-	TIMING_LIBS="$(PNR_LIBS_SLOW)" TIMING_DB=$(1) TIMING_SDC=$(FUNC_SDC) TIMING_WIRES=$(2) \
+	$(4) TIMING_LIBS="$(PNR_LIBS_SLOW)" TIMING_DB=$(1) TIMING_SDC=$(FUNC_SDC) TIMING_WIRES=$(2) \
 		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/corner_timing.tcl > $(3)_slow.txt 2>&1 \
 		|| { tail -20 $(3)_slow.txt; exit 1; }
-	TIMING_LIBS="$(PNR_LIBS_FAST)" TIMING_DB=$(1) TIMING_SDC=$(FUNC_SDC) TIMING_WIRES=$(2) \
+	$(4) TIMING_LIBS="$(PNR_LIBS_FAST)" TIMING_DB=$(1) TIMING_SDC=$(FUNC_SDC) TIMING_WIRES=$(2) \
 		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/corner_timing.tcl > $(3)_fast.txt 2>&1 \
 		|| { tail -20 $(3)_fast.txt; exit 1; }
 	@for corner in slow fast; do echo "$$corner:"; grep -E '^(worst slack|tns)' $(3)_$$corner.txt; done
