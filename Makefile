@@ -9,6 +9,11 @@ ROUTED_DEF = $(GWE_BUILD)/final.def
 ROUTED_NETLIST = $(GWE_BUILD)/final.v
 ROUTED_SPEF = $(GWE_BUILD)/final.spef
 GDS = $(GWE_BUILD)/final.gds
+ECO_BUILD = $(BUILD)/gwe_eco
+ECO_DEF = $(ECO_BUILD)/final.def
+ECO_NETLIST = $(ECO_BUILD)/final.v
+ECO_SPEF = $(ECO_BUILD)/final.spef
+ECO_GDS = $(ECO_BUILD)/final.gds
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -24,6 +29,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # CHECKS
 check: $(PLACED_DEF)
@@ -80,6 +86,26 @@ clock-report-fails: $(CTS_DEF)
 	! CLOCK_DEF=$(GWE_BUILD)/broken_clock.def CLOCK_SDC=$(FUNC_SDC) \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(GWE_BUILD)/clock_broken.log 2>&1
 	grep -E '^(FAIL|CLOCK REPORT)' $(GWE_BUILD)/clock_broken.log
+
+# I/O ECO
+# The same checks on the ECO's routed layout, with the background pins held to the east edge below
+# the keep-out (CHECK_REVISION=eco), and a run on the base layout that must fail there.
+.PHONY: eco-check eco-check-fails eco-picture
+eco-check: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(ECO_BUILD)/check_floorplan.log
+
+eco-check-fails: $(ROUTED_DEF)
+	@mkdir -p $(ECO_BUILD)
+	! CHECK_DEF=$(ROUTED_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base.log 2>&1
+	grep '^FAIL: pins' $(ECO_BUILD)/check_base.log
+
+eco-picture: $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=640 \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	@echo "picture in $(ECO_BUILD)/final.png"
 
 ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails
 

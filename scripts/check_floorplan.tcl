@@ -1,5 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file $::env(CHECK_DEF)
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "$root/flow/config.mk"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -62,6 +63,27 @@ proc in_keepout {box} {
     return [expr {[$box xMax] > $::keepout_x && [$box yMax] > $::keepout_y}]
 }
 
+# Segments of a routed net, each as its layer and box; a via is given with no layer.
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    $::wire_paths begin $wire
+    while {[$::wire_paths getNextPath $::wire_path]} {
+        while {[$::wire_paths getNextShape $::wire_piece]} {
+            set shape [$::wire_piece cget -shape]
+            set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
 set intruders {}
 foreach inst [$block getInsts] {
     if {[in_keepout [$inst getBBox]]} {
@@ -85,11 +107,11 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [in_keepout $box]} {
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x1 y1 x2 y2
+        if {$x2 > $keepout_x && $y2 > $keepout_y} {
             lappend intruders "wire of [$net getName]"
+            break
         }
     }
 }
@@ -103,8 +125,13 @@ if {[llength $intruders]} {
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# Fill cells of a routed layout are left out of the cell area.
+set fill_masters [expr {[dict exists $settings FILL_CELLS] ? [dict get $settings FILL_CELLS] : {}}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_masters} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -211,10 +238,12 @@ proc side {bterm} {
     if {[$box yMax] >= [$die yMax]} { return north }
     return inside
 }
-set sides {
+# The I/O ECO moves both background buses to the east edge.
+set background [expr {$revision eq "eco" ? "east" : "north"}]
+set sides [subst {
     pix_*         west
-    bgi_*         north
-    bgo_*         north
+    bgi_*         $background
+    bgo_*         $background
     dsp_*         south
     tip_*         south
     s_axi_*       south
@@ -222,7 +251,7 @@ set sides {
     rst_n         south
     axi_phase     south
     scan_*        south
-}
+}]
 set bad {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -247,8 +276,11 @@ foreach bterm [$block getBTerms] {
     if {[string match pix_* $name] && ($y < $band_a_low || $y > $band_a_high)} {
         lappend bad "$name is not at band A"
     }
-    if {[regexp {^bg[io]_} $name] && $x > $keepout_x} {
+    if {[regexp {^bg[io]_} $name] && $revision eq "base" && $x > $keepout_x} {
         lappend bad "$name is not west of the keep-out"
+    }
+    if {[regexp {^bg[io]_} $name] && $revision eq "eco" && $y > $keepout_y} {
+        lappend bad "$name is not below the keep-out"
     }
     if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
         lappend bad "clk is not below the vertical channel"
@@ -264,7 +296,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $bad]} {
     fail "pins: [join [lrange $bad 0 5] {; }]"
 } else {
-    pass "pins on their sides by prefix, pixel pins at band A, clk below the channel"
+    pass "pins on their sides by prefix ($revision revision), pixel pins at band A, clk below the channel"
 }
 
 # SIGNAL ROUTING LAYERS
@@ -273,13 +305,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-                lappend bad [$net getName]
-                break
-            }
+    foreach shape [wire_shapes $net] {
+        set layer [lindex $shape 0]
+        if {$layer ne "" && $layer ni $signal_layers} {
+            lappend bad [$net getName]
+            break
         }
     }
 }
@@ -292,8 +322,12 @@ if {[llength $bad]} {
 # SCAN CHAINS
 # A chain runs from scan_in[i] through the scan inputs of its flops to scan_out[i]; port buffers
 # may sit at either end.
-# Setup repair may put buffers or inverter pairs between a flop and the next scan input, so the
-# trace walks through both and keeps only loads reached through an even number of inverters.
+# Setup repair may put buffers or inverter pairs between a flop and the next scan input, and hold
+# repair delay cells, so the trace walks through all three and keeps only loads reached through an
+# even number of inverters.
+proc is_buffer {master} {
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
 proc follow_buffers {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -302,7 +336,7 @@ proc follow_buffers {net {inverted 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[is_buffer $master]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
                 lappend loads {*}[follow_buffers $out $inverted]
@@ -326,7 +360,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [is_buffer [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL" && [reaches_port $out $port]} {
                 return 1
