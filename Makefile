@@ -89,18 +89,22 @@ clock-report-fails: $(CTS_DEF)
 
 # I/O ECO
 # The same checks on the ECO's routed layout, with the background pins held to the east edge below
-# the keep-out (CHECK_REVISION=eco), and a run on the base layout that must fail there.
+# the keep-out and the ECO's port budgets in the constraints (CHECK_REVISION=eco).
 .PHONY: eco-check eco-check-fails eco-picture
 eco-check: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(ECO_BUILD)/check_floorplan.log
 
-eco-check-fails: $(ROUTED_DEF)
-	@mkdir -p $(ECO_BUILD)
+# The check must fail on the base layout, whose background pins are on the north edge, and on the
+# ECO layout read with the base constraints.
+eco-check-fails: $(ROUTED_DEF) $(ECO_DEF)
 	! CHECK_DEF=$(ROUTED_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base.log 2>&1
 	grep '^FAIL: pins' $(ECO_BUILD)/check_base.log
+	! CHECK_DEF=$(ECO_DEF) CHECK_REVISION=eco \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base_sdc.log 2>&1
+	grep '^FAIL: port budgets' $(ECO_BUILD)/check_base_sdc.log
 
 eco-picture: $(ECO_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=640 \

@@ -494,6 +494,46 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
     pass "every endpoint is constrained"
 }
 
+# PORT BUDGETS
+# The outside delay of every background and display port, as the constraints give it for this
+# revision: 3.9 and 3.5 ns in the base, 4.7 and 4.3 ns after the I/O ECO. The constraints are
+# written out and read back, because the timer has no query for a port's delay.
+if {$revision eq "eco"} {
+    set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3}
+} else {
+    set budgets {bgi_ 3.9 bgo_ 3.9 dsp_ 3.5}
+}
+set written [file tempfile written_name .sdc]
+close $written
+write_sdc $written_name
+set delays [dict create]
+set file [open $written_name]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_(?:input|output)_delay (\S+) .*-max .*\[get_ports \{(.+)\}\]$} $line -> delay port]} {
+        dict set delays $port $delay
+    }
+}
+close $file
+file delete $written_name
+set bad {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach {prefix budget} $budgets {
+        if {[string match ${prefix}* $name]} {
+            if {![dict exists $delays $name]} {
+                lappend bad "$name has no delay"
+            } elseif {abs([dict get $delays $name] - $budget) > 1e-6} {
+                lappend bad "$name has [dict get $delays $name] ns, not $budget"
+            }
+        }
+    }
+}
+if {[llength $bad]} {
+    fail "port budgets: [join [lrange $bad 0 5] {; }]"
+} else {
+    pass "background and display ports have the $revision budgets ([join $budgets { }])"
+}
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1
