@@ -106,6 +106,13 @@ eco-check-fails: $(ROUTED_DEF) $(ECO_DEF)
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base_sdc.log 2>&1
 	grep '^FAIL: port budgets' $(ECO_BUILD)/check_base_sdc.log
 
+# Insertion delay and skew of the frozen tree on the ECO's extracted layout.
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_DEF)
+	CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1; \
+		status=$$?; sed -n '/^Clock latency/,$$p' $(ECO_BUILD)/clock_report.log; exit $$status
+
 eco-picture: $(ECO_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=640 \
 		openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
@@ -191,16 +198,24 @@ power-sources: $(ROUTED_DEF)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_FLAGS ?=
+# The ECO revision follows on its own layout, whatever the base's verdict, and the target fails if
+# either fails.
 signoff: $(GDS) power-sources
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
-	signoff run signoff/gwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe
+	signoff run signoff/gwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe; \
+		status=$$?; $(MAKE) eco-signoff || status=1; exit $$status
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_GDS)
+	$(MAKE) eco-check eco-equiv eco-clock-report
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
+	signoff run signoff/gwe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe_eco
 
 # HAND-OFF VIEWS
 # Each revision's views are written from its own routed database into build/views/REVISION. The
 # I/O ECO's exported layout lies in a build folder of its own.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_SDC = $(VIEWS_DIR)/gwe_views_input.sdc
-ECO_BUILD ?= $(BUILD)/gwe_eco
 VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv
 
 # The views are written without set_driving_cell, because the model writer would add the clock
