@@ -712,9 +712,9 @@ pins stay upright, with their pins towards a logic band:
   room on Metal2 and Metal3. Other macro edges get a 4.8 um halo, and
   macros in a row stand 9.6 um apart.
 * Pins: ``pix_`` on the west edge at band A's height, ``bgi_`` and ``bgo_``
-  on the north edge just west of the keep-out, and everything else on the
-  south edge, with ``clk`` below the vertical channel. The register behind
-  each port is held within 40 um of its pin.
+  on the north edge just west of the keep-out (base revision), and
+  everything else on the south edge, with ``clk`` below the vertical
+  channel. The register behind each port is held within 40 um of its pin.
 
 Budgets
 ~~~~~~~
@@ -739,3 +739,70 @@ Budgets
   of the 3% limit; TopMetal1 (2.2 um every 75.6 um) and the Metal1 rails add
   under 0.2 mV. Metal5 straps (2 um every 30 um) cross each macro row over
   the macros' Metal4 supply pins and take an eighth of its Metal5 tracks.
+
+I/O ECO
+-------
+
+The chip moved the frame-store DMA and the display controller after the
+base was signed off. In the ECO revision both background buses leave the
+north edge for the east edge below the keep-out, and the chip leaves less
+of the cycle to them: 4.7 ns outside on ``bgi_`` and ``bgo_`` and 4.3 ns on
+``dsp_``, whose pins stay where they are. Both revisions ship, each with its
+own GDS, sign-off and pin order.
+
+The ECO is a script on the base's routed database. The base's RTL, scripts
+and database are not changed, so ``make`` still builds the base, and the
+ECO runs on top of that build as a flow variant of its own
+(``make eco``, ``make eco-gds``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - centre y (um), south to north
+   * - ``bgi_data[0]`` to ``bgi_data[15]``
+     - east
+     - Metal3
+     - 1,197.42 to 1,254.12
+   * - ``bgi_frame_start``, ``bgi_frame_tag[3:0]``, ``bgi_ready``, ``bgi_valid``
+     - east
+     - Metal3
+     - 1,257.90 to 1,280.58
+   * - ``bgo_data[0]`` to ``bgo_data[15]``
+     - east
+     - Metal3
+     - 1,284.36 to 1,341.06
+   * - ``bgo_frame_start``, ``bgo_frame_tag[3:0]``, ``bgo_ready``, ``bgo_valid``
+     - east
+     - Metal3
+     - 1,344.84 to 1,367.52
+
+* The 46 pins keep the west pins' layer and pitch (Metal3, 3.78 um) and
+  run in dictionary order, so buses start at bit 0. The top pin sits 10 um
+  below the keep-out, which starts at y = 1,377.36 um, so ``bgo_ready``,
+  the input to watch, is the pin nearest its registers.
+* Each moved port gets a new ``sg13g2_buf_4`` at its pin, 6 um inside the
+  core edge. The old port buffer and the port register stay where the base
+  put them, about 400 um away, and the new buffer drives that wire from
+  inside. The chip therefore sees one buffer at each pin, as in the base.
+* Repairs for slew, load, setup and hold run at both corners under the ECO
+  constraints, but only the old and new port buffers and their nets are
+  open to them. Every other cell and net is held, because the repairs
+  would otherwise rework nets that had signed off.
+* The clock tree is frozen. Every clock net and every cell that drives
+  one (buffers and clock gates) is held as well, and no flop is added.
+* Every cell of the base is locked while the new cells are legalized.
+  Only the wires of nets on a moved pin or on a new, resized or moved cell
+  are taken out and routed again.
+
+Disturbance is counted by the sign-off command's frozen check against the
+base's routed DEF: cells added, moved and removed, over the placed cells of
+the ECO layout, with fill cells left out. The limit is 2%. The same check
+holds the ports, the logic (sizes and buffers only), the clock tree, the
+outline, the placement of every base cell, and the shape and order of
+every pin but the moved ones.
+
+The background outputs have 8.695 - 0.26 - 4.7 = 3.735 ns from the clock
+edge to the pin, and the move costs them the new wire and one buffer.
