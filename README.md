@@ -45,8 +45,8 @@ the same layout) unless a row names another run.
 | coverage | 90% | lines 98.85%, branches 98.23% | signoff-3 |
 | mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | signoff-3 |
 | power | | 87.6 mW on the workload | signoff-3 |
-| ECO port budgets | background 4.7, display 4.3 ns | not run | |
-| ECO disturbance | 2% | not run | |
+| ECO port budgets | background 4.7, display 4.3 ns | met: +2.29 ns on `bgi_ready`, +1.05 ns on `bgo_ready`, +3.29 ns on the display at slow | eco-1 |
+| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | eco-1 |
 
 What is closed:
 
@@ -71,12 +71,18 @@ not apply and the IR-drop limit is not shared out between levels.
 
 What is open stands in `signoff/pending`: the cell count is about 10,000
 over the requirements' estimate (the tracker), and the specification's cell
-limit is twice that estimate. The I/O ECO, its sign-off, views and pin
-order remain.
+limit is twice that estimate. The I/O ECO is routed and passed 30 sign-off
+checks in its first whole run (eco-1), with only the record open until a
+recorded run; its views and pin order remain.
 
 `make signoff` rebuilds the routed layout, runs the project's own checks on
 it (clock report, scan shift of the routed netlist, reset check) and then
 the whole sign-off command.
+
+The I/O ECO revision (background buses on the east edge below the
+keep-out, budgets of 4.7 ns and 4.3 ns) is a script on the base's routed
+database, described in the specification's I/O ECO section. `make signoff`
+runs its checks and its own sign-off after the base's.
 
 ## Building
 
@@ -85,8 +91,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
 simulation of the placed netlist, the four-state reset check, the early
 sign-off check and the floorplan check. `make place` stops after placement,
-`make gds` goes on to the routed layout and its GDS, `make clock-report`
-measures the clock tree, and `make picture` and `make route-picture` draw
+`make gds` goes on to the routed layout and its GDS, `make eco-gds` builds
+the I/O ECO on it (`make eco-check` and `make eco-equiv` check it),
+`make clock-report` measures the clock tree, and `make picture` and `make route-picture` draw
 the layout. `make views` and `make eco-views` write the hand-off views of the
 base and the I/O ECO (GDS, abstract, netlist, SPEF, constraints and timing
 models at three corners) into `build/views/`, and `make pin-order` and
