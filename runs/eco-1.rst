@@ -37,7 +37,7 @@ Port timing
 -----------
 
 Worst slack of each port group against the ECO budgets (4.7 ns background,
-4.3 ns display), from one timing session a corner on the flow's extracted
+4.3 ns display), from one timing run a corner on the flow's extracted
 SPEF. The base column is the base layout with the pins still north.
 
 .. list-table::
@@ -77,7 +77,7 @@ SPEF. The base column is the base layout with the pins still north.
 The outputs lose about 0.5 ns to the 400 um wire and the new buffer, and
 gain as much hold. ``bgo_ready`` loses 0.12 ns. The base figures differ from
 run eco-outputs by up to 0.14 ns, since that run timed the routed DEF in
-another timing session.
+another timing run.
 
 Whole design
 ------------
