@@ -145,7 +145,7 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 
    * - eco-1
-     - 6fb4a60
+     - 89caef8
      - GDS of the I/O ECO revision and its whole sign-off run
      - +0.92
      - 0.0

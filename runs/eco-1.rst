@@ -1,7 +1,7 @@
 eco-1: the I/O ECO on the routed base
 =====================================
 
-The scripts, checks and sign-off configuration of commit 6fb4a60 ran on the
+The scripts, checks and sign-off configuration of commit 89caef8 ran on the
 routed base layout of commit 27880a6 (the route-3 layout, built unchanged).
 We ran ``make eco eco-gds NUM_CORES=4``, then ``make eco-check
 eco-check-fails eco-equiv eco-equiv-fails eco-clock-report eco-picture``,
