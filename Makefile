@@ -195,9 +195,10 @@ power-sources: $(ROUTED_DEF)
 # SIGN-OFF
 # The whole sign-off command on the routed layout, after the project's own checks of it.
 .PHONY: signoff
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and ECO_SIGNOFF_FLAGS does so for the ECO alone.
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The ECO revision follows on its own layout, whatever the base's verdict, and the target fails if
 # either fails.
 signoff: $(GDS) power-sources
@@ -209,7 +210,7 @@ signoff: $(GDS) power-sources
 eco-signoff: $(ECO_GDS)
 	$(MAKE) eco-check eco-equiv eco-clock-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
-	signoff run signoff/gwe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe_eco
+	signoff run signoff/gwe_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe_eco
 
 # HAND-OFF VIEWS
 # Each revision's views are written from its own routed database into build/views/REVISION. The
