@@ -176,8 +176,11 @@ the west and east edges and west to east along the north and south edges.
      - ``clk`` at x = 1,309.44, the rest x = 1,349.76 to 2,048.64
      - 3.84
 
-Pin shapes are 0.2 x 1.0 um, the long side across the edge. The ECO's pin
-order is written by ``make eco-pin-order`` once its layout exists.
+Pin shapes are 0.2 x 1.0 um, the long side across the edge. In the ECO
+revision the 46 ``bgi_`` and ``bgo_`` pins lie on the east edge in Metal3
+at a pitch of 3.78 um, from y = 1,197.42 to 1,367.52 um, and every other
+pin stays where the base has it. ``make eco-pin-order`` writes that order
+(``doc/pins_eco.csv``).
 
 Clock
 -----
@@ -359,7 +362,9 @@ What was run
 
 * ``make views``, ``make views-check-fails`` and ``make pin-order`` on the
   base layout of route-3, rebuilt at commit 27880a6.
-* Not run: ``make eco-views`` and ``make eco-pin-order``, because the ECO's
-  routed layout was not in the same checkout. The models were not compared
-  with flat timing of the netlist at a top, and the abstract was not placed
-  or routed in a top.
+* ``make eco-views`` and ``make eco-pin-order`` on the ECO layout of run
+  eco-1, rebuilt at commit 44bc2c0. The check found the same 249 pins in
+  the abstract, the netlist and the three models, with 492 arcs in each
+  model.
+* Not run: the models were not compared with flat timing of the netlist at
+  a top, and the abstract was not placed or routed in a top.
