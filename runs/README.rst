@@ -153,3 +153,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 2.084
+   * - signoff-4
+     - 44bc2c0
+     - make signoff, both revisions SIGNOFF PASS (ECO recorded)
+     - +0.92
+     - 
+     - +0.045
+     - 0
+     - 0
+     - 

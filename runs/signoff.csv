@@ -13,3 +13,18 @@ gwe,setup_slack_ns,0.92208
 gwe,synth_cells,41988
 gwe,timed_endpoints,45277
 gwe,wire_length_um,3.13075e+06
+gwe_eco,bench_mpixels_per_s,111.11
+gwe_eco,cell_area_um2,1.0652e+06
+gwe_eco,core_area_um2,3.53296e+06
+gwe_eco,die_area_um2,3.61656e+06
+gwe_eco,eco_disturbance_pct,0.0868219
+gwe_eco,excepted_endpoints,358
+gwe_eco,exceptions,8
+gwe_eco,hold_slack_ns,0.045236
+gwe_eco,multicycles,3
+gwe_eco,period_ns,8.695
+gwe_eco,power_mw,87.7048
+gwe_eco,setup_slack_ns,0.92208
+gwe_eco,synth_cells,41988
+gwe_eco,timed_endpoints,45277
+gwe_eco,wire_length_um,3.15113e+06

@@ -21,32 +21,33 @@ The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
 specification (Floorplan). Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The base revision is **signed off**: the whole run signoff-3 of `make
-signoff` on commit c762b5b ended in SIGNOFF PASS, 30 checks passed and none
-open, after the project's own checks of the routed layout passed. The I/O
-ECO revision has not yet been through sign-off. Figures come from commit
-c762b5b (runs signoff-3, signoff-2, route-3 and ir-edge in `runs/`, all on
-the same layout) unless a row names another run.
+Both revisions are **signed off**. One run of `make signoff` on commit
+44bc2c0 (signoff-4) ended in SIGNOFF PASS for the base (`gwe`, 30 checks,
+figures compared with the recorded ones) and for the I/O ECO (`gwe_eco`, 30
+checks, figures recorded), and the project's own scripts passed in it. The
+base had passed alone before (signoff-3, commit c762b5b). Figures come from
+commit 44bc2c0 (runs signoff-4, signoff-3, route-3, eco-1 and ir-edge in
+`runs/`, all on the same two layouts) unless a row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-3, route-3 |
+| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-4, route-3 |
 | setup, fast corner | met | routed WNS +3.46 ns | route-3 |
-| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-3, route-3 |
-| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-3, bench workload |
+| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-4, route-3 |
+| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-4, bench workload |
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
-| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-3 |
-| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-3 |
+| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-4 |
+| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-4 |
 | outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out, frozen | place-3 |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
-| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-3, ir-edge |
-| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-3 |
-| coverage | 90% | lines 98.85%, branches 98.23% | signoff-3 |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | signoff-3 |
-| power | | 87.6 mW on the workload | signoff-3 |
-| ECO port budgets | background 4.7, display 4.3 ns | met: +2.29 ns on `bgi_ready`, +1.05 ns on `bgo_ready`, +3.29 ns on the display at slow | eco-1 |
-| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | eco-1 |
+| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-4, ir-edge |
+| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-4 |
+| coverage | 90% | lines 98.85%, branches 98.23% | signoff-4 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | signoff-4 |
+| power | | 87.6 mW on the workload | signoff-4 |
+| ECO port budgets | background 4.7, display 4.3 ns | met: +2.29 ns on `bgi_ready`, +1.05 ns on `bgo_ready`, +3.29 ns on the display at slow; sign-off slack +0.92 ns | eco-1, signoff-4 |
+| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | signoff-4 |
 
 What is closed:
 
@@ -63,17 +64,24 @@ What is closed:
 * the scan shift simulation through all eight chains and the four-state
   reset check, in CI on the placed netlist and in `make signoff` on the
   routed one;
-* the whole sign-off command on the base layout (signoff-3, SIGNOFF PASS);
-* the hand-off views of the base and its pin order (`doc/pins_base.csv`).
+* the whole sign-off command on both layouts (signoff-4, SIGNOFF PASS);
+* the I/O ECO as a script on the routed base: 46 background pins on the
+  east edge below the keep-out, the clock tree held, equivalent to the base
+  netlist;
+* the hand-off views of both revisions and their pin order for the top
+  (`doc/pins_base.csv`, `doc/pins_eco.csv`).
 
 The block is flat, a single level, so flat timing across a hierarchy does
 not apply and the IR-drop limit is not shared out between levels.
 
-What is open stands in `signoff/pending`: the cell count is about 10,000
+What is open stands in `signoff/pending`. The cell count is about 10,000
 over the requirements' estimate (the tracker), and the specification's cell
-limit is twice that estimate. The I/O ECO is routed and passed 30 sign-off
-checks in its first whole run (eco-1), with only the record open until a
-recorded run; its views and pin order remain.
+limit is twice that estimate. The sign-off command holds the ECO's
+background and display ports to the base budgets, because the
+specification's limits name them first. Its slack check times them under
+the ECO constraints, and `make eco-check` holds those constraints to 4.7
+and 4.3 ns. Not run: the kit's density rules, which the configuration does
+not ask for, and flat timing of the views at a top.
 
 `make signoff` rebuilds the routed layout, runs the project's own checks on
 it (clock report, scan shift of the routed netlist, reset check) and then
