@@ -4,6 +4,7 @@ cells = 64000
 
 [limits]
 ir_drop_pct = 3.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -85,3 +86,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 110.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3616000
+max = 3617000
