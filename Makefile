@@ -193,24 +193,38 @@ power-sources: $(ROUTED_DEF)
 		status=$$?; tail -3 $(GWE_BUILD)/power_sources.log; exit $$status
 
 # SIGN-OFF
-# The whole sign-off command on the routed layout, after the project's own checks of it.
-.PHONY: signoff
+# The project's own checks of both routed layouts, then the whole sign-off command on each revision,
+# once with the specification's bars and the pending list and once with the release bars, under
+# which nothing may stay open. The four runs go side by side, each with SIGNOFF_JOBS workers, and
+# the target fails if any own check or run fails.
+.PHONY: signoff own-checks eco-own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and ECO_SIGNOFF_FLAGS does so for the ECO alone.
-SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# The ECO revision follows on its own layout, whatever the base's verdict, and the target fails if
-# either fails.
-signoff: $(GDS) power-sources
-	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
-	signoff run signoff/gwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe; \
-		status=$$?; $(MAKE) eco-signoff || status=1; exit $$status
+SIGNOFF_RUNS = gwe gwe_eco gwe-release gwe_eco-release
+SIGNOFF_ARGS_gwe = signoff/gwe.toml $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_eco = signoff/gwe_eco.toml $(ECO_SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe-release = signoff/gwe.toml --release
+SIGNOFF_ARGS_gwe_eco-release = signoff/gwe_eco.toml --release
 
-.PHONY: eco-signoff
-eco-signoff: $(ECO_GDS)
+own-checks: $(GDS)
+	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
+
+eco-own-checks: $(ECO_GDS)
 	$(MAKE) eco-check eco-equiv eco-clock-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
-	signoff run signoff/gwe_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/gwe_eco
+
+signoff: $(GDS) $(ECO_GDS) power-sources
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_ARGS_$(run)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(run) \
+		> $(BUILD)/signoff/$(run).log 2>&1 & pids="$$pids $$!"; ) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do printf '%-16s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; done; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Each revision's views are written from its own routed database into build/views/REVISION. The
