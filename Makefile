@@ -67,6 +67,43 @@ route-picture: $(ROUTED_DEF)
 		openroad -no_init -exit scripts/layout_picture.tcl > $(GWE_BUILD)/route_picture.log 2>&1
 	@echo "picture in $(GWE_BUILD)/final.png"
 
+# UNIT CELLS
+# Every cell of a netlist is given a unit of the plan's size table, by its name or by the nearest
+# register or macro that it feeds.
+UNIT_DIR = $(BUILD)/units
+UNIT_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+unit_cells = python3 scripts/unit_cells.py $(1) --csv $(2).csv --summary $(2).txt \
+	--table scripts/unit_prefixes.tsv --liberty $(UNIT_LIBERTY)
+
+.PHONY: unit-cells unit-cells-fails
+unit-cells: $(SYNTH_NETLIST) scripts/unit_cells.py scripts/unit_prefixes.tsv
+	@mkdir -p $(UNIT_DIR)
+	$(call unit_cells,$(SYNTH_NETLIST),$(UNIT_DIR)/synth)
+
+$(UNIT_DIR)/base.csv: $(ROUTED_NETLIST) scripts/unit_cells.py scripts/unit_prefixes.tsv
+	@mkdir -p $(@D)
+	$(call unit_cells,$<,$(basename $@)) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
+
+$(UNIT_DIR)/eco.csv: $(ECO_NETLIST) scripts/unit_cells.py scripts/unit_prefixes.tsv
+	@mkdir -p $(@D)
+	$(call unit_cells,$<,$(basename $@)) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
+
+# The attribution must fail on a copy of the netlist whose reset registers sit under a path that no
+# unit owns, and on a copy with one instance written twice.
+unit-cells-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(UNIT_DIR)/broken
+	sed -E 's/^( *sg13g2_[a-z0-9_]+ )\\u_reset\./\1\\u_spare./' $< > $(UNIT_DIR)/broken/path.v
+	@! cmp -s $< $(UNIT_DIR)/broken/path.v || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call unit_cells,$(UNIT_DIR)/broken/path.v,$(UNIT_DIR)/broken/path) > $(UNIT_DIR)/broken/path.log
+	grep '^FAIL: no unit for the path of u_spare' $(UNIT_DIR)/broken/path.log
+	awk '!done && /^ *sg13g2_[a-z0-9_]+ _[0-9]+_ /{grab = 1} grab {block = block $$0 "\n"; if (/\);/) {grab = 0; done = 1}} \
+		/^endmodule/ {printf "%s", block} {print}' $< > $(UNIT_DIR)/broken/count.v
+	@! cmp -s $< $(UNIT_DIR)/broken/count.v || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call unit_cells,$(UNIT_DIR)/broken/count.v,$(UNIT_DIR)/broken/count) > $(UNIT_DIR)/broken/count.log
+	grep '^FAIL: .* instance statements' $(UNIT_DIR)/broken/count.log
+
 # CLOCK TREE
 # Insertion delay and skew at the slow and fast corners, on the extracted routed design.
 clock-report: $(ROUTED_DEF)
