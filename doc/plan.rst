@@ -7,7 +7,7 @@ guidewire as a dark ridge at two scales, fits a cubic spline to the ridge
 once a frame, reports the wire's tip, and sends the display a temporally
 filtered image with the wire drawn darker over it. There is one engine per
 chip. It is one flat block in IHP SG13G2, signed off as the level ``gwe``
-with top module ``gwe``, 13 single-port SRAMs and about 32,000 cells.
+with top module ``gwe``, 13 single-port SRAMs and 41,988 synthesized cells.
 
 Ports and registers are specified in the interface document (GWE interface
 specification). This document gives the stream timing, the arithmetic that
@@ -309,11 +309,112 @@ cell count lies nearest 32,000. The counts below come from that synthesis
 Every count lies above 32,000, so N = 6, the default of the top's
 ``ORIENTATIONS`` parameter. Odd counts lose the 90-degree symmetry of the
 constants and need more distinct multipliers, so N = 7 and N = 9 are larger
-than the even counts beside them. N moves the steering only (about 2,000
-cells a scale at N = 8); the 10,000 cells above the plan's estimate are the
-tracker (about 15,900 cells against 6,000 planned, most of it the 40-bit and
-48-bit register file, the shared multiplier and divider, and the exact
-corridor stepping) and the fixed-offset delay lines of the back end.
+than the even counts beside them. N moves the steering only.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of about 32,000 cells was made unit by unit at N = 8.
+The synthesis of sign-off run signoff-2 (N = 6) has 41,988 cells, and
+``make unit-cells`` (``scripts/unit_cells.py``) gives each of them a unit.
+Registers, clock gates and macros go by their instance path. Every other
+cell goes to the unit of the nearest register, macro or output port that it
+feeds, which places 31,368 cells, 76 of them with nearest loads in two
+units. The tracker's count lies within 1% of the unit's own trial
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate, N = 8
+     - synthesized, N = 6
+     - difference
+   * - frame timer and full-resolution store
+     - 2,000
+     - 5,011
+     - +3,011
+   * - full-resolution filter
+     - 4,500
+     - 4,984
+     - +484
+   * - full-resolution steering
+     - 4,500
+     - 1,443
+     - -3,057
+   * - decimator and half-resolution filter
+     - 3,000
+     - 4,594
+     - +1,594
+   * - half-resolution steering
+     - 2,500
+     - 1,612
+     - -888
+   * - scale alignment
+     - 800
+     - 464
+     - -336
+   * - ridge suppression and corridor
+     - 3,000
+     - 2,048
+     - -952
+   * - tracker
+     - 6,000
+     - 16,004
+     - +10,004
+   * - temporal filter and blend
+     - 2,500
+     - 3,395
+     - +895
+   * - AXI slave and registers
+     - 2,000
+     - 2,345
+     - +345
+   * - clock gates and resets
+     - 200
+     - 78
+     - -122
+   * - SRAM hold buffers and tie cells
+     - 1,500
+     - 10
+     - -1,490
+   * - total
+     - 32,500
+     - 41,988
+     - +9,488
+
+Four units lie more than 30% above their estimates:
+
+* Tracker. Its 3,384 registers include a register file of 1,398: the 22
+  entries of the upper band at 40 bits, the seven right-hand sides at 48
+  bits and the seven coefficients at 26 bits, each entry with its own clock
+  gate and read select. The unit's trial synthesis (GWE microarchitecture
+  notes, Tracker) puts 9,180 cells in the solver with its shared radix-4
+  multiplier and restoring divider, 3,658 in the corridor generator, whose
+  exact forward differences are 56, 50, 42 and 32 bits wide, and 1,854 in
+  the tip search.
+* Frame timer and full-resolution store. The estimate left out the stage
+  timing. The input unit keeps the row and frame number of each of the six
+  stages (397 registers) and the front end holds them again one cycle later
+  (130 registers). The line store has 748 registers, among them the 192
+  read data registers at the six macros, the 112-bit column and a 128-bit
+  pixel delay.
+* Decimator and half-resolution filter. The three basis windows of the 5x5
+  filter hold 290 of its 692 registers, and the half store keeps 128 bits of
+  decimated pixels besides its 64 read data registers.
+* Temporal filter and blend. The fixed port offsets need 701 registers of
+  delay lines for the raw, enhanced and filtered pixels, and the two
+  16-entry background FIFOs hold 608 bits of data.
+
+The steering units come out below their estimates at N = 6. The last row
+has no RTL module of its own: synthesis leaves only the ten shared tie
+cells, and the hold buffers and the tie cells of each pin are added by the
+layout.
+
+The plan is corrected to the synthesized count. No function is cut and
+nothing is added to reach a size. The cell ceiling in the specification's
+limits is 64,000 (size ratio 1.0), twice the first estimate of about
+32,000.
 
 Combining the scales
 ~~~~~~~~~~~~~~~~~~~~
