@@ -641,9 +641,9 @@ Tip and validity
 ~~~~~~~~~~~~~~~~
 
 For each band with a valid candidate (x, r, w, spread), e = x - X(r) with X
-clamped as for the corridor. The band is close when |e| <= TIP.close.
+clamped as for the corridor. The band is close when \|e\| <= TIP.close.
 
-* NCLOSE = number of close bands; RES = sum of w min(|e|, 64);
+* NCLOSE = number of close bands; RES = sum of w min(\|e\|, 64);
   WSUM = sum of w
 * b_first and b_last are the first and last close bands. The wire enters at
   the top if b_first <= 255 - b_last, else at the bottom.
