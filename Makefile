@@ -56,17 +56,6 @@ early: $(PLACED_DEF)
 design:
 	signoff run signoff/gwe.toml -j $(shell nproc) --only lock,design,bench,mutants,coverage
 
-# LAYOUT PICTURE
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(GWE_BUILD)/placed.png PICTURE_WIDTH=640 \
-		openroad -no_init -exit scripts/layout_picture.tcl > $(GWE_BUILD)/picture.log 2>&1
-	@echo "picture in $(GWE_BUILD)/placed.png"
-
-route-picture: $(ROUTED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$(GWE_BUILD)/final.png PICTURE_WIDTH=640 \
-		openroad -no_init -exit scripts/layout_picture.tcl > $(GWE_BUILD)/route_picture.log 2>&1
-	@echo "picture in $(GWE_BUILD)/final.png"
-
 # UNIT CELLS
 # Every cell of a netlist is given a unit of the plan's size table, by its name or by the nearest
 # register or macro that it feeds.
@@ -103,6 +92,23 @@ unit-cells-fails: $(SYNTH_NETLIST)
 	@! cmp -s $< $(UNIT_DIR)/broken/count.v || { echo "the broken copy is unchanged"; exit 1; }
 	! $(call unit_cells,$(UNIT_DIR)/broken/count.v,$(UNIT_DIR)/broken/count) > $(UNIT_DIR)/broken/count.log
 	grep '^FAIL: .* instance statements' $(UNIT_DIR)/broken/count.log
+
+# LAYOUT PICTURE
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(GWE_BUILD)/placed.png PICTURE_WIDTH=640 \
+		openroad -no_init -exit scripts/layout_picture.tcl > $(GWE_BUILD)/picture.log 2>&1
+	@echo "picture in $(GWE_BUILD)/placed.png"
+
+# The routed pictures of both revisions, with the cells coloured by unit, are committed in doc/images.
+PICTURE_PYTHON ?= python3
+PICTURE_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+unit_picture = $(PICTURE_PYTHON) scripts/unit_picture.py --def $(1) --units $(2) --png $(3) --lef $(PICTURE_LEF)
+
+route-picture: $(ROUTED_DEF) $(UNIT_DIR)/base.csv
+	$(call unit_picture,$(ROUTED_DEF),$(UNIT_DIR)/base.csv,doc/images/gwe_routed.png) \
+		--title "GWE base, routed" --mark-pins '^(bgi|bgo)_' --mark-label "background pins"
 
 # CLOCK TREE
 # Insertion delay and skew at the slow and fast corners, on the extracted routed design.
@@ -150,10 +156,10 @@ eco-clock-report: $(ECO_DEF)
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1; \
 		status=$$?; sed -n '/^Clock latency/,$$p' $(ECO_BUILD)/clock_report.log; exit $$status
 
-eco-picture: $(ECO_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_BUILD)/final.png PICTURE_WIDTH=640 \
-		openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
-	@echo "picture in $(ECO_BUILD)/final.png"
+eco-picture: $(ECO_DEF) $(UNIT_DIR)/eco.csv
+	$(call unit_picture,$(ECO_DEF),$(UNIT_DIR)/eco.csv,doc/images/gwe_eco_routed.png) \
+		--title "GWE I/O ECO, routed" --mark-pins '^(bgi|bgo)_' --mark-cells '^eco_port_buffer' \
+		--mark-label "moved pins and port buffers"
 
 ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails
 
