@@ -817,6 +817,15 @@ pins stay upright, with their pins towards a logic band:
   everything else on the south edge, with ``clk`` below the vertical
   channel. The register behind each port is held within 40 um of its pin.
 
+.. figure:: images/gwe_routed.png
+   :alt: routed base layout with the cells coloured by unit
+
+   The routed base layout of run route-3, drawn by ``make route-picture``.
+   Cells are coloured by the group of the unit that ``scripts/unit_cells.py``
+   gives them in the routed netlist, and the macros carry their names from
+   the table above. The background pins sit on the north edge west of the
+   keep-out.
+
 Budgets
 ~~~~~~~
 
@@ -897,6 +906,13 @@ ECO runs on top of that build as a flow variant of its own
 * Every cell of the base is locked while the new cells are legalized.
   Only the wires of nets on a moved pin or on a new, resized or moved cell
   are taken out and routed again.
+
+.. figure:: images/gwe_eco_routed.png
+   :alt: routed ECO layout with the moved pins and port buffers marked
+
+   The routed ECO layout of run eco-1, drawn by ``make eco-picture`` in
+   the same way as the base. The 46 moved pins and their new port buffers are marked on the
+   east edge below the keep-out. The rest of the layout is the base's.
 
 Disturbance is counted by the sign-off command's frozen check against the
 base's routed DEF: cells added, moved and removed, over the placed cells of
