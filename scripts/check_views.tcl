@@ -58,6 +58,55 @@ proc compare {name pins reference reference_name} {
 }
 compare "the netlist" $netlist $abstract abstract
 
+# ANTENNA FIGURES
+# Every input that has a load in the netlist must carry the gate area behind it, and every output
+# the diffusion area that drives it, on the pin's own layer.
+set figured 0
+foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {![dict exists $abstract $pin]} {
+        continue
+    }
+    set direction [dict get $abstract $pin]
+    set figures {}
+    if {$direction eq "input"} {
+        set keyword ANTENNAGATEAREA
+        if {[$mterm hasDefaultAntennaModel]} {
+            set figures [[$mterm getDefaultAntennaModel] getGateArea]
+        }
+    } elseif {$direction eq "output"} {
+        set keyword ANTENNADIFFAREA
+        set figures [$mterm getDiffArea]
+    } else {
+        continue
+    }
+
+    if {$figures eq ""} {
+        if {$direction eq "input" && [string first "($pin)" $text] < 0} {
+            puts "abstract: $pin has no $keyword and no load in the netlist"
+        } else {
+            fail "$pin has no $keyword in the abstract"
+        }
+        continue
+    }
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    foreach entry $figures {
+        lassign $entry area layer
+        if {$area <= 0} {
+            fail "$pin has $keyword $area"
+        } elseif {$layer eq "NULL" || [$layer getName] ni $layers} {
+            fail "$pin has $keyword on a layer other than its pin's ([lsort -unique $layers])"
+        }
+    }
+    incr figured
+}
+puts "abstract: antenna figures on $figured pins"
+
 # TIMING MODELS
 foreach liberty $::env(VIEWS_LIBERTY) {
     set library [file rootname [file tail $liberty]]

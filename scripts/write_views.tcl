@@ -116,9 +116,96 @@ if {$::env(VIEWS_ABSTRACT)} {
         }
     }
     append obstructions "  END\n"
+    set text [string map [list $section $obstructions] $text]
+
+    # ANTENNA FIGURES
+    # A pin carries the gate area of every cell input on its net and the diffusion area of every
+    # cell output and diode on it, from the cell library's LEF, so that the chip's router and
+    # antenna check see what lies behind it. The writer's own figures name the highest layer of the
+    # net inside the block, and are replaced by figures on the pin's layer.
+    set antenna {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        set gate 0.0
+        set diffusion 0.0
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm hasDefaultAntennaModel]} {
+                foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+                    set gate [expr {$gate + [lindex $entry 0]}]
+                }
+            }
+            foreach entry [$mterm getDiffArea] {
+                set diffusion [expr {$diffusion + [lindex $entry 0]}]
+            }
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        dict set antenna [$bterm getName] [list $gate $diffusion [[$box getTechLayer] getName]]
+    }
+
+    proc diffusion_lines {figures} {
+        lassign $figures gate diffusion layer
+        if {$diffusion <= 0} {
+            return {}
+        }
+        return [list [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $layer]]
+    }
+
+    proc gate_lines {figures} {
+        lassign $figures gate diffusion layer
+        if {$gate <= 0} {
+            return {}
+        }
+        return [list [format "    ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]]
+    }
+
+    # LEF 5.8 order within a pin: diffusion area, then the oxide model and its gate area.
+    set lines {}
+    set figures {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^  PIN (\S+)$} $line -> pin] && [dict exists $antenna $pin]} {
+            set figures [dict get $antenna $pin]
+            set diffusion_done 0
+            set gate_done 0
+        } elseif {$figures ne ""} {
+            if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA } $line]} {
+                continue
+            }
+            if {[regexp {^\s+ANTENNAMODEL } $line]} {
+                if {!$diffusion_done} {
+                    lappend lines {*}[diffusion_lines $figures]
+                    set diffusion_done 1
+                }
+                lappend lines $line {*}[gate_lines $figures]
+                set gate_done 1
+                continue
+            }
+            if {$line eq "    PORT"} {
+                if {!$diffusion_done} {
+                    lappend lines {*}[diffusion_lines $figures]
+                }
+                if {!$gate_done && [gate_lines $figures] ne ""} {
+                    lappend lines "    ANTENNAMODEL OXIDE1 ;" {*}[gate_lines $figures]
+                }
+                set figures {}
+            }
+        }
+        lappend lines $line
+    }
     set file [open $views/$design.lef w]
-    puts -nonewline $file [string map [list $section $obstructions] $text]
+    puts -nonewline $file [join $lines "\n"]
     close $file
+    set figured 0
+    dict for {pin figures} $antenna {
+        lassign $figures gate diffusion
+        if {$gate > 0 || $diffusion > 0} {
+            incr figured
+        }
+    }
+    puts "antenna: figures on $figured pins"
 
     # NETLIST AND CONSTRAINTS
     # Fill cells have no signal pins and are left out of the netlist.
