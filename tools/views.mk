@@ -35,28 +35,35 @@ $(VIEWS_DIR)/%/gwe_fast.lib: scripts/write_views.tcl $(VIEWS_SDC)
 	$(call write_views,fast,$(PNR_LIBS_FAST),$*,0)
 
 # CHECK
+# $(1): abstract, $(2): netlist, $(3): timing models, $(4): log
 VIEWS_LIBERTY = gwe_slow.lib gwe_typ.lib gwe_fast.lib
 define check_views
-VIEWS_DESIGN=gwe VIEWS_LEF=$(1)/gwe.lef VIEWS_NETLIST=$(1)/gwe.v VIEWS_LIBERTY="$(2)" \
-		$(LAYPNR) -exit -no_splash scripts/check_views.tcl > $(3) 2>&1
+VIEWS_DESIGN=gwe VIEWS_LEF=$(1) VIEWS_NETLIST=$(2) VIEWS_LIBERTY="$(3)" \
+		$(LAYPNR) -exit -no_splash scripts/check_views.tcl > $(4) 2>&1
 endef
 
 $(VIEWS_DIR)/logs/%_check.log: $(addprefix $(VIEWS_DIR)/%/,$(VIEWS_LIBERTY) gwe.lef gwe.v) scripts/check_views.tcl
 	@mkdir -p $(@D)
-	$(call check_views,$(VIEWS_DIR)/$*,$(addprefix $(VIEWS_DIR)/$*/,$(VIEWS_LIBERTY)),$@.new) \
+	$(call check_views,$(VIEWS_DIR)/$*/gwe.lef,$(VIEWS_DIR)/$*/gwe.v,$(addprefix $(VIEWS_DIR)/$*/,$(VIEWS_LIBERTY)),$@.new) \
 		|| { grep -E '^(FAIL|VIEWS CHECK)' $@.new; exit 1; }
-	@grep -E '^(gwe_|VIEWS CHECK)' $@.new
+	@grep -E '^(gwe_|abstract: antenna|VIEWS CHECK)' $@.new
 	@mv $@.new $@
 
-# The check must fail on a copy of the slow model that has lost the pin tip_irq.
+# The check must fail on a copy of the slow model that has lost the pin tip_irq, and on a copy of the
+# abstract whose pin pix_valid has lost its gate area.
 .PHONY: views-check-fails
 views-check-fails: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_LIBERTY) gwe.lef gwe.v)
 	@mkdir -p $(VIEWS_DIR)/broken
 	sed '/^    pin("tip_irq") {/,/^    }/d' $(VIEWS_DIR)/base/gwe_slow.lib > $(VIEWS_DIR)/broken/gwe_slow.lib
 	@! cmp -s $(VIEWS_DIR)/base/gwe_slow.lib $(VIEWS_DIR)/broken/gwe_slow.lib || { echo "the broken copy is unchanged"; exit 1; }
-	! $(call check_views,$(VIEWS_DIR)/base,$(VIEWS_DIR)/broken/gwe_slow.lib,$(VIEWS_DIR)/broken/check.log)
+	! $(call check_views,$(VIEWS_DIR)/base/gwe.lef,$(VIEWS_DIR)/base/gwe.v,$(VIEWS_DIR)/broken/gwe_slow.lib,$(VIEWS_DIR)/broken/check.log)
 	grep '^FAIL: gwe_slow lacks tip_irq' $(VIEWS_DIR)/broken/check.log
 	grep '^VIEWS CHECK FAIL' $(VIEWS_DIR)/broken/check.log
+	sed '/^  PIN pix_valid$$/,/^  END pix_valid$$/{/ANTENNAGATEAREA/d}' $(VIEWS_DIR)/base/gwe.lef > $(VIEWS_DIR)/broken/gwe.lef
+	@! cmp -s $(VIEWS_DIR)/base/gwe.lef $(VIEWS_DIR)/broken/gwe.lef || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call check_views,$(VIEWS_DIR)/broken/gwe.lef,$(VIEWS_DIR)/base/gwe.v,$(addprefix $(VIEWS_DIR)/base/,$(VIEWS_LIBERTY)),$(VIEWS_DIR)/broken/check_antenna.log)
+	grep '^FAIL: pix_valid has no ANTENNAGATEAREA' $(VIEWS_DIR)/broken/check_antenna.log
+	grep '^VIEWS CHECK FAIL' $(VIEWS_DIR)/broken/check_antenna.log
 
 # PIN ORDER
 $(VIEWS_DIR)/%/gwe_pins.csv: scripts/pin_order.tcl
