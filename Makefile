@@ -217,7 +217,20 @@ eco-signoff: $(ECO_GDS)
 # I/O ECO's exported layout lies in a build folder of its own.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_SDC = $(VIEWS_DIR)/gwe_views_input.sdc
-VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv
+VIEWS_TIMING = timing_func_slow.rpt timing_func_fast.rpt timing_shift_slow.rpt timing_shift_fast.rpt \
+	ports_slow.rpt ports_fast.rpt
+VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv \
+	$(VIEWS_TIMING) signoff_report.json signoff_summary.txt
+
+# The timing reports read each mode's constraints as sign-off does, and take the parasitics of the
+# revision's latest sign-off run where it has left them.
+SHIFT_SDC = constraints/gwe_shift.sdc
+VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe
+VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco
+VIEWS_CORNER_slow = slow_1p08V_125C
+VIEWS_CORNER_fast = fast_1p32V_m40C
+VIEWS_TARGET_base = views
+VIEWS_TARGET_eco = eco-views
 
 # The views are written without set_driving_cell, because the model writer would add the clock
 # port's driver to every arc.
@@ -235,6 +248,21 @@ $(VIEWS_DIR)/base/gwe.gds: $(GDS)
 $(VIEWS_DIR)/eco/gwe.gds: $(ECO_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# SIGN-OFF REPORT
+# Each bundle carries the report of its revision's latest whole sign-off run, which must be of the
+# same routed layout, and a summary of it. The report is copied, because the next run empties its
+# folder first. The rule runs every time, so that a missing or stale report always stops the target.
+VIEWS_LAYOUT_base = $(ROUTED_DEF)
+VIEWS_LAYOUT_eco = $(ECO_DEF)
+VIEWS_RUN_base = signoff
+VIEWS_RUN_eco = eco-signoff
+
+$(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/signoff_summary.py \
+		$(addprefix $(VIEWS_DIR)/%/,$(filter timing_%,$(VIEWS_TIMING))) FORCE
+	python3 scripts/signoff_summary.py --report $(VIEWS_SIGNOFF_$*)/report.json --layout $(VIEWS_LAYOUT_$*) \
+		--run "make $(VIEWS_RUN_$*)" --command "make $(VIEWS_TARGET_$*)" --timing $(@D) \
+		--copy $(@D)/signoff_report.json --output $(@D)/signoff_summary.txt
 
 .PHONY: views eco-views pin-order eco-pin-order
 views: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/base_check.log
