@@ -65,6 +65,35 @@ views-check-fails: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_LIBERTY) gwe.lef gwe.v
 	grep '^FAIL: pix_valid has no ANTENNAGATEAREA' $(VIEWS_DIR)/broken/check_antenna.log
 	grep '^VIEWS CHECK FAIL' $(VIEWS_DIR)/broken/check_antenna.log
 
+# TIMING REPORTS
+# Worst paths of each mode at the slow and fast corners, and the port paths of the function mode,
+# from the revision's routed database, one corner a session.
+VIEWS_LIBS_slow = $(PNR_LIBS_SLOW)
+VIEWS_LIBS_fast = $(PNR_LIBS_FAST)
+VIEWS_MODE_SDC_func = $(FUNC_SDC)
+VIEWS_MODE_SDC_shift = $(SHIFT_SDC)
+VIEWS_MODE_ENV_eco_func = GWE_REVISION=eco
+
+# $(1): revision, $(2): mode, $(3): corner
+define views_timing
+$(VIEWS_DIR)/$(1)/timing_$(2)_$(3).rpt $(if $(filter func,$(2)),$(VIEWS_DIR)/$(1)/ports_$(3).rpt) &: \
+		scripts/handoff_timing.tcl $(VIEWS_MODE_SDC_$(2)) $(VIEWS_DB_$(1)) $(VIEWS_SPEF_$(1)) \
+		$(wildcard $(VIEWS_SIGNOFF_$(1))/parasitics/$(VIEWS_CORNER_$(3)).spef)
+	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
+	$(VIEWS_MODE_ENV_$(1)_$(2)) SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(VIEWS_CORNER_$(3)) SIGNOFF_ROLE=$(3) \
+	TIMING_REVISION=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_COMMAND="make $(VIEWS_TARGET_$(1))" \
+	TIMING_LIBS="$(VIEWS_LIBS_$(3))" TIMING_DB=$(VIEWS_DB_$(1)) TIMING_SDC=$(VIEWS_MODE_SDC_$(2)) \
+	TIMING_SPEF_SIGNOFF=$(VIEWS_SIGNOFF_$(1))/parasitics/$(VIEWS_CORNER_$(3)).spef TIMING_SPEF_FLOW=$(VIEWS_SPEF_$(1)) \
+	TIMING_REPORT=$(VIEWS_DIR)/$(1)/timing_$(2)_$(3).rpt \
+	$(if $(filter func,$(2)),TIMING_PORTS=$(VIEWS_DIR)/$(1)/ports_$(3).rpt TIMING_CONSTRAINTS=$(VIEWS_DIR)/logs/$(1)_ports_$(3).sdc) \
+		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) scripts/handoff_timing.tcl \
+		> $(VIEWS_DIR)/logs/$(1)_timing_$(2)_$(3).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1)_timing_$(2)_$(3).log; exit 1; }
+	@grep -E '^$(2) $(3): ' $(VIEWS_DIR)/logs/$(1)_timing_$(2)_$(3).log
+endef
+
+$(foreach revision,base eco,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(eval $(call views_timing,$(revision),$(mode),$(corner))))))
+
 # PIN ORDER
 $(VIEWS_DIR)/%/gwe_pins.csv: scripts/pin_order.tcl
 	@mkdir -p $(@D) $(VIEWS_DIR)/logs
