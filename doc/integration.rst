@@ -59,37 +59,86 @@ Views
 -----
 
 Each revision's views are written from its own routed database, and each
-timing model in a session of its own.
+timing model in a session of its own. ``make views`` puts the base's bundle
+in ``build/views/base`` and ``make eco-views`` the ECO's in
+``build/views/eco``. Both hold the same files.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - base
+     - I/O ECO
    * - ``gwe.gds``
      - layout with the SRAMs merged in
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe.lef``
-     - abstract: outline, signal pins, supply straps and obstructions
+     - abstract: outline, signal pins with their antenna figures, supply
+       straps and obstructions
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe.v``
      - routed netlist, flat, without supply connections and fill cells
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe.spef``
      - parasitics extracted by the flow after routing
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe.sdc``
      - function-mode constraints as read behind the clock tree at the slow
        corner, without driving cells (port delays refer to a register at the
        mean clock arrival)
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe_slow.lib``, ``gwe_typ.lib``, ``gwe_fast.lib``
      - timing models (cell ``gwe``) at 1.08 V and 125 C, 1.20 V and 25 C,
        1.32 V and -40 C (SRAMs -55 C)
+     - ``make views``
+     - ``make eco-views``
    * - ``gwe_pins.csv``
-     - pin order, the same as the committed file
+     - pin order, committed as ``doc/pins_base.csv`` and ``doc/pins_eco.csv``
+     - ``make views``, ``make pin-order``
+     - ``make eco-views``, ``make eco-pin-order``
+   * - ``timing_func_slow.rpt``, ``timing_func_fast.rpt``,
+       ``timing_shift_slow.rpt``, ``timing_shift_fast.rpt``
+     - worst setup and hold slack of the mode at the corner, the 20 worst
+       endpoints of each path group, and the worst setup and hold path in
+       full
+     - ``make views``
+     - ``make eco-views``
+   * - ``ports_slow.rpt``, ``ports_fast.rpt``
+     - function-mode port paths by interface: budget, arrival, required time
+       and slack for setup and hold, one row a port or bus
+     - ``make views``
+     - ``make eco-views``
+   * - ``signoff_report.json``
+     - report of the revision's latest whole sign-off run, copied
+     - ``make views``, after ``make signoff``
+     - ``make eco-views``, after ``make eco-signoff``
+   * - ``signoff_summary.txt``
+     - the report's verdict line, each check's status and first note, the
+       main figures, and the worst slacks of the timing reports against the
+       run's
+     - ``make views``
+     - ``make eco-views``
 
-``make views`` builds the base's views and ``make eco-views`` the ECO's. The
-ECO's views need its routed database and its exported SPEF and GDS in
-``build/gwe_eco``, and make stops without them. Both targets end with a check
-that reads every model back and compares its pins with the abstract and the
-netlist. ``make views-check-fails`` shows that the check fails on a copy of
-the slow model that has lost ``tip_irq``.
+The ECO's views need its routed database and its exported SPEF and GDS in
+``build/gwe_eco``, and make stops without them. Each target also needs the
+report of its revision's sign-off run in ``build/signoff/gwe`` or
+``build/signoff/gwe_eco``, made on the same routed layout (the DEF's hash
+in the report must match). A missing report, the report of a run with
+checks left out, or one of another layout stops the target with a line
+that names the run to make. The report is copied rather than linked,
+because the next sign-off run empties its folder first.
+
+Both targets end with a check that reads every model back and compares its
+pins with the abstract and the netlist, and that finds the antenna figure of
+every connected pin. ``make views-check-fails`` shows that the check fails
+on a copy of the slow model that has lost ``tip_irq``, and on a copy of the
+abstract whose ``pix_valid`` has lost its gate area.
 
 The constraints for the views are the function-mode SDC without its
 ``set_driving_cell`` line. The model writer would otherwise add the clock
@@ -143,6 +192,166 @@ Note the following about the models:
 The abstract closes Metal1 to Metal5 over the whole die except the
 keep-out, and TopMetal1 and TopMetal2 over the grid only, which ends about
 10 um inside the die. Its OVERLAP outline leaves out the keep-out.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract tells the chip's router and antenna check
+what lies behind it inside the block, so that a long wire of the chip into
+GWE is checked against our gates. An input carries ``ANTENNAGATEAREA``, the
+sum of the gate areas of every cell input on its net. An output carries
+``ANTENNADIFFAREA``, the diffusion area of the cell that drives it. A net
+with an antenna diode also carries the diode's diffusion area. The figures
+are read from the cell library's LEF, through the routed database, and are
+given on the pin's own layer. The abstract also keeps the writer's partial
+metal areas and antenna ratios of the wiring inside the block.
+
+Every port has a buffer directly behind it, so the figures are few:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - cell behind the pin
+     - figure (um2)
+   * - most inputs (112 in the base, 89 in the ECO)
+     - ``sg13g2_buf_1``
+     - gate 0.1807
+   * - ``clk``, ``scan_en`` (and ``bgo_ready`` in the ECO)
+     - ``sg13g2_buf_16``
+     - gate 1.4508
+   * - ``bgi_*`` inputs in the ECO (22)
+     - ``sg13g2_buf_4``
+     - gate 0.3146
+   * - ``axi_phase``
+     - ``sg13g2_buf_2``
+     - gate 0.2132
+   * - ``scan_in[1]``
+     - ``sg13g2_buf_1`` and an antenna diode
+     - gate 0.1807, diffusion 2.0154
+   * - most outputs (129 in the base, 106 in the ECO)
+     - ``sg13g2_buf_1``
+     - diffusion 0.7086
+   * - ``bgo_*`` outputs and ``bgi_ready`` in the ECO (23)
+     - ``sg13g2_buf_4``
+     - diffusion 1.4136
+
+The four unread address bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``)
+connect to nothing inside and carry no figure.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+The timing reports are made from the revision's routed database in one
+session for each mode and corner, with the constraints that sign-off reads:
+the mode's SDC with the sign-off's mode and corner variables, and
+``GWE_REVISION=eco`` for the ECO's function mode. They read the parasitics
+that the sign-off run extracted for the corner (maximum RC at slow, minimum
+at fast). Where the run has left none, they fall back on the flow's single
+extraction, and each report's header says which was read.
+
+The worst slacks agree with sign-off's to 0.002 ns. Sign-off figures are
+from run signoff-4, the bundle's from ``make views`` and ``make eco-views``
+on the same layouts with that run's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - base, sign-off (ns)
+     - base, bundle (ns)
+     - ECO, sign-off (ns)
+     - ECO, bundle (ns)
+   * - func, slow, setup
+     - +0.9221
+     - +0.9202
+     - +0.9221
+     - +0.9202
+   * - func, slow, hold
+     - +0.2121
+     - +0.2120
+     - +0.2125
+     - +0.2124
+   * - func, fast, setup
+     - +3.4832
+     - +3.4832
+     - +2.6247
+     - +2.6247
+   * - func, fast, hold
+     - +0.0451
+     - +0.0452
+     - +0.0452
+     - +0.0454
+   * - shift, slow, setup
+     - +26.4439
+     - +26.4438
+     - +26.4435
+     - +26.4433
+   * - shift, slow, hold
+     - +0.2121
+     - +0.2120
+     - +0.2125
+     - +0.2124
+   * - shift, fast, setup
+     - +28.4462
+     - +28.4463
+     - +28.4460
+     - +28.4461
+   * - shift, fast, hold
+     - +0.0451
+     - +0.0452
+     - +0.0452
+     - +0.0454
+
+The port reports give, for each interface, the worst setup slack at slow
+and hold slack at fast as follows (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base, setup at slow
+     - base, hold at fast
+     - ECO, setup at slow
+     - ECO, hold at fast
+   * - pixel in
+     - +4.041
+     - +0.111
+     - +4.041
+     - +0.111
+   * - background in and out
+     - +1.942 (``bgo_ready``)
+     - +0.104
+     - +1.015 (``bgo_ready``)
+     - +0.201
+   * - display out
+     - +4.051
+     - +0.120
+     - +3.251
+     - +0.129
+   * - tip result
+     - +2.317
+     - +0.180
+     - +2.318
+     - +0.188
+   * - AXI4-Lite
+     - +5.866
+     - +0.095
+     - +5.866
+     - +0.095
+   * - clock phase, reset and scan
+     - +1.639 (``axi_phase``)
+     - +0.045 (``scan_in``)
+     - +1.638 (``axi_phase``)
+     - +0.045 (``scan_in``)
+
+Note that the output rows are more pessimistic than sign-off's own port
+figures, by up to 0.12 ns at slow. The reports' timer derates the clock of
+the register that an output delay refers to (early for setup, late for
+hold) and credits the part of the tree that it shares with the launching
+register, whereas sign-off takes that register's arrival as it is. For
+``tip_frame[14]`` in the base, sign-off gives 2.435 ns of setup slack at
+slow and the port report 2.317 ns. Input rows agree with sign-off.
 
 Pins
 ----
@@ -275,7 +484,8 @@ In shift mode (40 ns) every port has 10.0 ns. Note that ``s_axi_aresetn``
 is an AXI input and takes the AXI budget. ``bgo_ready`` drives the load
 enable of the background output's skid buffer, so under the ECO budget its
 wire from the east edge is the tightest port path (1.15 ns of slack at the
-slow corner with the base pins, run eco-outputs).
+slow corner with the base pins, run eco-outputs, and 1.02 ns on the ECO
+layout, run views-bundle).
 
 Power
 -----
@@ -366,5 +576,11 @@ What was run
   eco-1, rebuilt at commit 44bc2c0. The check found the same 249 pins in
   the abstract, the netlist and the three models, with 492 arcs in each
   model.
+* ``make views``, ``make eco-views`` and ``make views-check-fails`` on the
+  same layouts at commit f29ee6d, with the report and extractions of run
+  signoff-4 in ``build/signoff`` (run views-bundle). Both abstracts carry
+  antenna figures on 245 pins, and the check failed on both broken copies
+  as it must.
 * Not run: the models were not compared with flat timing of the netlist at
-  a top, and the abstract was not placed or routed in a top.
+  a top, and the abstract was not placed or routed in a top, so no chip's
+  router or antenna check has read its antenna figures yet.

@@ -162,3 +162,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - views-bundle
+     - f29ee6d
+     - hand-off bundles of both revisions: antenna figures, timing and port reports, sign-off summary
+     - +0.92
+     - 0.0
+     - +0.21
+     - 
+     - 
+     - 
