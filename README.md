@@ -38,7 +38,7 @@ commit 44bc2c0 (runs signoff-4, signoff-3, route-3, eco-1 and ir-edge in
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
 | port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-4 |
-| cells | about 32,000 | 41,988 synthesized (size check: 96,000 allowed by the specification's limit) | signoff-4 |
+| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized (ceiling 64,000 in the specification's limits) | signoff-4 |
 | outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out, frozen | place-3 |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
 | static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-4, ir-edge |
