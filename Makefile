@@ -313,7 +313,7 @@ $(VIEWS_DIR)/eco/gwe.gds: $(ECO_BUILD)/final.gds
 VIEWS_LAYOUT_base = $(ROUTED_DEF)
 VIEWS_LAYOUT_eco = $(ECO_DEF)
 VIEWS_RUN_base = signoff
-VIEWS_RUN_eco = eco-signoff
+VIEWS_RUN_eco = signoff
 
 $(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/signoff_summary.py \
 		$(addprefix $(VIEWS_DIR)/%/,$(filter timing_%,$(VIEWS_TIMING))) FORCE

@@ -117,7 +117,7 @@ in ``build/views/base`` and ``make eco-views`` the ECO's in
    * - ``signoff_report.json``
      - report of the revision's latest whole sign-off run, copied
      - ``make views``, after ``make signoff``
-     - ``make eco-views``, after ``make eco-signoff``
+     - ``make eco-views``, after ``make signoff``
    * - ``signoff_summary.txt``
      - the report's verdict line, each check's status and first note, the
        main figures, and the worst slacks of the timing reports against the
