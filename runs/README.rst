@@ -171,3 +171,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 
      - 
+   * - release-1.0
+     - 6372717
+     - clean checkout rebuilt to both layouts; make signoff with and without the release bars, four SIGNOFF PASS; both bundles
+     - +0.92
+     - 0.0
+     - +0.045
+     - 0
+     - 0
+     - 

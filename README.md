@@ -9,50 +9,59 @@ SRAMs, signed off as the level `gwe`.
 
 ![routed layout](doc/images/gwe_routed.png)
 
-*Routed layout (run route-3 in `runs/`): six line stores and the
-half-resolution stores in the two northern macro rows, suppression and
-alignment lines below them, the candidate banks on the south edge, and the
-180 x 180 um keep-out at the north-east corner.*
+*Routed layout of the base (run route-3 in `runs/`, drawn by `make
+route-picture`), with the standard cells coloured by unit: six line stores
+(LB1 to LB6) and the half-resolution stores (HR0, HR1) in the northern macro
+rows, suppression (NMS0, NMS1) and alignment lines below them, the candidate
+banks (CAND0, CAND1) on the south edge, and the 180 x 180 um keep-out at the
+north-east corner. The background pins are marked on the north edge, where
+the I/O ECO moves them away.*
 
 ## Status
 
+This commit is **release 1.0** of the block (tag `v1.0`). Its design is that
+of commit 6372717, on which the release run release-1.0 was made. Later
+commits on the way to the tag changed only the documents, the run records
+and one error message of the views target.
+
 The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
 1,557.36 um, 52.0% of the core less the keep-out, derived in the GWE
-specification (Floorplan). Later RTL changes need a reason from a report, a
-review or a failing test.
+specification (Floorplan) and held by a goal in the specification's limits.
 
-Both revisions are **signed off**. One run of `make signoff` on commit
-44bc2c0 (signoff-4) ended in SIGNOFF PASS for the base (`gwe`, 30 checks,
-figures compared with the recorded ones) and for the I/O ECO (`gwe_eco`, 30
-checks, figures recorded), and the project's own scripts passed in it. The
-base had passed alone before (signoff-3, commit c762b5b). Figures come from
-commit 44bc2c0 (runs signoff-4, signoff-3, route-3, eco-1 and ir-edge in
-`runs/`, all on the same two layouts) unless a row names another run.
+Both revisions are **signed off**, with the release bars too. One run of
+`make signoff` on a clean checkout of commit 6372717 with an empty build folder
+(release-1.0) rebuilt both layouts from the RTL, passed the project's own
+checks and ended in SIGNOFF PASS four times: the base (`gwe`) and the I/O
+ECO (`gwe_eco`), each with the specification's bars and with
+`signoff run --release`. Figures come from that run unless a row names
+another.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | signoff-4, route-3 |
-| setup, fast corner | met | routed WNS +3.46 ns | route-3 |
-| hold, slow and fast | met | sign-off worst slack +0.045 ns (router +0.21 ns slow, +0.05 ns fast) | signoff-4, route-3 |
-| throughput | 110 Mpixel/s | 111.11 Mpixel/s | signoff-4, bench workload |
+| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | release-1.0, route-3 |
+| setup, fast corner | met | worst slack +3.48 ns in function mode | release-1.0 |
+| hold, slow and fast | met | sign-off worst slack +0.045 ns (fast), +0.21 ns slow | release-1.0 |
+| throughput | 110 Mpixel/s | 111.11 Mpixel/s | release-1.0, bench workload |
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
-| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met | signoff-4 |
-| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized (ceiling 64,000 in the specification's limits) | signoff-4 |
-| outline | 3:2 at 52% | 2,322.2 x 1,557.4 um, 52.0% of the core less the keep-out, frozen | place-3 |
-| clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | route-3 |
-| static IR drop | 3% a rail | 0.63% VDD, 0.60% VSS, fed at the strap ends | signoff-4, ir-edge |
-| DRC and LVS (kit decks) | clean | clean (density rules not run) | signoff-4 |
-| coverage | 90% | lines 98.85%, branches 98.23% | signoff-4 |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | signoff-4 |
-| power | | 87.6 mW on the workload | signoff-4 |
-| ECO port budgets | background 4.7, display 4.3 ns | met: +2.29 ns on `bgi_ready`, +1.05 ns on `bgo_ready`, +3.29 ns on the display at slow; sign-off slack +0.92 ns | eco-1, signoff-4 |
-| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | signoff-4 |
+| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met, least setup slack +1.64 ns (`axi_phase`), +1.94 ns on the background | release-1.0 |
+| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized (ceiling 64,000 in the specification's limits) | release-1.0 |
+| outline | 3:2 at 52%, die area goal 3,616,000 to 3,617,000 um2 | 2,322.2 x 1,557.4 um (3,616,564 um2), 52.0% of the core less the keep-out, frozen | release-1.0, place-3 |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | release-1.0 |
+| static IR drop | 3% a rail | 0.63% on the worst rail, fed at the strap ends | release-1.0, ir-edge |
+| DRC and LVS (kit decks) | clean | clean (extra and density rules not run) | release-1.0 |
+| coverage | 90% | lines 98.85%, branches 98.23% | release-1.0 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | release-1.0 |
+| power | | 87.6 mW on the workload (ECO 87.7 mW) | release-1.0 |
+| ECO port budgets | background 4.7, display 4.3 ns | met: +1.02 ns on `bgo_ready`, +2.20 ns on `bgi_ready`, +3.25 ns on the display at slow | release-1.0 |
+| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | release-1.0 |
+| antenna figures on the abstract | every connected pin | 245 pins of 249 in each revision (the four unread address bits have none) | release-1.0 |
 
 What is closed:
 
 * the specification, the interface specification, the review table and
-  the unit notes in `doc/`;
+  the unit notes in `doc/`, with the planned size corrected to the
+  synthesized count unit by unit (GWE specification, Planned size);
 * a bit-exact reference model and a self-checking testbench of eleven runs,
   all passing on the RTL and on both netlists, whose mutant and coverage
   figures are above;
@@ -63,34 +72,33 @@ What is closed:
   the clock tree within its insertion and skew limits at both corners;
 * the scan shift simulation through all eight chains and the four-state
   reset check, in CI on the placed netlist and in `make signoff` on the
-  routed one;
-* the whole sign-off command on both layouts (signoff-4, SIGNOFF PASS);
+  routed ones;
+* the whole sign-off command on both layouts, with and without the release
+  bars (release-1.0);
 * the I/O ECO as a script on the routed base: 46 background pins on the
   east edge below the keep-out, the clock tree held, equivalent to the base
   netlist;
-* the hand-off views of both revisions and their pin order for the top
-  (`doc/pins_base.csv`, `doc/pins_eco.csv`).
+* the hand-off bundle of both revisions: GDS, abstract with antenna figures
+  on every connected pin, netlist, SPEF, constraints, timing models at three
+  corners, timing reports by mode, corner and interface, the sign-off
+  report, and the pin order for the top (`doc/pins_base.csv`,
+  `doc/pins_eco.csv`), described in the GWE integration notes.
 
 The block is flat, a single level, so flat timing across a hierarchy does
 not apply and the IR-drop limit is not shared out between levels.
 
-What is open stands in `signoff/pending`. The cell count is about 10,000
-over the requirements' estimate (the tracker), and the specification's cell
-limit is twice that estimate. The sign-off command holds the ECO's
-background and display ports to the base budgets, because the
-specification's limits name them first. Its slack check times them under
-the ECO constraints, and `make eco-check` holds those constraints to 4.7
-and 4.3 ns. Not run: the kit's density rules, which the configuration does
-not ask for, and flat timing of the views at a top.
-
-`make signoff` rebuilds the routed layout, runs the project's own checks on
-it (clock report, scan shift of the routed netlist, reset check) and then
-the whole sign-off command.
-
-The I/O ECO revision (background buses on the east edge below the
-keep-out, budgets of 4.7 ns and 4.3 ns) is a script on the base's routed
-database, described in the specification's I/O ECO section. `make signoff`
-runs its checks and its own sign-off after the base's.
+What is open stands in `signoff/pending`, one row. The sign-off command
+holds the ECO's background and display ports to the base budgets, because
+the specification's limits name them first and the first entry that
+matches binds. Its slack check times them under the ECO constraints, and
+`make eco-check` holds those constraints to 4.7 and 4.3 ns. Not run: the
+kit's density rules, which the configuration does not ask for, the kit's
+extra DRC rules, which a release of over 10,000 cells leaves out, a
+stricter antenna deck on the GDS, and flat timing of the views at a top.
+The abstract's antenna figures have not been read by a top-level router.
+Hold at the fast corner is met by +0.045 ns, and by about +0.01 ns with an
+ideal clock edge at the pin, so the chip's clock driver should be no sharper
+than an `sg13g2_buf_4` (GWE integration notes).
 
 ## Building
 
@@ -98,17 +106,27 @@ runs its checks and its own sign-off after the base's.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
 simulation of the placed netlist, the four-state reset check, the early
-sign-off check and the floorplan check. `make place` stops after placement,
-`make gds` goes on to the routed layout and its GDS, `make eco-gds` builds
-the I/O ECO on it (`make eco-check` and `make eco-equiv` check it),
-`make clock-report` measures the clock tree, and `make picture` and `make route-picture` draw
-the layout. `make views` and `make eco-views` write the hand-off views of the
-base and the I/O ECO (GDS, abstract, netlist, SPEF, constraints and timing
-models at three corners) into `build/views/`, and `make pin-order` and
-`make eco-pin-order` the pin order for the top. The GWE integration notes
-describe them.
+sign-off check and the floorplan check.
+
+`make place` stops after placement, `make gds` goes on to the routed layout
+and its GDS, and `make eco-gds` builds the I/O ECO on it (`make eco-check`
+and `make eco-equiv` check it). `make signoff` builds both, runs the
+project's own checks of both layouts (clock report, scan shift of each
+routed netlist, reset check, the ECO's pin-side and budget check and its
+equivalence with the base) and then the sign-off command four times side
+by side, on each revision with and without `--release`, each with
+`SIGNOFF_JOBS` workers (4 by default). Their logs and reports go to
+`build/signoff/`.
+
+After `make signoff`, `make views` and `make eco-views` write the hand-off
+bundles of the base and the I/O ECO into `build/views/`, and `make
+pin-order` and `make eco-pin-order` the pin order for the top. The GWE
+integration notes list every file. `make clock-report` measures the clock
+tree, `make unit-cells` counts the synthesized cells by unit, and `make
+picture`, `make route-picture` and `make eco-picture` draw the layouts.
 
 The project needs the installed sign-off command `signoff`, the kit in
-`$PDK_ROOT` and the stock flow in `$FLOW_HOME`. The synthesis, layout,
-simulation and equivalence tools, their versions and which step each runs
-are described in `tools/README.rst`. Build results go to `build/`.
+`$PDK_ROOT`, the stock flow in `$FLOW_HOME` and KLayout's Python module for
+the pictures. The synthesis, layout, simulation and equivalence tools, their
+versions and which step each runs are described in `tools/README.rst`.
+Build results go to `build/`.
