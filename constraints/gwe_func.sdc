@@ -1,5 +1,17 @@
+# REVISION
+# The base runs at 115 MHz. The I/O ECO moves both background buses to the east edge, and the chip
+# then leaves less of the cycle to the background and display ports. The speed grade gwe_130 runs at
+# 130 MHz with the I/O ECO's pins and budgets. Every other budget is the same in ns in all three.
+set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "base"}]
+switch -- $revision {
+    base    { set period 8.695; set background_budget 3.9; set display_budget 3.5 }
+    eco     { set period 8.695; set background_budget 4.7; set display_budget 4.3 }
+    gwe_130 { set period 7.692; set background_budget 4.7; set display_budget 4.3 }
+    default { error "GWE_REVISION is $revision, not base, eco or gwe_130" }
+}
+
 # CLOCK
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -35,17 +47,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # PIXEL IN
 set_input_delay {*}$outside -max 3.5 [get_ports pix_*]
 set_input_delay {*}$outside -min 0.0 [get_ports pix_*]
-
-# REVISION
-# The I/O ECO moves both background buses to the east edge, and the chip then leaves less of the
-# cycle to the background and display ports.
-if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) eq "eco"} {
-    set background_budget 4.7
-    set display_budget 4.3
-} else {
-    set background_budget 3.9
-    set display_budget 3.5
-}
 
 # BACKGROUND IN AND OUT
 set_input_delay {*}$outside -max $background_budget [get_ports {bgi_valid bgi_frame_start bgi_frame_tag* bgi_data* bgo_ready}]
