@@ -1,12 +1,13 @@
 # Placement with laypnr, which runs the stock flow's stage scripts and the hooks in flow/.
 LAYPNR ?= $(shell command -v laypnr)
 PNR_DIR = $(GWE_BUILD)/flow
-PNR_RESULTS = $(PNR_DIR)/results/ihp-sg13g2/gwe/base
+PNR_VARIANT = $(REVISION)
+PNR_RESULTS = $(PNR_DIR)/results/ihp-sg13g2/gwe/$(PNR_VARIANT)
 PNR_KEYS = $(PNR_DIR)/keys
-PNR_LOGS = $(PNR_DIR)/logs/ihp-sg13g2/gwe/base
+PNR_LOGS = $(PNR_DIR)/logs/ihp-sg13g2/gwe/$(PNR_VARIANT)
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(PNR_DIR)) \
-	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	FLOW_VARIANT=$(PNR_VARIANT) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 CTS_ARGS='$(PNR_CTS_ARGS)'
 
 # The tree builder spends skew on setup paths unless -max_skew bounds it. CTS_ARGS takes the place
@@ -18,7 +19,8 @@ PNR_CTS_ARGS = -sink_clustering_size $$(CTS_CLUSTER_SIZE) -repair_clock_nets -ma
 # Each stage keeps its database. A stage runs again only when the content of its inputs, or the
 # key of the stage before it, changes; the key is a hash of both.
 PNR_INPUTS_1_synth = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk
-PNR_INPUTS_2_1_floorplan = flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/io.tcl
+PNR_INPUTS_2_1_floorplan = flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/io.tcl flow/grade_regions.tcl \
+	$(if $(filter gwe_130,$(REVISION)),doc/pins_eco.csv)
 PNR_INPUTS_2_2_floorplan_macro =
 PNR_INPUTS_2_3_floorplan_tapcell =
 PNR_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl flow/pdn_trim.tcl
@@ -27,7 +29,7 @@ PNR_INPUTS_3_2_place_iop =
 PNR_INPUTS_3_3_place_gp =
 PNR_INPUTS_3_4_place_resized = flow/place_repair.tcl
 PNR_INPUTS_3_5_place_dp =
-PNR_INPUTS_4_1_cts = flow/route.mk flow/post_cts.tcl $(PNR_KEYS)/cts_args.txt
+PNR_INPUTS_4_1_cts = flow/route.mk flow/post_cts.tcl flow/sram_clock.tcl $(PNR_KEYS)/cts_args.txt
 PNR_INPUTS_5_1_grt = flow/fastroute.tcl
 PNR_INPUTS_5_2_route = flow/route.tcl
 PNR_INPUTS_5_3_fillcell =
