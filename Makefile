@@ -1,6 +1,18 @@
 NUM_CORES ?= 8
 BUILD = build
-GWE_BUILD = $(BUILD)/gwe
+
+# REVISION
+# The base and its I/O ECO build in build/gwe and build/gwe_eco. REVISION=gwe_130 builds the speed
+# grade from the same RTL in a build folder and flow variant of its own; the constraints and the
+# flow's hooks read GWE_REVISION.
+REVISION ?= base
+ifneq ($(filter-out base gwe_130,$(REVISION)),)
+$(error REVISION is $(REVISION), not base or gwe_130)
+endif
+GWE_BUILD = $(BUILD)/$(if $(filter base,$(REVISION)),gwe,$(REVISION))
+ifeq ($(REVISION),gwe_130)
+export GWE_REVISION = gwe_130
+endif
 FUNC_SDC = constraints/gwe_func.sdc
 PLACED_DEF = $(GWE_BUILD)/placed.def
 PLACED_NETLIST = $(GWE_BUILD)/placed.v

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = gwe
 
 GWE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 GWE_ROOT := $(patsubst %/,%,$(dir $(GWE_FLOW)))
+export GWE_FLOW
+# The speed grade's pins stand where the I/O ECO revision has them.
+export GWE_PIN_FILE = $(GWE_ROOT)/doc/pins_eco.csv
 
 export VERILOG_FILES = $(sort $(wildcard $(GWE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(GWE_ROOT)/constraints/gwe_func.sdc

@@ -105,6 +105,10 @@ set channel 60.0          ;# between the third and fourth slots
 set back_gap 7.56         ;# between rows 2 and 3, which turn their backs to each other
 set pin_channel 40.0      ;# in front of every pin edge
 set halo 4.8              ;# on the other edges
+# The speed grade holds the SRAMs' capture registers in a strip of four rows just outside the halo
+# of each pin edge (grade_regions.tcl), so its soft channel starts behind that strip.
+set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "base"}]
+set capture_reach [expr {$revision eq "gwe_130" ? $halo + 15.12 : 0.0}]
 
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
@@ -164,9 +168,9 @@ foreach name [concat $line_stores $half_stores $align_stores $suppress_stores $b
     block_area $block [expr {max($core_x1, $x1 - $halo)}] [expr {max($core_y1, $y1 - $halo)}] \
         [expr {min($core_x2, $x2 + $halo)}] [expr {min($core_y2, $y2 + $halo)}] 0
     if {[$inst getOrient] eq "R0"} {
-        block_area $block $x1 [expr {$y1 - $pin_channel}] $x2 $y1 1
+        block_area $block $x1 [expr {$y1 - $pin_channel}] $x2 [expr {$y1 - $capture_reach}] 1
     } else {
-        block_area $block $x1 $y2 $x2 [expr {$y2 + $pin_channel}] 1
+        block_area $block $x1 [expr {$y2 + $capture_reach}] $x2 [expr {$y2 + $pin_channel}] 1
     }
 }
 

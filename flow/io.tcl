@@ -58,12 +58,39 @@ proc place_row {names layer edge start step die_width die_height} {
     return $position
 }
 
+set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "base"}]
+
+# The speed grade takes every pin from the I/O ECO revision's pin order (name, direction, edge,
+# centre x and y in um, layer, group), so its background buses stand on the east edge below the
+# keep-out, in the ECO's order.
+proc place_from_file {block path} {
+    set file [open $path]
+    set placed {}
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+            continue
+        }
+        lassign [split $line ,] name direction edge x y layer
+        if {[$block findBTerm $name] eq "NULL"} {
+            utl::error FLW 911 "Pin $name of $path is not a port of the block."
+        }
+        set size [expr {$edge in {west east} ? {1.0 0.2} : {0.2 1.0}}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+        dict lappend placed $edge $name
+    }
+    close $file
+    return $placed
+}
+set from_file [expr {$revision eq "gwe_130"}]
+
 # WEST
 # Pixel inputs at the middle of band A, south to north.
 set west [ports $block {pix_valid pix_frame_start pix_line_end pix_data*}]
 set pitch 3.78
 set start [expr {($band_a_low + $band_a_high - ([llength $west] - 1) * $pitch) / 2}]
-place_row $west Metal3 west $start $pitch $die_width $die_height
+if {!$from_file} {
+    place_row $west Metal3 west $start $pitch $die_width $die_height
+}
 
 # NORTH
 # Background streams west to east, ending just west of the keep-out.
@@ -72,13 +99,17 @@ set north [concat \
     [ports $block {bgo_valid bgo_ready bgo_frame_start bgo_frame_tag* bgo_data*}]]
 set pitch 3.84
 set start [expr {$die_width - $keepout - 10.0 - ([llength $north] - 1) * $pitch}]
-place_row $north Metal2 north $start $pitch $die_width $die_height
+if {!$from_file} {
+    place_row $north Metal2 north $start $pitch $die_width $die_height
+}
 
 # SOUTH
 # The clock enters below the vertical channel. Control, scan, AXI4-Lite, tip result and display
 # follow west to east, so the display pins end at the south-east corner.
 set channel_middle [expr {($channel_low + $channel_high) / 2}]
-place_row clk Metal2 south $channel_middle 0 $die_width $die_height
+if {!$from_file} {
+    place_row clk Metal2 south $channel_middle 0 $die_width $die_height
+}
 set south [concat \
     [ports $block {rst_n s_axi_aresetn axi_phase scan_en}] \
     [ports $block {scan_in*}] \
@@ -93,7 +124,23 @@ set south [concat \
 set start [expr {$channel_high + 10.0}]
 set end [expr {$die_width - 20.0}]
 set pitch [expr {min(3.84, floor(($end - $start) / ([llength $south] - 1) / 0.48) * 0.48)}]
-place_row $south Metal2 south $start $pitch $die_width $die_height
+if {!$from_file} {
+    place_row $south Metal2 south $start $pitch $die_width $die_height
+}
+
+set east {}
+if {$from_file} {
+    set from_csv [place_from_file $block $::env(GWE_PIN_FILE)]
+    set east [lsort -dictionary [dict get $from_csv east]]
+    set north {}
+    foreach {side names} [list west $west south [concat clk $south] east [lsort -dictionary [concat \
+            [ports $block {bgi_valid bgi_ready bgi_frame_start bgi_frame_tag* bgi_data*}] \
+            [ports $block {bgo_valid bgo_ready bgo_frame_start bgo_frame_tag* bgo_data*}]]]] {
+        if {[lsort -dictionary [expr {[dict exists $from_csv $side] ? [dict get $from_csv $side] : {}}]] ne [lsort -dictionary $names]} {
+            utl::error FLW 912 "The pins on the $side edge of $::env(GWE_PIN_FILE) are not the $side group of the grade."
+        }
+    }
+}
 
 # PORT REGISTERS
 # The register behind each port is held in a strip 40 um deep along the pins of its side, so that
@@ -142,13 +189,13 @@ proc port_registers {block names} {
     return [lsort -unique $registers]
 }
 
-proc pin_strip {block side names depth east_limit} {
+proc pin_strip {block side names depth east_limit {north_limit 0}} {
     set core [$block getCoreArea]
     set low {}
     set high {}
     foreach name $names {
         set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-        set along [expr {$side eq "west" ? [$box yMin] : [$box xMin]}]
+        set along [expr {$side in {west east} ? [$box yMin] : [$box xMin]}]
         lappend low $along
         lappend high $along
     }
@@ -163,14 +210,22 @@ proc pin_strip {block side names depth east_limit} {
             return [list $from [expr {[$core yMax] - $depth}] $to [$core yMax]]
         }
         south { return [list $from [$core yMin] $to [expr {[$core yMin] + $depth}]] }
+        east {
+            set to [expr {min($to, [ord::microns_to_dbu $north_limit])}]
+            return [list [expr {[$core xMax] - $depth}] $from [$core xMax] $to]
+        }
     }
 }
 
-foreach {side names} [list west $west north $north south $south] {
+foreach {side names} [list west $west north $north south $south east $east] {
+    if {![llength $names]} {
+        continue
+    }
     set registers [port_registers $block $names]
     set region [odb::dbRegion_create $block "port_registers_$side"]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[pin_strip $block $side $names 40.0 [expr {$die_width - $keepout}]]
+    odb::dbBox_create $region {*}[pin_strip $block $side $names 40.0 [expr {$die_width - $keepout}] \
+        [expr {$die_height - $keepout}]]
     set group [odb::dbGroup_create $region "port_registers_$side"]
     foreach register $registers {
         if {[$register getGroup] ne "NULL"} {
@@ -188,18 +243,18 @@ foreach bterm [$block getBTerms] {
         incr signals
     }
 }
-set placed [expr {[llength $west] + [llength $north] + 1 + [llength $south]}]
+set placed [expr {[llength $west] + [llength $north] + [llength $east] + 1 + [llength $south]}]
 if {$placed != $signals} {
     utl::error FLW 910 "Placed $placed of $signals ports; the rest have no side."
 }
 # PIN ORDER
-# One line a pin for the top: side, centre along the side in um (west south to north, north and
-# south west to east), name.
+# One line a pin for the top: side, centre along the side in um (west and east south to north, north
+# and south west to east), name.
 set order {}
-foreach {side names} [list west $west north $north south [concat clk $south]] {
+foreach {side names} [list west $west north $north south [concat clk $south] east $east] {
     foreach name $names {
         set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-        if {$side eq "west"} {
+        if {$side in {west east}} {
             set along [expr {([$box yMin] + [$box yMax]) / 2}]
         } else {
             set along [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -213,5 +268,11 @@ foreach entry [lsort -index 0 [lsort -real -index 1 $order]] {
 }
 close $file
 
-utl::report [format "Pins: %d west, %d north, %d south (pitch %.2f um, clk at x %.2f um)" \
-    [llength $west] [llength $north] [expr {[llength $south] + 1}] $pitch $channel_middle]
+utl::report [format "Pins: %d west, %d north, %d east, %d south (pitch %.2f um, clk at x %.2f um)" \
+    [llength $west] [llength $north] [llength $east] [expr {[llength $south] + 1}] $pitch $channel_middle]
+
+# SPEED GRADE
+# Capture registers at the SRAM outputs and the background output skid buffer at its pins.
+if {$revision eq "gwe_130"} {
+    source $::env(GWE_FLOW)/grade_regions.tcl
+}

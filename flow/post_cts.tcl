@@ -136,6 +136,11 @@ source $::env(GWE_SDC_FILE)
 # estimates that the repairs see. Their clock pins get 0.1 ns more hold uncertainty for the repairs
 # here and after global routing; a margin of 0.2 ns on every end instead padded 6,400 scan inputs.
 set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+
+# The speed grade clocks each SRAM ahead of its capture registers.
+if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) eq "gwe_130"} {
+    source $::env(GWE_FLOW)/sram_clock.tcl
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

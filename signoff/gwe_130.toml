@@ -1,0 +1,38 @@
+# Speed grade gwe_130: the released RTL at 130 MHz (7.692 ns) with the I/O ECO revision's pins and
+# background and display budgets, implemented from the RTL in build/gwe_130 (make REVISION=gwe_130).
+include = ["signoff/gwe_130.limits.toml", "signoff/gwe_sources.toml"]
+design = "design_130.json"
+
+[files]
+synth = "build/gwe_130/synth/gwe.v"
+def = "build/gwe_130/final.def"
+gds = "build/gwe_130/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gwe_func.sdc"]
+vars = { GWE_REVISION = "gwe_130" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gwe_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into eight chains after the first placement; the RTL ties the scan outputs low"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word on a word address, and the byte lanes of a write come from s_axi_wstrb, so the two low address bits select nothing"
