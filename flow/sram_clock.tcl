@@ -7,7 +7,6 @@
 # several ns to spare and absorb the offset. Each offset must end between 0.1 and 0.3 ns.
 set sram_aim 0.2
 set sram_window {0.1 0.3}
-set sram_reach [ord::microns_to_dbu 400.0]
 set sram_corner slow
 
 # Mean of the early and late clock arrival at a pin, in ns, at one corner.
@@ -106,91 +105,119 @@ proc below {net leaf} {
     return 0
 }
 
-proc move_sram_leaves {block root corner aim reach window} {
-    set moved 0
-    set offsets [sram_offsets $block $corner]
-    set nets [tree_nets $block $root]
-    set arrivals [dict create]
-    foreach net $nets {
-        set driver [driver_of $net]
-        dict set arrivals $net [clock_pin_arrival [get_pins "[$driver getName]/X"] $corner]
+proc offset_of {inst corner} {
+    set sum 0.0
+    set captures [capture_clock_pins $inst]
+    foreach pin $captures {
+        set sum [expr {$sum + [clock_pin_arrival [get_pins $pin] $corner]}]
     }
-    dict for {inst entry} $offsets {
-        lassign $entry offset mean sram
-        lassign $window low high
-        if {$offset >= $low && $offset <= $high} {
-            continue
-        }
-        set clock_net [[$inst findITerm A_CLK] getNet]
-        set leaf [driver_of $clock_net]
-        if {$leaf eq "NULL" || ![is_buffer $leaf]} {
-            utl::warn FLW 921 "The clock pin of [$inst getName] is not driven by a buffer."
-            continue
-        }
-        # The leaf's own delay, from its input's arrival to the SRAM pin, stays about the same.
-        set input [$leaf findITerm A]
-        set own [expr {$sram - [clock_pin_arrival [get_pins "[$leaf getName]/A"] $corner]}]
-        set wanted [expr {$mean - $aim - $own}]
-        lassign [centre $leaf] x y
-        set best NULL
-        set best_cost 0
-        foreach net $nets {
-            if {$net eq [$input getNet] || [below $net $leaf]} {
-                continue
-            }
-            if {[llength [loads_of $net]] >= $::env(CTS_CLUSTER_SIZE)} {
-                continue
-            }
-            lassign [centre [driver_of $net]] cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$distance > $reach} {
-                continue
-            }
-            # A wire of 100 um adds about 0.02 ns at the slow corner.
-            set cost [expr {abs([dict get $arrivals $net] + 0.0002 * [ord::dbu_to_microns $distance] - $wanted)}]
-            if {$best eq "NULL" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        if {$best eq "NULL"} {
-            utl::warn FLW 922 "No tree net within reach for the clock of [$inst getName]."
-            continue
-        }
-        set old [$input getNet]
-        $input disconnect
-        $input connect $best
-        incr moved
-        while {$old ne $root && ![llength [loads_of $old]]} {
-            set driver [driver_of $old]
-            if {$driver eq "NULL" || ![is_buffer $driver]} {
-                break
-            }
-            set above [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $old
-            set old $above
-        }
-        # The net list changed; start again from a fresh list for the next macro.
-        set nets [tree_nets $block $root]
-        foreach net $nets {
-            if {![dict exists $arrivals $net]} {
-                set driver [driver_of $net]
-                dict set arrivals $net [clock_pin_arrival [get_pins "[$driver getName]/X"] $corner]
-            }
-        }
-    }
-    return $moved
+    set mean [expr {$sum / [llength $captures]}]
+    set sram [clock_pin_arrival [get_pins "[$inst getName]/A_CLK"] $corner]
+    return [list [expr {$mean - $sram}] $mean $sram]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set moved [move_sram_leaves $block $clock_root $sram_corner $sram_aim $sram_reach $sram_window]
-    utl::report "SRAM clock round $round: moved $moved leaves"
-    if {!$moved} {
-        break
+# Buffers left with no load are taken out, up the tree.
+proc drop_unloaded {net root} {
+    while {$net ne $root && ![llength [loads_of $net]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
     }
 }
+
+# Each SRAM's leaf is tried on the nearby tree nets in the order of their predicted fit, and stays on
+# the first that puts the offset inside the window, measured after the wires are estimated again.
+proc settle_sram_clock {block root inst corner aim reach window tries} {
+    lassign $window low high
+    lassign [offset_of $inst $corner] offset mean sram
+    if {$offset >= $low && $offset <= $high} {
+        return kept
+    }
+    set leaf [driver_of [[$inst findITerm A_CLK] getNet]]
+    if {$leaf eq "NULL" || ![is_buffer $leaf]} {
+        utl::warn FLW 921 "The clock pin of [$inst getName] is not driven by a buffer."
+        return failed
+    }
+    set input [$leaf findITerm A]
+    set home [$input getNet]
+    set ::sram_tries {}
+    set tried {}
+    set own [expr {$sram - [clock_pin_arrival [get_pins "[$leaf getName]/A"] $corner]}]
+    set wanted [expr {$mean - $aim - $own}]
+    lassign [centre $leaf] x y
+    set ranked {}
+    foreach net [tree_nets $block $root] {
+        if {$net eq $home || [below $net $leaf] || [llength [loads_of $net]] >= $::env(CTS_CLUSTER_SIZE)} {
+            continue
+        }
+        lassign [centre [driver_of $net]] cx cy
+        set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+        if {$distance > $reach} {
+            continue
+        }
+        # A wire of 100 um adds about 0.02 ns at the slow corner.
+        set arrival [clock_pin_arrival [get_pins "[[driver_of $net] getName]/X"] $corner]
+        lappend ranked [list [expr {abs($arrival + 0.0002 * $distance - $wanted)}] $net]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+        set net [lindex $entry 1]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lassign [offset_of $inst $corner] offset
+        lappend ::sram_tries [format "%s %.3f (predicted %.3f)" [$net getName] $offset [lindex $entry 0]]
+        if {$offset >= $low && $offset <= $high} {
+            drop_unloaded $home $root
+            return moved
+        }
+        lappend tried [list [expr {abs($offset - $aim)}] $net]
+        $input disconnect
+        $input connect $home
+    }
+
+    # The tree's levels can lie a little too far apart for the window: the leaf then takes the net
+    # that came nearest, and its size sets the last part of the offset.
+    if {[llength $tried]} {
+        set net [lindex [lsort -real -index 0 $tried] 0 1]
+        set master [$leaf getMaster]
+        $input disconnect
+        $input connect $net
+        foreach size {1 2 4 8 16} {
+            set other [[ord::get_db] findMaster sg13g2_buf_$size]
+            if {$other eq "NULL" || $other eq $master} {
+                continue
+            }
+            $leaf swapMaster $other
+            estimate_parasitics -placement
+            lassign [offset_of $inst $corner] offset
+            lappend ::sram_tries [format "%s with %s %.3f" [$net getName] [$other getName] $offset]
+            if {$offset >= $low && $offset <= $high} {
+                drop_unloaded $home $root
+                return moved
+            }
+        }
+        $leaf swapMaster $master
+        $input disconnect
+        $input connect $home
+    }
+    estimate_parasitics -placement
+    utl::report "SRAM clock of [$inst getName] not settled, own delay [format %.3f $own] ns, tried: [join $::sram_tries {, }]"
+    return failed
+}
+
+estimate_parasitics -placement
+set settled [dict create kept 0 moved 0 failed 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict incr settled [settle_sram_clock $block $clock_root $inst $sram_corner $sram_aim 300.0 $sram_window 8]
+    }
+}
+utl::report "SRAM clocks: [dict get $settled kept] kept, [dict get $settled moved] moved, [dict get $settled failed] not settled"
 estimate_parasitics -placement
 set outside 0
 dict for {inst entry} [sram_offsets $block $sram_corner] {
