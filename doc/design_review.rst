@@ -171,3 +171,86 @@ normal use.
      - acquisition corridor registers used whenever there is no valid fit;
        a format error keeps the last valid corridor.
      - bench: two wires, invalid until the acquisition corridor narrows
+
+Speed grade
+-----------
+
+The speed grade ``gwe_130`` changes the clock and the layout, so it had the
+same review. The reading took the requirements, the specification with its
+speed-grade section as first proposed at 135 MHz, the proposed limits of the
+grade and the run records of release 1.0. Severity is serious where the
+grade as proposed would miss a target of the requirements. Run
+grade-place-1 is the grade's first placement, and release-1.1 the release
+run that signs it off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 135 MHz (7.407 ns) a 512x32 read into its capture register needs
+       6.43 x 1.05 + 0.36 + 0.26 = 7.37 ns with the scan flop's setup,
+       which leaves under 0.07 ns for the wire and the clock offset. The
+       proposal's budget had taken 0.12 ns of setup. The worst path of
+       release 1.0 is such a read, 7.77 ns long with derates, setup and
+       uncertainty, so it misses by 0.37 ns. The 0.45 ns of early SRAM clock
+       that this would need takes the skew over registers and SRAM pins to
+       about 0.63 ns, past the 0.6 ns limit.
+     - serious
+     - The grade runs at 130 MHz (7.692 ns), 0.32 to 0.35 ns above the
+       read's floor. The budget uses the scan flop's setup. Capture
+       registers are held at the SRAM pins, and each SRAM clock is 0.1 to
+       0.3 ns early, counted in the 0.6 ns skew.
+     - grade-place-1, with every SRAM read path read, and its clock report
+       giving each macro's offset and the skew with the SRAM pins included
+   * - G2
+     - ``bgo_ready`` drives the load enables of the background output skid
+       buffer without a register. With 4.7 ns outside, 135 MHz leaves
+       2.45 ns inside the block, and the path took 2.57 ns in the base
+       layout and 2.72 ns in the ECO's. The proposal had screened only the
+       paths near the worst slack of release 1.0, under the base budgets.
+     - serious
+     - Every port path is budgeted in ns against the new period.
+       ``bgo_ready`` has a row in the budget table (2.73 ns at 130 MHz),
+       and the skid buffer and its enable tree are held at the east pins.
+     - port tables of the grade at placement (grade-place-1) and at
+       sign-off (release-1.1)
+   * - G3
+     - The proposed limits of the grade gave the AXI4-Lite ports 7.4 ns,
+       kinder than the 8.7 ns of the requirements. The grade would then
+       pass its sign-off while the chip's fabric uses 8.7 ns.
+     - serious
+     - The grade's limits keep 8.7 ns over two core cycles. The +5.87 ns
+       of release 1.0 on ``s_axi_rready`` becomes about +3.9 ns at
+       7.692 ns.
+     - the sign-off command's sdc and slack checks on the grade
+       (release-1.1)
+   * - G4
+     - * Release 1.0 met hold at fast by +0.045 ns on the scan inputs and
+         the shift paths, where the early SRAM clock does not help.
+       * The 256x48 read had no budget.
+       * The testbench takes its period from the design description, so on
+         the base's description the grade's throughput reads 111.11
+         Mpixel/s.
+       * An RTL change for the grade would rebuild the base and the ECO,
+         whose netlists the chip already holds.
+     - minor
+     - * The hold margin goes on the port and shift paths that need it, not
+         on every end (6,546 hold buffers in route-2).
+       * The 256x48 read is in the budget table (about 6.29 ns, 1.89 to
+         2.05 ns clock-to-output at fast).
+       * The grade has its own design description at 7.692 ns.
+       * Such a change is an RTL parameter whose default elaborates to the
+         released logic, is proven equivalent to the released netlists and
+         is set by the grade alone.
+     - * fast hold of both modes with ``sg13g2_buf_4`` and with an ideal
+         edge at ``clk`` (release-1.1)
+       * 256x48 read paths (grade-place-1)
+       * bench throughput at 7.692 ns (release-1.1)
+       * base and ECO netlists equivalent to those of release 1.0
+         (release-1.1)

@@ -923,3 +923,206 @@ every pin but the moved ones.
 
 The background outputs have 8.695 - 0.26 - 4.7 = 3.735 ns from the clock
 edge to the pin, and the move costs them the new wire and one buffer.
+
+Speed grade
+-----------
+
+The speed grade ``gwe_130`` is GWE at 130 MHz (7.692 ns) for the chip's
+faster bin. It is the RTL of release 1.0 laid out again from synthesis, with
+the pins of the I/O ECO. The base and the I/O ECO stay as released, and
+``make`` still builds both to the netlists that the chip holds.
+
+The grade keeps:
+
+* the RTL as frozen (N = 6), the function, the testbench and the reference
+  model that the testbench checks against
+* the outline and keep-out, the power grid, the scan architecture and the
+  shift mode at 25 MHz
+* the level name ``gwe`` in the netlist
+* every port budget of the requirements in ns, and the I/O ECO's pinout in
+  the ECO's order, with 4.7 ns on ``bgi_`` and ``bgo_`` and 4.3 ns on
+  ``dsp_``
+* 8.7 ns on the AXI4-Lite ports, over two core cycles.
+
+The clock and the layout change:
+
+* The core clock is 7.692 ns, with the same uncertainty (0.26 ns setup,
+  50 ps hold) and 5% derates.
+* The AXI clock follows it at 65 MHz. It is still the core clock divided by
+  two, synchronous to it, and the slave still takes its phase from
+  ``axi_phase``.
+* The layout is a new implementation from the RTL, not an ECO on the routed
+  base. The grade has a design description with the 7.692 ns clock
+  (``design_130.json``), a sign-off configuration (``signoff/gwe_130.toml``)
+  with the specification's limits for the grade
+  (``signoff/gwe_130.limits.toml``), a flow variant and a build folder
+  (``make REVISION=gwe_130`` builds in ``build/gwe_130``). The function-mode
+  constraints take the period and the background and display budgets from
+  one table keyed by ``GWE_REVISION`` (base, eco, gwe_130).
+
+Throughput follows the clock. With the cycles per frame of the 1.0 workload
+(the same blanking and frame gap) it is 111.11 x 8.695 / 7.692 = 125.6
+Mpixel/s, and the goal is at least 125 Mpixel/s. The testbench takes its
+period from the design description, so the grade's figure is measured at
+130 MHz.
+
+Clock rate
+~~~~~~~~~~
+
+The 512x32 SRAM read into its capture register sets the clock rate. The
+table gives the ``A_CLK`` to ``A_DOUT`` delay (ns) from the macros' Liberty
+files. The last two rows are interpolated at a clock slew of 0.07 ns for the
+rising output, which is the later edge at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - A_CLK to A_DOUT
+     - 512x32 slow
+     - 256x48 slow
+     - 512x32 fast
+     - 256x48 fast
+   * - whole table, both edges
+     - 6.27 to 6.69
+     - 5.15 to 5.57
+     - 2.30 to 2.46
+     - 1.89 to 2.05
+   * - rising, 0.01 pF
+     - 6.43
+     - 5.31
+     - 2.36
+     - 1.95
+   * - rising, 0.05 pF
+     - 6.51
+     - 5.40
+     - 2.40
+     - 1.98
+
+A capture register next to its pin loads the output with its D pin
+(2.6 fF) and a short wire, about 0.01 pF. The register is a scan flop
+(``sg13g2_sdfrbpq_1``), whose D setup at the slow corner is 0.32 ns for a
+rising and 0.34 ns for a falling input at the sharpest edges of its table,
+and 0.33 ns for the SRAM's rising edge (0.08 ns) against a 0.07 ns clock.
+With the 5% late derate and the setup uncertainty, the read therefore needs
+6.43 x 1.05 + 0.33 + 0.26 = 7.34 ns before any wire or clock offset, and
+7.37 ns with the setup at 0.36 ns, which covers a data edge of up to about
+0.12 ns. At 7.692 ns this leaves 0.32 to 0.35 ns for the read data net and
+for an SRAM clock that arrives after its capture register's. At 135 MHz
+(7.407 ns) it would leave under 0.07 ns, which no layout can be held to. Each 0.01 pF
+more on the read data costs about 0.02 ns, and at 0.05 pF the read needs
+7.46 ns. The 256x48 read needs about 6.29 ns even at 0.05 pF
+(5.40 x 1.05 + 0.36 + 0.26).
+
+The worst path of the 1.0 layout at 8.695 ns was such a read, from a
+suppression line's ``A_DOUT`` into its capture register. The routed base
+layout of release 1.0, timed with the grade's constraints at the slow
+corner, misses 7.692 ns by 0.05 ns, on
+``u_back.u_suppress.u_suppress_line[1].rdata[24]``. In that path the SRAM
+clock arrived 0.21 ns after the capture register's (the late arrival
+against the early one, with the derates), and a 0.17 ns buffer sat on the
+read data. Both come from the layout, and the changes below address them.
+
+Layout
+~~~~~~
+
+The grade rests on three changes to the layout, planned before its first
+run and read at its first placement.
+
+* Capture registers at the pins. Each SRAM wrapper registers ``A_DOUT``
+  with no logic between. For the grade the flow holds these registers in a
+  strip 15.12 um deep just outside the 4.8 um halo of the macro's pin edge
+  (``flow/grade_regions.tcl``), and the soft pin channel of the floorplan
+  starts behind that strip.
+* Early SRAM clocks. After the tree is built, the leaf buffer of each
+  SRAM's clock pin is moved onto the tree net that puts the pin about
+  0.2 ns ahead of the mean clock arrival of its capture registers at the
+  slow corner (``flow/sram_clock.tcl``). Every offset must end between 0.1
+  and 0.3 ns. The 0.6 ns skew limit counts the SRAM clock pins, so the
+  offset and the registers' spread (0.18 ns at slow in release 1.0) must
+  stay within it at every corner. The SRAM inputs (address, data, mask and
+  enables) have several ns of setup to spare at slow and absorb the offset,
+  and they gain hold margin from it. The read data hold into the capture
+  registers loses it and is checked at fast.
+* Skid buffer at the east pins. ``bgo_ready`` drives the load enables of
+  the background output skid buffer with no register between. Every cell of
+  the skid buffer is held with the east port registers at the background
+  pins, and its enable tree stays there.
+
+The early SRAM clocks must not move the port registers out of the sign-off
+command's port-skew window. Every other endpoint with less than 1.3 ns of
+setup slack in the 1.0 layout is read by unit at the first placement at
+7.692 ns, and is closed by placement, sizing and the tree.
+
+Budgets at 7.692 ns
+~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, as in the
+base. An input with 3.5 ns outside leaves 7.692 - 0.26 - 3.5 = 3.93 ns, the
+background ports 2.73 ns and the display and tip outputs 3.13 ns. The
+AXI4-Lite ports have 2 x 7.692 - 0.26 - 8.7 = 6.42 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - plan
+   * - SRAM 512x32 read to flop
+     - 6.43 x 1.05 + 0.33 + 0.26 = 7.34 ns (7.37 ns with 0.36 ns setup)
+     - capture registers at the pins, SRAM clock 0.1 to 0.3 ns early
+   * - SRAM 256x48 read to flop
+     - about 6.29 ns
+     - capture registers at the pins
+   * - SRAM inputs at slow
+     - several ns spare
+     - absorb the early SRAM clock
+   * - read data hold at fast
+     - clock-to-output at fast (at least 2.30 ns for the 512x32, 1.89 ns
+       for the 256x48) less the early clock
+     - checked at fast
+   * - clock skew over registers and SRAM pins
+     - 0.6 ns at every corner
+     - register spread plus the SRAM offset
+   * - ``bgo_ready`` to the skid enables
+     - 7.692 - 0.26 - 4.7 = 2.73 ns (2.57 ns taken in the base layout,
+       2.72 ns in the ECO's)
+     - skid buffer and its enable tree at the east pins
+   * - AXI4-Lite ports
+     - 8.7 ns of two 7.692 ns cycles
+     - as in release 1.0 (+5.87 ns on ``s_axi_rready`` there, about
+       +3.9 ns here)
+   * - throughput
+     - at least 125 Mpixel/s
+     - the same cycles per frame (111.11 x 8.695 / 7.692 = 125.6)
+   * - hold at fast, both modes
+     - met with the specified ``sg13g2_buf_4`` at ``clk`` and with an
+       ideal edge there
+     - margin on the port and shift paths that need it
+   * - static IR drop
+     - 3%
+     - about 0.72%, from 0.63% in release 1.0
+
+Results of the grade's runs are in the run records.
+
+Release 1.0 met hold at fast by +0.045 ns, on the scan inputs and the shift
+paths, and by about +0.01 ns (an estimate) with an ideal edge at ``clk``.
+Its integration notes therefore ask for a chip clock driver no sharper than
+``sg13g2_buf_4``. The grade asks nothing of the driver, and its hold in
+both modes must be met with either edge. The early SRAM clock does not help
+these paths, because no SRAM lies on them. The margin is put on the port
+and shift paths that need it, not on every end, because a 0.2 ns margin on
+every end cost 6,546 hold buffers in run route-2, 6,402 of them on scan
+inputs.
+
+Power is expected to rise with the clock by about 13%, to some 99 mW from
+the 87.6 mW of release 1.0, and the static drop in the table rises with it.
+
+RTL changes
+~~~~~~~~~~~
+
+The RTL stays frozen for the base and the I/O ECO. If a path of the grade
+cannot be closed by the layout, the fix is an RTL parameter whose default
+elaborates to the released logic. The default must be proven equivalent to
+the released netlist, so that the base and the ECO keep their netlists and
+their sign-off, and only the grade sets the parameter. The testbench runs,
+mutants and coverage then run at the grade's setting as well.
