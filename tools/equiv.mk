@@ -13,7 +13,10 @@ $(EQUIV_DIR)/ref/gwe.v: $(SYNTH_DIR)/files.f $(shell cat $(SYNTH_DIR)/files.f 2>
 		--remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt --threads $(NUM_CORES) \
 		-o $@ $$(cat $(SYNTH_DIR)/files.f) > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
 
-$(EQUIV_DIR)/net/gwe.v: $(PLACED_NETLIST)
+# The placed netlist by default; EQUIV_NETLIST names another, such as a routed one.
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+$(EQUIV_DIR)/net/gwe.v: $(EQUIV_NETLIST) FORCE
 	@mkdir -p $(@D)
 	perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $< > $@
 
