@@ -247,21 +247,58 @@ power-sources: $(ROUTED_DEF)
 		openroad -no_init -exit scripts/power_sources.tcl > $(GWE_BUILD)/power_sources.log 2>&1; \
 		status=$$?; tail -3 $(GWE_BUILD)/power_sources.log; exit $$status
 
+# SPEED GRADE
+# The grade builds with REVISION=gwe_130 in build/gwe_130. Its own checks are those of the base, run
+# on its routed layout, with the floorplan check in the grade's mode and the routed netlist proved
+# equal to the RTL.
+GRADE_MAKE = $(MAKE) --no-print-directory REVISION=gwe_130
+GRADE_BUILD = $(BUILD)/gwe_130
+GRADE_GDS = $(GRADE_BUILD)/final.gds
+
+.PHONY: grade-place grade-gds grade-own-checks grade-power-sources grade-power-sources-fails
+grade-place:
+	$(GRADE_MAKE) place
+
+grade-gds $(GRADE_GDS):
+	$(GRADE_MAKE) gds
+
+# The grade has the base's grid, so it reads the base's feed points; the rule fails if the grade's
+# own strap ends differ from the committed ones.
+grade-power-sources: $(GRADE_GDS)
+	$(GRADE_MAKE) route
+	SOURCES_DEF=$(GRADE_BUILD)/final.def SOURCES_TOML=$(GRADE_BUILD)/power_sources.toml \
+		openroad -no_init -exit scripts/power_sources.tcl > $(GRADE_BUILD)/power_sources.log 2>&1; \
+		status=$$?; tail -1 $(GRADE_BUILD)/power_sources.log; exit $$status
+	cmp signoff/gwe_sources.toml $(GRADE_BUILD)/power_sources.toml
+	@echo "the grade's feed points are the committed ones"
+
+grade-power-sources-fails: grade-power-sources
+	sed '0,/12.08, 1466.34/s//12.08, 1466.8/' $(GRADE_BUILD)/power_sources.toml > $(GRADE_BUILD)/power_sources_moved.toml
+	! cmp -s $(GRADE_BUILD)/power_sources.toml $(GRADE_BUILD)/power_sources_moved.toml || { echo "the moved copy is unchanged"; exit 1; }
+	! cmp signoff/gwe_sources.toml $(GRADE_BUILD)/power_sources_moved.toml
+
+grade-own-checks: $(GRADE_GDS)
+	$(GRADE_MAKE) clock-report hold-edges grade-check xcheck
+	$(GRADE_MAKE) scan-sim SCAN_NETLIST=$(GRADE_BUILD)/final.v
+	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(GRADE_BUILD)/final.v EQUIV_DIR=$(GRADE_BUILD)/equiv_routed
+	$(MAKE) grade-power-sources
+
 # SIGN-OFF
-# The project's own checks of both routed layouts, then the whole sign-off command on each revision,
-# once with the specification's bars and the pending list and once with the release bars, under
-# which nothing may stay open. The four runs go side by side, each with SIGNOFF_JOBS workers, and
-# the target fails if any own check or run fails.
+# The project's own checks of the three routed layouts, then the whole sign-off command on each
+# configuration with the release bars, under which nothing may stay open. A configuration with rows
+# in signoff/pending (the ECO's) also gets a plain run, which reads them. The runs go side by side,
+# with SIGNOFF_JOBS workers each and one fewer for the last, so that they fill the machine's cores
+# without oversubscribing them, and the target fails if any own check or run fails.
 .PHONY: signoff own-checks eco-own-checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and ECO_SIGNOFF_FLAGS does so for the ECO alone.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for every configuration.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_RUNS = gwe gwe_eco gwe-release gwe_eco-release
-SIGNOFF_ARGS_gwe = signoff/gwe.toml $(SIGNOFF_FLAGS)
-SIGNOFF_ARGS_gwe_eco = signoff/gwe_eco.toml $(ECO_SIGNOFF_FLAGS)
-SIGNOFF_ARGS_gwe-release = signoff/gwe.toml --release
-SIGNOFF_ARGS_gwe_eco-release = signoff/gwe_eco.toml --release
+SIGNOFF_RUNS = gwe-release gwe_eco-release gwe_130-release gwe_eco
+SIGNOFF_ARGS_gwe-release = signoff/gwe.toml --release $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_eco-release = signoff/gwe_eco.toml --release $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_130-release = signoff/gwe_130.toml --release $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_eco = signoff/gwe_eco.toml
+SIGNOFF_WORKERS_gwe_eco = $(shell echo $$(($(SIGNOFF_JOBS) - 1)))
 
 own-checks: $(GDS)
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
@@ -270,13 +307,14 @@ eco-own-checks: $(ECO_GDS)
 	$(MAKE) eco-check eco-equiv eco-clock-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
 
-signoff: $(GDS) $(ECO_GDS) power-sources
+signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) power-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
-	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_ARGS_$(run)) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(run) \
-		> $(BUILD)/signoff/$(run).log 2>&1 & pids="$$pids $$!"; ) \
+	$(MAKE) grade-own-checks || status=1; \
+	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_ARGS_$(run)) -j $(or $(SIGNOFF_WORKERS_$(run)),$(SIGNOFF_JOBS)) \
+		--out $(BUILD)/signoff/$(run) > $(BUILD)/signoff/$(run).log 2>&1 & pids="$$pids $$!"; ) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(SIGNOFF_RUNS); do printf '%-16s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; done; \
 	exit $$status
@@ -294,8 +332,8 @@ VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gw
 # The timing reports read each mode's constraints as sign-off does, and take the parasitics of the
 # revision's latest sign-off run where it has left them.
 SHIFT_SDC = constraints/gwe_shift.sdc
-VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe
-VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco
+VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe-release
+VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco-release
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_TARGET_base = views
@@ -309,6 +347,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	@! grep -q set_driving_cell $@ || { echo "set_driving_cell is left in $@"; rm $@; exit 1; }
 
 include tools/views.mk
+include tools/grade.mk
 
 $(VIEWS_DIR)/base/gwe.gds: $(GDS)
 	@mkdir -p $(@D)

@@ -11,13 +11,26 @@ read_db $::env(TIMING_DB)
 # PARASITICS
 # The sign-off run's extraction of this corner where the run has left it, else the flow's single
 # extraction after routing, which serves every corner.
+# A placed database with its tree, before routing, takes TIMING_SPEF_FLOW=placement: its wires are
+# then estimated from the placement.
 set spef $::env(TIMING_SPEF_SIGNOFF)
 set origin "the sign-off run's extraction at this corner"
 if {![file exists $spef]} {
     set spef $::env(TIMING_SPEF_FLOW)
     set origin "the flow's extraction after routing, the same at every corner (figures are estimates)"
 }
-read_spef $spef
+proc read_wires {spef} {
+    if {$spef eq "placement"} {
+        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef
+    }
+}
+if {$spef eq "placement"} {
+    set origin "wires estimated from the placement, before routing"
+}
+read_wires $spef
 
 # CONSTRAINTS
 # The sign-off's own variables select the mode in the SDC. The SPEF is read again after the SDC,
@@ -25,7 +38,7 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_wires $spef
 
 proc ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
