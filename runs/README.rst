@@ -180,3 +180,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - grade-place-1
+     - 785e412
+     - speed grade gwe_130 at 7.692 ns from the RTL to GDS; endpoints, SRAM reads and ports read at placement
+     - +0.32
+     - 0.0
+     - +0.24
+     - 3
+     - 0
+     - 2.044
