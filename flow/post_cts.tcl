@@ -145,6 +145,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) eq "gwe_130"} {
+    source $::env(GWE_FLOW)/hold_pads.tcl
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
