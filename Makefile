@@ -123,9 +123,10 @@ route-picture: $(ROUTED_DEF) $(UNIT_DIR)/base.csv
 		--title "GWE base, routed" --mark-pins '^(bgi|bgo)_' --mark-label "background pins"
 
 # CLOCK TREE
-# Insertion delay and skew at the slow and fast corners, on the extracted routed design.
+# Insertion delay and skew at the slow and fast corners, on the extracted routed design, and each
+# SRAM's clock offset from its capture registers, which the speed grade holds to 0.1 to 0.3 ns.
 clock-report: $(ROUTED_DEF)
-	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_REVISION=$(REVISION) \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(GWE_BUILD)/clock_report.log 2>&1; \
 		status=$$?; sed -n '/^Clock latency/,$$p' $(GWE_BUILD)/clock_report.log; exit $$status
 
@@ -141,6 +142,18 @@ clock-report-fails: $(CTS_DEF)
 	! CLOCK_DEF=$(GWE_BUILD)/broken_clock.def CLOCK_SDC=$(FUNC_SDC) \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(GWE_BUILD)/clock_broken.log 2>&1
 	grep -E '^(FAIL|CLOCK REPORT)' $(GWE_BUILD)/clock_broken.log
+
+# The speed grade's offsets must fail on the base's routed layout, whose SRAMs are clocked with
+# their capture registers.
+BASE_DEF = $(BUILD)/gwe/final.def
+BASE_SPEF = $(BUILD)/gwe/final.spef
+
+.PHONY: clock-offsets-fails
+clock-offsets-fails: $(BASE_DEF)
+	! CLOCK_DEF=$(BASE_DEF) CLOCK_SPEF=$(BASE_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_REVISION=gwe_130 GWE_REVISION=gwe_130 \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(GWE_BUILD)/clock_offsets_base.log 2>&1
+	grep '^FAIL: SRAM clock offsets outside' $(GWE_BUILD)/clock_offsets_base.log
+	grep '^CLOCK REPORT FAIL' $(GWE_BUILD)/clock_offsets_base.log
 
 # I/O ECO
 # The same checks on the ECO's routed layout, with the background pins held to the east edge below
@@ -164,7 +177,7 @@ eco-check-fails: $(ROUTED_DEF) $(ECO_DEF)
 # Insertion delay and skew of the frozen tree on the ECO's extracted layout.
 .PHONY: eco-clock-report
 eco-clock-report: $(ECO_DEF)
-	CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_REVISION=eco \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1; \
 		status=$$?; sed -n '/^Clock latency/,$$p' $(ECO_BUILD)/clock_report.log; exit $$status
 

@@ -5,6 +5,14 @@ set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set insertion_limit 3.0
 set skew_limit 0.6
 set output_aim 2.4
+# The function-mode constraints set a variable named revision of their own when they are read.
+set clock_revision [expr {[info exists ::env(CLOCK_REVISION)] ? $::env(CLOCK_REVISION) : "base"}]
+if {$clock_revision ni {base eco gwe_130}} {
+    puts "FAIL: CLOCK_REVISION is $clock_revision, not base, eco or gwe_130"
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+set offset_window {0.1 0.3}
 
 # LIBRARIES AND DESIGN
 define_corners slow fast
@@ -39,6 +47,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # Every register and macro clock pin counts, except those of clock gates, whose outputs are clocks.
 set sinks {}
 set macro_pins 0
+set macro_cells {}
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
     set gate 0
@@ -53,6 +62,7 @@ foreach pin [all_registers -clock_pins] {
     lappend sinks $pin
     if {[[$cell liberty_cell] name] in $macros} {
         incr macro_pins
+        lappend macro_cells $cell
     }
 }
 if {![llength $sinks]} {
@@ -93,6 +103,53 @@ foreach pin $sinks {
     }
 }
 
+# CAPTURE REGISTERS OF THE SRAMS
+# The registers whose D input an A_DOUT pin reaches directly or through buffers. Repair puts
+# inverter pairs on some of these nets, so inverters are followed like buffers.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+proc output_pins {cell} {
+    return [get_pins -of_objects $cell -filter "direction == output"]
+}
+proc capture_pins {macro} {
+    set found {}
+    set pending {}
+    foreach pin [output_pins $macro] {
+        if {[string match A_DOUT* [get_property $pin lib_pin_name]]} {
+            lappend pending $pin
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending driver]
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [$load instance]
+            set name [get_full_name $cell]
+            if {[dict exists $::registers $name] && [get_property $load lib_pin_name] eq "D"} {
+                lappend found $name/CLK
+            } elseif {[get_property [$cell liberty_cell] is_buffer] || [get_property [$cell liberty_cell] is_inverter]} {
+                lappend pending {*}[output_pins $cell]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set captures [dict create]
+if {![llength $macro_cells]} {
+    puts "FAIL: no SRAM clock pin reached by a clock"
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+foreach cell $macro_cells {
+    dict set captures [get_full_name $cell] [capture_pins $cell]
+}
+
 # REPORT
 puts "Clock latency of $::env(CLOCK_DEF), wires $wires"
 puts [format "%d sinks: %d register and %d macro clock pins" [llength $sinks] [expr {[llength $sinks] - $macro_pins}] $macro_pins]
@@ -126,9 +183,59 @@ foreach corner {slow fast} {
     puts "  earliest: [join [lmap {name time} [lrange $ranked 0 5] { format "%s %.3f" $name $time }] {, }]"
     puts "  latest:   [join [lmap {name time} [lrange $ranked end-5 end] { format "%s %.3f" $name $time }] {, }]"
 }
+
+# SRAM CLOCK OFFSETS
+# The mean clock arrival of each SRAM's capture registers less that of its clock pin; positive is
+# the SRAM clocked ahead.
+puts ""
+puts "SRAM clock offsets: mean arrival of the capture registers less the SRAM clock pin, in ns"
+puts [format "%-46s %8s   %7s %7s %7s   %7s %7s %7s" macro captures "slow" "" "" "fast" "" ""]
+puts [format "%-46s %8s   %7s %7s %7s   %7s %7s %7s" "" "" pin capture offset pin capture offset]
+set outside {}
+foreach macro [lsort -dictionary [dict keys $captures]] {
+    set pins [dict get $captures $macro]
+    if {![llength $pins]} {
+        lappend failures "$macro: no capture register found on its A_DOUT pins"
+        continue
+    }
+    set row [list $macro [llength $pins]]
+    foreach corner {slow fast} {
+        if {![dict exists $latencies $corner $macro/A_CLK]} {
+            lappend failures "$corner: $macro/A_CLK has no clock arrival"
+            lappend row - - -
+            continue
+        }
+        set missing {}
+        foreach pin $pins {
+            if {![dict exists $latencies $corner $pin]} {
+                lappend missing $pin
+            }
+        }
+        if {[llength $missing]} {
+            lappend failures "$corner: [llength $missing] capture registers of $macro have no clock arrival, such as [lindex $missing 0]"
+            lappend row - - -
+            continue
+        }
+        set sram [dict get $latencies $corner $macro/A_CLK]
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $latencies $corner $pin }]] / [llength $pins]}]
+        set offset [expr {$mean - $sram}]
+        lappend row [format %.3f $sram] [format %.3f $mean] [format %.3f $offset]
+        if {$corner eq "slow" && ($offset < [lindex $offset_window 0] || $offset > [lindex $offset_window 1])} {
+            lappend outside [format "%s %.3f" $macro $offset]
+        }
+    }
+    puts [format "%-46s %8s   %7s %7s %7s   %7s %7s %7s" {*}$row]
+}
+
 puts ""
 puts [format "Limits: insertion delay %.1f ns, skew %.1f ns at each corner; output registers aimed at %.1f ns" \
     $insertion_limit $skew_limit $output_aim]
+if {$clock_revision eq "gwe_130"} {
+    puts [format "Limits of gwe_130: every SRAM clock pin %.1f to %.1f ns ahead of its capture registers at slow" {*}$offset_window]
+    if {[llength $outside]} {
+        lappend failures [format "SRAM clock offsets outside %.1f to %.1f ns at slow: %s" {*}$offset_window [join $outside {, }]]
+    }
+}
 foreach failure $failures {
     puts "FAIL: $failure"
 }
