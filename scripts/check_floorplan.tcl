@@ -1,6 +1,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file $::env(CHECK_DEF)
-set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+# The function-mode constraints, read further down, set a variable named revision of their own.
+set check_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "$root/flow/config.mk"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -239,7 +240,7 @@ proc side {bterm} {
     return inside
 }
 # The I/O ECO moves both background buses to the east edge.
-set background [expr {$revision eq "eco" ? "east" : "north"}]
+set background [expr {$check_revision eq "eco" ? "east" : "north"}]
 set sides [subst {
     pix_*         west
     bgi_*         $background
@@ -276,10 +277,10 @@ foreach bterm [$block getBTerms] {
     if {[string match pix_* $name] && ($y < $band_a_low || $y > $band_a_high)} {
         lappend bad "$name is not at band A"
     }
-    if {[regexp {^bg[io]_} $name] && $revision eq "base" && $x > $keepout_x} {
+    if {[regexp {^bg[io]_} $name] && $check_revision eq "base" && $x > $keepout_x} {
         lappend bad "$name is not west of the keep-out"
     }
-    if {[regexp {^bg[io]_} $name] && $revision eq "eco" && $y > $keepout_y} {
+    if {[regexp {^bg[io]_} $name] && $check_revision eq "eco" && $y > $keepout_y} {
         lappend bad "$name is not below the keep-out"
     }
     if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
@@ -296,7 +297,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $bad]} {
     fail "pins: [join [lrange $bad 0 5] {; }]"
 } else {
-    pass "pins on their sides by prefix ($revision revision), pixel pins at band A, clk below the channel"
+    pass "pins on their sides by prefix ($check_revision revision), pixel pins at band A, clk below the channel"
 }
 
 # SIGNAL ROUTING LAYERS
@@ -498,7 +499,7 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 # The outside delay of every background and display port, as the constraints give it for this
 # revision: 3.9 and 3.5 ns in the base, 4.7 and 4.3 ns after the I/O ECO. The constraints are
 # written out and read back, because the timer has no query for a port's delay.
-if {$revision eq "eco"} {
+if {$check_revision eq "eco"} {
     set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3}
 } else {
     set budgets {bgi_ 3.9 bgo_ 3.9 dsp_ 3.5}
@@ -531,7 +532,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $bad]} {
     fail "port budgets: [join [lrange $bad 0 5] {; }]"
 } else {
-    pass "background and display ports have the $revision budgets ([join $budgets { }])"
+    pass "background and display ports have the $check_revision budgets ([join $budgets { }])"
 }
 
 if {$failures} {
