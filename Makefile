@@ -155,6 +155,48 @@ clock-offsets-fails: $(BASE_DEF)
 	grep '^FAIL: SRAM clock offsets outside' $(GWE_BUILD)/clock_offsets_base.log
 	grep '^CLOCK REPORT FAIL' $(GWE_BUILD)/clock_offsets_base.log
 
+# HOLD EDGES
+# Hold at the fast corner in both modes, once with the specified driver on every input, clk
+# included, and once with an ideal edge at clk, on the sign-off run's extraction where the
+# revision's run has left one.
+HOLD_DIR = $(GWE_BUILD)/hold
+HOLD_SIGNOFF_SPEF = $(BUILD)/signoff/$(notdir $(GWE_BUILD))-release/parasitics/fast_1p32V_m40C.spef
+HOLD_SDC_func = $(FUNC_SDC)
+HOLD_SDC_shift = constraints/gwe_shift.sdc
+
+# $(1): mode, $(2): report, $(3): log
+define hold_edges
+HOLD_MODE=$(1) HOLD_SDC=$(HOLD_SDC_$(1)) HOLD_DEF=$(ROUTED_DEF) HOLD_SPEF_FLOW=$(ROUTED_SPEF) \
+	HOLD_SPEF_SIGNOFF=$(HOLD_SIGNOFF_SPEF) HOLD_REPORT=$(2) SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
+	openroad -no_init -exit -threads $(NUM_CORES) scripts/hold_edges.tcl > $(3) 2>&1
+endef
+
+.PHONY: hold-edges hold-edges-fails
+hold-edges: $(ROUTED_DEF) scripts/hold_edges.tcl
+	@mkdir -p $(HOLD_DIR)
+	@status=0; \
+	$(call hold_edges,func,$(HOLD_DIR)/func.txt,$(HOLD_DIR)/func.log) || status=1; \
+	$(call hold_edges,shift,$(HOLD_DIR)/shift.txt,$(HOLD_DIR)/shift.log) || status=1; \
+	{ echo "Hold at the fast corner of $(ROUTED_DEF)"; \
+	  grep -h -m 1 '^parasitics:' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log | sort -u; \
+	  printf '%-6s %-7s %9s  %s\n' mode edge hold "worst endpoint"; \
+	  grep -h -E '^(func|shift) ' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
+	  grep -h -E '^(FAIL|Error|HOLD EDGES)' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
+	  if [ $$status -eq 0 ]; then echo "HOLD EDGES PASS"; else echo "HOLD EDGES FAIL"; fi; \
+	  for mode in func shift; do echo; cat $(HOLD_DIR)/$$mode.txt 2>/dev/null || echo "no report of $$mode"; done; \
+	} > $(GWE_BUILD)/hold_edges.txt; \
+	sed '/^HOLD EDGES [PF]A[SI][SL]$$/q' $(GWE_BUILD)/hold_edges.txt; \
+	exit $$status
+
+# The check must fail once 0.5 ns of hold uncertainty is added to the function mode.
+hold-edges-fails: $(ROUTED_DEF) scripts/hold_edges.tcl
+	@mkdir -p $(HOLD_DIR)
+	! HOLD_EXTRA_UNCERTAINTY=0.5 $(call hold_edges,func,$(HOLD_DIR)/func_margin.txt,$(HOLD_DIR)/func_margin.log)
+	grep -E '^(func|shift) ' $(HOLD_DIR)/func_margin.log
+	grep '^FAIL: func, driver: worst hold slack' $(HOLD_DIR)/func_margin.log
+	grep '^FAIL: func, ideal: worst hold slack' $(HOLD_DIR)/func_margin.log
+	grep '^HOLD EDGES FAIL' $(HOLD_DIR)/func_margin.log
+
 # I/O ECO
 # The same checks on the ECO's routed layout, with the background pins held to the east edge below
 # the keep-out and the ECO's port budgets in the constraints (CHECK_REVISION=eco).
