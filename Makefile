@@ -309,6 +309,7 @@ power-sources: $(ROUTED_DEF)
 GRADE_MAKE = $(MAKE) --no-print-directory REVISION=gwe_130
 GRADE_BUILD = $(BUILD)/gwe_130
 GRADE_GDS = $(GRADE_BUILD)/final.gds
+GRADE_DEF = $(GRADE_BUILD)/final.def
 
 .PHONY: grade-place grade-gds grade-own-checks grade-power-sources grade-power-sources-fails
 grade-place:
@@ -331,6 +332,25 @@ grade-power-sources-fails: grade-power-sources
 	sed '0,/12.08, 1466.34/s//12.08, 1466.8/' $(GRADE_BUILD)/power_sources.toml > $(GRADE_BUILD)/power_sources_moved.toml
 	! cmp -s $(GRADE_BUILD)/power_sources.toml $(GRADE_BUILD)/power_sources_moved.toml || { echo "the moved copy is unchanged"; exit 1; }
 	! cmp signoff/gwe_sources.toml $(GRADE_BUILD)/power_sources_moved.toml
+
+# The floorplan check in the grade's mode holds every pin where the I/O ECO revision's pin order
+# puts it, and reads the grade's period and budgets from the constraints (CHECK_REVISION=gwe_130).
+.PHONY: grade-check grade-check-fails
+grade-check: $(GRADE_DEF)
+	CHECK_DEF=$(GRADE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=gwe_130 \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(GRADE_BUILD)/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(GRADE_BUILD)/check_floorplan.log
+
+# The check must fail on the base layout, whose pins stand elsewhere, and on the grade layout read
+# with the I/O ECO's constraints, whose period is the base's.
+grade-check-fails: $(BASE_DEF) $(GRADE_DEF)
+	! CHECK_DEF=$(BASE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=gwe_130 \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_base.log 2>&1
+	grep -E '^FAIL: pin(s| positions):' $(GRADE_BUILD)/check_base.log | cut -c 1-240
+	grep -q '^FAIL: pin positions' $(GRADE_BUILD)/check_base.log
+	! CHECK_DEF=$(GRADE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=eco \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_eco_sdc.log 2>&1
+	grep '^FAIL: clock period' $(GRADE_BUILD)/check_eco_sdc.log
 
 grade-own-checks: $(GRADE_GDS)
 	$(GRADE_MAKE) clock-report hold-edges grade-check xcheck

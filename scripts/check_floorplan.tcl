@@ -2,6 +2,11 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file $::env(CHECK_DEF)
 # The function-mode constraints, read further down, set a variable named revision of their own.
 set check_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$check_revision ni {base eco gwe_130}} {
+    puts "FAIL: CHECK_REVISION is $check_revision, not base, eco or gwe_130"
+    puts "FLOORPLAN CHECK FAIL (1)"
+    exit 1
+}
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "$root/flow/config.mk"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -239,8 +244,8 @@ proc side {bterm} {
     if {[$box yMax] >= [$die yMax]} { return north }
     return inside
 }
-# The I/O ECO moves both background buses to the east edge.
-set background [expr {$check_revision eq "eco" ? "east" : "north"}]
+# The I/O ECO moves both background buses to the east edge, and the speed grade keeps its pins.
+set background [expr {$check_revision in {eco gwe_130} ? "east" : "north"}]
 set sides [subst {
     pix_*         west
     bgi_*         $background
@@ -280,7 +285,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^bg[io]_} $name] && $check_revision eq "base" && $x > $keepout_x} {
         lappend bad "$name is not west of the keep-out"
     }
-    if {[regexp {^bg[io]_} $name] && $check_revision eq "eco" && $y > $keepout_y} {
+    if {[regexp {^bg[io]_} $name] && $check_revision in {eco gwe_130} && $y > $keepout_y} {
         lappend bad "$name is not below the keep-out"
     }
     if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
@@ -298,6 +303,62 @@ if {[llength $bad]} {
     fail "pins: [join [lrange $bad 0 5] {; }]"
 } else {
     pass "pins on their sides by prefix ($check_revision revision), pixel pins at band A, clk below the channel"
+}
+
+# PIN ORDER OF THE SPEED GRADE
+# Every signal pin of the grade stands exactly where the I/O ECO revision's pin order puts it: the
+# same edge, the same layer and the same centre, to the database unit.
+if {$check_revision eq "gwe_130"} {
+    set pin_file $root/doc/pins_eco.csv
+    set bad {}
+    set listed {}
+    set file [open $pin_file]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+            continue
+        }
+        if {[llength [split $line ,]] != 7} {
+            lappend bad "unreadable line '$line'"
+            continue
+        }
+        lassign [split $line ,] name direction edge x_um y_um layer
+        dict set listed $name 1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend bad "$name is not a port"
+            continue
+        }
+        if {[llength [$bterm getBPins]] != 1 || [llength [[lindex [$bterm getBPins] 0] getBoxes]] != 1} {
+            lappend bad "$name has more or less than one pin shape"
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set found [list [string tolower [$bterm getIoType]] [side $bterm] $x $y [[$box getTechLayer] getName]]
+        set wanted [list $direction $edge [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}] $layer]
+        if {$found ne $wanted} {
+            lappend bad [format "%s is %s %s (%.3f, %.3f) %s, not %s %s (%.3f, %.3f) %s" $name \
+                [lindex $found 0] [lindex $found 1] [um $x] [um $y] [lindex $found 4] \
+                $direction $edge $x_um $y_um $layer]
+        }
+    }
+    close $file
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr signals
+        if {![dict exists $listed [$bterm getName]]} {
+            lappend bad "[$bterm getName] is not in [file tail $pin_file]"
+        }
+    }
+    if {[llength $bad]} {
+        fail "pin positions: [llength $bad] differences from [file tail $pin_file], such as [join [lrange $bad 0 4] {; }]"
+    } else {
+        pass "all $signals signal pins stand where [file tail $pin_file] puts them"
+    }
 }
 
 # SIGNAL ROUTING LAYERS
@@ -499,10 +560,12 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 # The outside delay of every background and display port, as the constraints give it for this
 # revision: 3.9 and 3.5 ns in the base, 4.7 and 4.3 ns after the I/O ECO. The constraints are
 # written out and read back, because the timer has no query for a port's delay.
-if {$check_revision eq "eco"} {
-    set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3}
-} else {
-    set budgets {bgi_ 3.9 bgo_ 3.9 dsp_ 3.5}
+# The speed grade takes the I/O ECO's budgets for those ports and holds every other port to the
+# same budget in ns as the base, AXI4-Lite included.
+switch -- $check_revision {
+    base    { set budgets {bgi_ 3.9 bgo_ 3.9 dsp_ 3.5} }
+    eco     { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3} }
+    gwe_130 { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3 pix_ 3.5 tip_ 4.3 s_axi_ 8.7 rst_n 3.5 axi_phase 3.5 scan_ 3.5} }
 }
 set written [file tempfile written_name .sdc]
 close $written
@@ -531,8 +594,23 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $bad]} {
     fail "port budgets: [join [lrange $bad 0 5] {; }]"
+} elseif {$check_revision eq "gwe_130"} {
+    pass "every port has the gwe_130 budget ([join $budgets { }])"
 } else {
     pass "background and display ports have the $check_revision budgets ([join $budgets { }])"
+}
+
+# CLOCK PERIOD OF THE SPEED GRADE
+if {$check_revision eq "gwe_130"} {
+    set grade_period 7.692
+    set clock [get_clocks -quiet clk]
+    if {$clock eq ""} {
+        fail "clock period: the constraints define no clock clk"
+    } elseif {abs([get_property $clock period] - $grade_period) > 1e-6} {
+        fail "clock period: clk has [get_property $clock period] ns, not $grade_period"
+    } else {
+        pass "clk has the gwe_130 period of $grade_period ns"
+    }
 }
 
 if {$failures} {
