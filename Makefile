@@ -315,8 +315,14 @@ GRADE_DEF = $(GRADE_BUILD)/final.def
 grade-place:
 	$(GRADE_MAKE) place
 
-grade-gds $(GRADE_GDS):
+grade-gds:
 	$(GRADE_MAKE) gds
+
+# Inside the grade's own make, GRADE_GDS is GDS, which the layout rules build.
+ifeq ($(REVISION),base)
+$(GRADE_GDS):
+	$(GRADE_MAKE) gds
+endif
 
 # The grade has the base's grid, so it reads the base's feed points; the rule fails if the grade's
 # own strap ends differ from the committed ones.
