@@ -228,7 +228,7 @@ eco-picture: $(ECO_DEF) $(UNIT_DIR)/eco.csv
 		--title "GWE I/O ECO, routed" --mark-pins '^(bgi|bgo)_' --mark-cells '^eco_port_buffer' \
 		--mark-label "moved pins and port buffers"
 
-ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails
+ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails grade-place
 
 # SIMULATION MODELS
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -359,7 +359,7 @@ grade-check-fails: $(BASE_DEF) $(GRADE_DEF)
 	grep '^FAIL: clock period' $(GRADE_BUILD)/check_eco_sdc.log
 
 grade-own-checks: $(GRADE_GDS)
-	$(GRADE_MAKE) clock-report hold-edges grade-check xcheck
+	$(GRADE_MAKE) clock-report grade-check xcheck
 	$(GRADE_MAKE) scan-sim SCAN_NETLIST=$(GRADE_BUILD)/final.v
 	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(GRADE_BUILD)/final.v EQUIV_DIR=$(GRADE_BUILD)/equiv_routed
 	$(MAKE) grade-power-sources
@@ -369,7 +369,8 @@ grade-own-checks: $(GRADE_GDS)
 # configuration with the release bars, under which nothing may stay open. A configuration with rows
 # in signoff/pending (the ECO's) also gets a plain run, which reads them. The runs go side by side,
 # with SIGNOFF_JOBS workers each and one fewer for the last, so that they fill the machine's cores
-# without oversubscribing them, and the target fails if any own check or run fails.
+# without oversubscribing them. Hold at both clock edges is then read on the release runs' fast
+# extraction of the base and the grade. The target fails if any own check or run fails.
 .PHONY: signoff own-checks eco-own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv for every configuration.
 SIGNOFF_JOBS ?= 4
@@ -397,6 +398,8 @@ signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) power-sources
 	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_ARGS_$(run)) -j $(or $(SIGNOFF_WORKERS_$(run)),$(SIGNOFF_JOBS)) \
 		--out $(BUILD)/signoff/$(run) > $(BUILD)/signoff/$(run).log 2>&1 & pids="$$pids $$!"; ) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) hold-edges || status=1; \
+	$(GRADE_MAKE) hold-edges || status=1; \
 	for run in $(SIGNOFF_RUNS); do printf '%-16s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; done; \
 	exit $$status
 
