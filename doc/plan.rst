@@ -1114,6 +1114,19 @@ and shift paths that need it, not on every end, because a 0.2 ns margin on
 every end cost 6,546 hold buffers in run route-2, 6,402 of them on scan
 inputs.
 
+After the tree's hold repair at the common 0.1 ns margin, the grade puts a
+delay cell (``sg13g2_dlygate4sd1_1``) in front of every scan input (SCD)
+still under 0.15 ns at the fast corner and every end of a path from an input
+port still under 0.35 ns (``flow/hold_pads.tcl``). A port path gets the
+larger margin because its wire, estimated before routing, was seen up to
+0.15 ns slower than routed. This took 888 cells in run grade-hold-1.
+
+Measured on release 1.0 with ``make hold-edges``, an ideal edge at ``clk``
+does not make hold worse: the port delays count from the mean clock
+arrival, so launch and capture move together, and the base reads +0.045 ns
+with the driver and +0.047 ns with an ideal edge on sign-off's extraction.
+The earlier estimate of +0.01 ns is withdrawn.
+
 Power is expected to rise with the clock by about 13%, to some 99 mW from
 the 87.6 mW of release 1.0, and the static drop in the table rises with it.
 

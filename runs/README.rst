@@ -189,3 +189,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 3
      - 0
      - 2.044
+   * - grade-hold-1
+     - de21c4c
+     - speed grade with 888 hold pads on scan and port path ends
+     - +0.32
+     - 0.0
+     - +0.34
+     - 
+     - 0
+     - 
