@@ -283,8 +283,14 @@ signoff: $(GDS) $(ECO_GDS) power-sources
 
 # HAND-OFF VIEWS
 # Each revision's views are written from its own routed database into build/views/REVISION. The
-# I/O ECO's exported layout lies in a build folder of its own.
+# I/O ECO's exported layout lies in a build folder of its own, and so does the speed grade's.
+# Under REVISION=gwe_130 the base's paths and GWE_REVISION point at the grade, so the views are
+# made only by a plain make, which names every revision's folder itself.
+VIEWS_TARGETS = views eco-views grade-views pin-order eco-pin-order grade-pins grade-pins-fails views-check-fails
+.PHONY: $(VIEWS_TARGETS)
+ifeq ($(REVISION),base)
 VIEWS_DIR = $(BUILD)/views
+GRADE_BUILD = $(BUILD)/gwe_130
 VIEWS_SDC = $(VIEWS_DIR)/gwe_views_input.sdc
 VIEWS_TIMING = timing_func_slow.rpt timing_func_fast.rpt timing_shift_slow.rpt timing_shift_fast.rpt \
 	ports_slow.rpt ports_fast.rpt
@@ -296,10 +302,15 @@ VIEWS_FILES = gwe.gds gwe.lef gwe.v gwe.spef gwe.sdc gwe_slow.lib gwe_typ.lib gw
 SHIFT_SDC = constraints/gwe_shift.sdc
 VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe
 VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco
+VIEWS_SIGNOFF_gwe_130 = $(BUILD)/signoff/gwe_130-release
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_TARGET_base = views
 VIEWS_TARGET_eco = eco-views
+VIEWS_TARGET_gwe_130 = grade-views
+VIEWS_PINS_TARGET_base = pin-order
+VIEWS_PINS_TARGET_eco = eco-pin-order
+VIEWS_PINS_TARGET_gwe_130 = grade-views
 
 # The views are written without set_driving_cell, because the model writer would add the clock
 # port's driver to every arc.
@@ -318,14 +329,30 @@ $(VIEWS_DIR)/eco/gwe.gds: $(ECO_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/gwe_130/gwe.gds: $(GRADE_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A plain make does not build the grade, so its exported layout must be there and no older than
+# its database.
+$(GRADE_BUILD)/final.gds $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.spef: $(VIEWS_DB_gwe_130)
+	@echo "FAIL: $@ is missing or older than $(VIEWS_DB_gwe_130); run 'make REVISION=gwe_130 route gds'"; exit 1
+
+$(VIEWS_DB_gwe_130):
+	@echo "FAIL: $@ is missing; run 'make REVISION=gwe_130 gds'"; exit 1
+
 # SIGN-OFF REPORT
 # Each bundle carries the report of its revision's latest whole sign-off run, which must be of the
 # same routed layout, and a summary of it. The report is copied, because the next run empties its
 # folder first. The rule runs every time, so that a missing or stale report always stops the target.
 VIEWS_LAYOUT_base = $(ROUTED_DEF)
 VIEWS_LAYOUT_eco = $(ECO_DEF)
+VIEWS_LAYOUT_gwe_130 = $(GRADE_BUILD)/final.def
 VIEWS_RUN_base = signoff
 VIEWS_RUN_eco = signoff
+VIEWS_RUN_gwe_130 = signoff
+
+$(VIEWS_DIR)/gwe_130/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_130)
 
 $(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/signoff_summary.py \
 		$(addprefix $(VIEWS_DIR)/%/,$(filter timing_%,$(VIEWS_TIMING))) FORCE
@@ -333,9 +360,10 @@ $(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/s
 		--run "make $(VIEWS_RUN_$*)" --command "make $(VIEWS_TARGET_$*)" --timing $(@D) \
 		--copy $(@D)/signoff_report.json --output $(@D)/signoff_summary.txt
 
-.PHONY: views eco-views pin-order eco-pin-order
 views: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/base_check.log
 eco-views: $(addprefix $(VIEWS_DIR)/eco/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/eco_check.log
+grade-views: $(addprefix $(VIEWS_DIR)/gwe_130/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/gwe_130_check.log \
+	$(VIEWS_DIR)/logs/gwe_130_pins.log
 
 # The pin order for the top is committed for each revision.
 pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
@@ -343,3 +371,44 @@ pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
 
 eco-pin-order: $(VIEWS_DIR)/eco/gwe_pins.csv
 	cp $< doc/pins_eco.csv
+
+# GRADE PINS
+# The grade takes the I/O ECO's pins, so its pin order must be exactly doc/pins_eco.csv, the
+# generator's comment line aside.
+# $(1): pin order of the grade, $(2): log
+define compare_pins
+grep -v '^#' doc/pins_eco.csv > $(2).eco && grep -v '^#' $(1) > $(2).grade && \
+	if [ $$(wc -l < $(2).eco) -lt 2 ]; then echo "FAIL: doc/pins_eco.csv lists no pins" > $(2); false; \
+	elif diff $(2).eco $(2).grade > $(2).diff; then \
+		echo "GRADE PINS PASS: $$(($$(wc -l < $(2).grade) - 1)) pins as in doc/pins_eco.csv" > $(2); \
+		rm $(2).eco $(2).grade $(2).diff; \
+	else \
+		{ echo "FAIL: the pins of $(1) differ from doc/pins_eco.csv (< ECO, > grade)"; \
+		  cat $(2).diff; echo "GRADE PINS FAIL"; } > $(2); false; \
+	fi
+endef
+
+$(VIEWS_DIR)/logs/gwe_130_pins.log: $(VIEWS_DIR)/gwe_130/gwe_pins.csv doc/pins_eco.csv
+	@mkdir -p $(@D)
+	@$(call compare_pins,$<,$@.new) || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+grade-pins: $(VIEWS_DIR)/logs/gwe_130_pins.log
+
+# The comparison must fail on a copy of the grade's pin order in which bgi_data[0] lies one pitch
+# further north.
+grade-pins-fails: $(VIEWS_DIR)/gwe_130/gwe_pins.csv
+	@mkdir -p $(VIEWS_DIR)/broken
+	awk -F, -v OFS=, '$$1 == "bgi_data[0]" {$$5 = sprintf("%.3f", $$5 + 3.78)} {print}' $< \
+		> $(VIEWS_DIR)/broken/gwe_130_pins.csv
+	@! cmp -s $< $(VIEWS_DIR)/broken/gwe_130_pins.csv || { echo "the broken copy is unchanged"; exit 1; }
+	@! ( $(call compare_pins,$(VIEWS_DIR)/broken/gwe_130_pins.csv,$(VIEWS_DIR)/broken/gwe_130_pins.log) )
+	grep -F '> bgi_data[0],input,east' $(VIEWS_DIR)/broken/gwe_130_pins.log
+	grep '^GRADE PINS FAIL' $(VIEWS_DIR)/broken/gwe_130_pins.log
+
+else
+$(VIEWS_TARGETS):
+	@echo "FAIL: the views are made by a plain make, which reads every revision from its own folder;" \
+		"with REVISION=$(REVISION) the base's paths point at $(GWE_BUILD)"; exit 1
+endif

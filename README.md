@@ -120,8 +120,10 @@ by side, on each revision with and without `--release`, each with
 
 After `make signoff`, `make views` and `make eco-views` write the hand-off
 bundles of the base and the I/O ECO into `build/views/`, and `make
-pin-order` and `make eco-pin-order` the pin order for the top. The GWE
-integration notes list every file. `make clock-report` measures the clock
+pin-order` and `make eco-pin-order` the pin order for the top. `make
+grade-views` writes the speed grade's bundle from `build/gwe_130` and
+checks that its pins are those of `doc/pins_eco.csv`. The GWE integration
+notes list every file. `make clock-report` measures the clock
 tree, `make unit-cells` counts the synthesized cells by unit, and `make
 picture`, `make route-picture` and `make eco-picture` draw the layouts.
 
