@@ -53,7 +53,9 @@ the instances may be added or moved.
      - ``doc/pins_eco.csv``
 
 One constraints file serves both revisions. With ``GWE_REVISION=eco`` in the
-environment it applies the ECO's budgets, and otherwise the base's.
+environment it applies the ECO's budgets, and otherwise the base's. The
+speed grade ``gwe_130`` is a third configuration with the ECO's pins and
+budgets at 130 MHz, described under Speed grade.
 
 Views
 -----
@@ -567,6 +569,232 @@ in the chains. Shift runs on ``clk`` at up to 25 MHz with ``scan_en`` at 1
 and both resets held at 1. In function mode ``scan_en`` must be 0. The clock
 gates take ``scan_en`` as their test enable.
 
+Speed grade
+-----------
+
+The speed grade ``gwe_130`` is GWE at 130 MHz (7.692 ns) for the chip's
+faster bin. It has the pins and port budgets of the I/O ECO, but it is not
+an ECO. Its layout is built again from the RTL of release 1.0
+(``make REVISION=gwe_130 gds``, into ``build/gwe_130``), so its cell and
+net names, its placement and its clock tree differ from those of the ECO.
+A netlist, SPEF or model of one must never be used with the views of the
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - I/O ECO
+     - speed grade
+   * - core clock
+     - 8.695 ns (115 MHz)
+     - 7.692 ns (130 MHz)
+   * - AXI4-Lite clock, taken in through ``axi_phase``
+     - 57.5 MHz, the core clock divided by two
+     - 65 MHz, the core clock divided by two
+   * - pins and pin order
+     - ``doc/pins_eco.csv``
+     - ``doc/pins_eco.csv``, checked by ``make grade-views``
+   * - port budgets (ns)
+     - as listed under Port budgets
+     - the same
+   * - layout
+     - the base's, with the background pins moved
+     - new from the RTL
+   * - views
+     - ``make eco-views``, into ``build/views/eco``
+     - ``make grade-views``, into ``build/views/gwe_130``
+   * - sign-off configuration
+     - ``signoff/gwe_eco.toml``
+     - ``signoff/gwe_130.toml``
+
+The uncertainty (0.26 ns setup, 50 ps hold), the 5% derates, the shift mode
+at 25 MHz, the eight scan chains and the reset lengths in core cycles are as
+in the other revisions. The AXI4-Lite ports still have two core cycles,
+which at 7.692 ns leave 2 x 7.692 - 0.26 - 8.7 = 6.42 ns inside the block.
+The function-mode constraints take the grade's period and budgets with
+``GWE_REVISION=gwe_130``.
+
+Bundle
+~~~~~~
+
+``make grade-views`` writes the same files as the other two bundles (see
+Views) into ``build/views/gwe_130``. It is run from a plain make, which
+reads the grade's database and exported files from ``build/gwe_130`` and
+the report of the grade's release sign-off run from
+``build/signoff/gwe_130-release``. The target stops with a line that names
+the make call to run when the grade's layout is missing, when its exported
+files are older than its database, and when the sign-off report is missing,
+of a partial run or of another layout. With ``REVISION=gwe_130`` on the
+command line every views target stops, because the base's paths then point
+at the grade.
+
+The grade's pin order must equal ``doc/pins_eco.csv`` line for line, the
+generator's comment aside, and the target fails otherwise. ``make
+grade-pins-fails`` shows the comparison failing on a copy in which
+``bgi_data[0]`` lies one pitch further north. No pin file of the grade is
+committed, since the chip reads ``doc/pins_eco.csv`` for both.
+
+The antenna figures follow the grade's own cells behind the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - figure (um2)
+   * - inputs (110), the background inputs included
+     - gate 0.1807 (``sg13g2_buf_1``)
+   * - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[6]``
+     - gate 0.1807, diffusion 2.0154 (antenna diode)
+   * - ``clk``
+     - gate 0.7254
+   * - ``scan_en``
+     - gate 0.9061
+   * - ``axi_phase``
+     - gate 0.3146
+   * - outputs (129), the background outputs included
+     - diffusion 0.7086 (``sg13g2_buf_1``)
+
+Timing
+~~~~~~
+
+The grade's figures below are from its release sign-off run g130-full1 on
+the layout in ``build/gwe_130``, and from ``make grade-views`` with that
+run's extraction. The run's verdict is FAIL on its
+record check alone, because ``runs/signoff.csv`` has no row for the grade
+yet. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - sign-off (ns)
+     - bundle (ns)
+   * - func, slow, setup
+     - +0.2946
+     - +0.2898
+   * - func, slow, hold
+     - +0.2439
+     - +0.2435
+   * - func, fast, setup
+     - +1.9770
+     - +1.9767
+   * - func, fast, hold
+     - +0.0587
+     - +0.0587
+   * - shift, slow, setup
+     - +26.7897
+     - +26.7890
+   * - shift, fast, hold
+     - +0.0587
+     - +0.0587
+
+The worst setup path at slow is a 512x32 read, from ``A_DOUT[0]`` of
+``u_front.u_line_store.u_line[5].u_macro`` into its capture register, as
+the GWE specification (Speed grade) expects. The bundle reads it 0.005 ns
+worse than sign-off, against 0.002 ns in the other two bundles.
+
+The port budgets are those of the I/O ECO. At 7.692 ns they leave the
+following time inside the block, and the port reports give the worst
+slacks below (output rows up to about 0.12 ns more pessimistic than
+sign-off's, see Timing reports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget (ns)
+     - inside (ns)
+     - setup at slow (ns)
+     - hold at fast (ns)
+   * - pixel in
+     - 3.5
+     - 3.93
+     - +2.703
+     - +0.110
+   * - background in and out
+     - 4.7
+     - 2.73
+     - +0.846 (``bgo_ready``)
+     - +0.130
+   * - display out
+     - 4.3
+     - 3.13
+     - +2.309
+     - +0.122
+   * - tip result
+     - 4.3
+     - 3.13
+     - +1.478
+     - +0.183
+   * - AXI4-Lite
+     - 8.7, over two core cycles
+     - 6.42
+     - +4.347
+     - +0.093
+   * - clock phase, reset and scan
+     - 3.5
+     - 3.93
+     - +0.981 (``axi_phase``)
+     - +0.059 (``scan_in``)
+
+Hold at fast was signed off with ``clk`` driven by an ``sg13g2_buf_4``, as
+for the other revisions. The grade is meant to need no limit on the chip's
+clock driver, but its hold with an ideal edge at ``clk`` has not been
+measured yet (figures: release-1.1).
+
+Clock
+~~~~~
+
+``clk`` enters where the ECO has it, on the south edge at x = 1,309.44 um.
+The tree is the grade's own. Each SRAM's clock pin is fed from earlier in
+the tree than its capture registers, so that the 512x32 read closes at
+7.692 ns. The GWE specification (Speed grade) puts every SRAM clock 0.1 to 0.3 ns ahead of the mean
+arrival at its capture registers at slow. After the tree was built the 13
+SRAMs lay 0.134 to 0.229 ns ahead (the flow's tree stage, wires estimated
+from the placement). The offsets on the extracted layout are still to be
+reported for each macro (figures: release-1.1).
+
+Insertion delay and skew over the 10,551 register and SRAM clock pins, from
+``make REVISION=gwe_130 clock-report`` on the same layout with the flow's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+     - skew (ns)
+   * - slow
+     - 1.179
+     - 1.451
+     - 1.527
+     - 0.347
+   * - fast
+     - 0.522
+     - 0.636
+     - 0.664
+     - 0.142
+
+The earliest pins at both corners are SRAM clock pins, so the early SRAM
+clocks set the skew, within the 0.6 ns limit. Sign-off, with its own
+extraction (maximum RC at slow), puts the mean register arrival at
+1.544 ns at slow and 0.671 ns at fast, and the port registers within
+0.060 ns of that mean (g130-full1). The chip's registers that talk to the
+grade should be clocked with that mean arrival, as for the other revisions.
+
+Power
+~~~~~
+
+The grade keeps the supply straps, feed points and grid of the other
+revisions. On the workload at 130 MHz it draws 99.06 mW at the typical
+corner, and the static IR drop with the supply fed at the strap ends is
+0.695% on ``VDD`` and 0.669% on ``VSS`` (g130-full1). That leaves the chip
+2.305% on ``VDD`` and 2.331% on ``VSS`` of the 3% limit. The workload runs
+at 125.59 Mpixel/s, above the grade's goal of 125 Mpixel/s.
+
 What was run
 ------------
 
@@ -581,6 +809,17 @@ What was run
   signoff-4 in ``build/signoff`` (run views-bundle). Both abstracts carry
   antenna figures on 245 pins, and the check failed on both broken copies
   as it must.
+* ``make grade-views`` and ``make grade-pins-fails`` on the grade's layout,
+  which make found up to date at commit 906e76a, with the report and extractions of run g130-full1 in
+  ``build/signoff/gwe_130-release``. The check found 249 pins with 492 arcs
+  in each model and antenna figures on 245 pins, the pins equal
+  ``doc/pins_eco.csv``, and the comparison failed on the moved pin as it
+  must. Before g130-full1 ended, the target was run with the partial run
+  g130-quick, and the summary refused it (27 checks not run).
+* ``make views`` and ``make eco-views`` before and after the grade's
+  targets were added wrote byte-identical files (without sign-off reports,
+  which were not at hand, so the summaries stopped as they must).
+* ``make REVISION=gwe_130 clock-report`` on the grade's layout.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.
