@@ -430,11 +430,13 @@ chip's registers that talk to GWE should be clocked together with GWE's mean
 register, 1.435 ns after its ``clk`` pin at slow and 0.637 ns at fast. Any
 difference comes out of the budgets.
 
-The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. A much
-sharper clock edge at the pin takes margin from the scan paths inside. With
-an ideal edge the worst hold slack at the fast corner fell from +0.05 to
-+0.01 ns (an estimate, from the flow's extraction), so the chip's clock
-driver should give an edge at the pin no sharper than that cell does.
+The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. The
+worst hold slack at the fast corner, on sign-off's extraction, is
++0.045 ns with that driver and +0.047 ns with an ideal edge at the pin
+(``make hold-edges``), because the port delays count from the mean clock
+arrival and launch and capture move together. The chip's clock driver is
+therefore free. An earlier estimate of +0.01 ns with an ideal edge, which
+asked for a driver no sharper than ``sg13g2_buf_4``, is withdrawn.
 
 Port budgets
 ------------
