@@ -106,17 +106,26 @@ than an `sg13g2_buf_4` (GWE integration notes).
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
 simulation of the placed netlist, the four-state reset check, the early
-sign-off check and the floorplan check.
+sign-off check, the floorplan check and the speed grade's placement.
 
 `make place` stops after placement, `make gds` goes on to the routed layout
 and its GDS, and `make eco-gds` builds the I/O ECO on it (`make eco-check`
-and `make eco-equiv` check it). `make signoff` builds both, runs the
-project's own checks of both layouts (clock report, scan shift of each
-routed netlist, reset check, the ECO's pin-side and budget check and its
-equivalence with the base) and then the sign-off command four times side
-by side, on each revision with and without `--release`, each with
-`SIGNOFF_JOBS` workers (4 by default). Their logs and reports go to
-`build/signoff/`.
+and `make eco-equiv` check it). The speed grade builds from the same RTL
+with `make REVISION=gwe_130 gds` (or `make grade-gds`) into `build/gwe_130`,
+and `make grade-place-report` reads its endpoints, SRAM reads and ports at
+placement against the base.
+
+`make signoff` builds all three layouts and runs the project's own checks
+of each: clock report (with each SRAM's clock offset), scan shift of the
+routed netlist and the reset check; the ECO's pin-side and budget check and
+its equivalence with the base; the grade's floorplan check with the ECO's
+pins and the grade's budgets, the equivalence of its routed netlist with
+the RTL and its power feed points. It then runs the sign-off command side
+by side on each configuration with `--release`, and plainly on the ECO,
+whose pending row the plain run reads, with `SIGNOFF_JOBS` workers each
+(4 by default, one fewer for the last run). Hold at both clock edges
+(`make hold-edges`) is then read on the release runs' fast extraction of the
+base and the grade. Logs and reports go to `build/signoff/`.
 
 After `make signoff`, `make views` and `make eco-views` write the hand-off
 bundles of the base and the I/O ECO into `build/views/`, and `make
