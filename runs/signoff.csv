@@ -13,6 +13,20 @@ gwe,setup_slack_ns,0.92208
 gwe,synth_cells,41988
 gwe,timed_endpoints,45277
 gwe,wire_length_um,3.13075e+06
+gwe_130,bench_mpixels_per_s,125.59
+gwe_130,cell_area_um2,1.07291e+06
+gwe_130,core_area_um2,3.53296e+06
+gwe_130,die_area_um2,3.61656e+06
+gwe_130,excepted_endpoints,358
+gwe_130,exceptions,8
+gwe_130,hold_slack_ns,0.1071
+gwe_130,multicycles,3
+gwe_130,period_ns,7.692
+gwe_130,power_mw,99.1421
+gwe_130,setup_slack_ns,0.298464
+gwe_130,synth_cells,41995
+gwe_130,timed_endpoints,45277
+gwe_130,wire_length_um,3.14795e+06
 gwe_eco,bench_mpixels_per_s,111.11
 gwe_eco,cell_area_um2,1.0652e+06
 gwe_eco,core_area_um2,3.53296e+06
