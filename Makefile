@@ -318,10 +318,14 @@ grade-place:
 grade-gds:
 	$(GRADE_MAKE) gds
 
-# Inside the grade's own make, GRADE_GDS is GDS, which the layout rules build.
+# The base's make hands the grade's layout to the grade's own make, whose rules build it. The
+# grade's make is called for the GDS every time, and finds it up to date where nothing changed.
 ifeq ($(REVISION),base)
-$(GRADE_GDS):
+$(GRADE_GDS): FORCE
 	$(GRADE_MAKE) gds
+
+$(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.spef $(GRADE_BUILD)/final.v:
+	$(GRADE_MAKE) route
 endif
 
 # The grade has the base's grid, so it reads the base's feed points; the rule fails if the grade's
@@ -455,14 +459,6 @@ $(VIEWS_DIR)/eco/gwe.gds: $(ECO_BUILD)/final.gds
 $(VIEWS_DIR)/gwe_130/gwe.gds: $(GRADE_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-
-# A plain make does not build the grade, so its exported layout must be there and no older than
-# its database.
-$(GRADE_BUILD)/final.gds $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.spef: $(VIEWS_DB_gwe_130)
-	@echo "FAIL: $@ is missing or older than $(VIEWS_DB_gwe_130); run 'make REVISION=gwe_130 route gds'"; exit 1
-
-$(VIEWS_DB_gwe_130):
-	@echo "FAIL: $@ is missing; run 'make REVISION=gwe_130 gds'"; exit 1
 
 # SIGN-OFF REPORT
 # Each bundle carries the report of its revision's latest whole sign-off run, which must be of the
