@@ -637,16 +637,17 @@ grade-pins-fails`` shows the comparison failing on a copy in which
 ``bgi_data[0]`` lies one pitch further north. No pin file of the grade is
 committed, since the chip reads ``doc/pins_eco.csv`` for both.
 
-The antenna figures follow the grade's own cells behind the pins:
+The antenna figures follow the grade's own cells behind the pins (bundle of
+release-1.1):
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - figure (um2)
-   * - inputs (110), the background inputs included
+   * - other inputs (109), the background inputs included
      - gate 0.1807 (``sg13g2_buf_1``)
-   * - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[6]``
+   * - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[6]``, ``s_axi_aresetn``
      - gate 0.1807, diffusion 2.0154 (antenna diode)
    * - ``clk``
      - gate 0.7254
@@ -660,11 +661,9 @@ The antenna figures follow the grade's own cells behind the pins:
 Timing
 ~~~~~~
 
-The grade's figures below are from its release sign-off run g130-full1 on
-the layout in ``build/gwe_130``, and from ``make grade-views`` with that
-run's extraction. The run's verdict is FAIL on its
-record check alone, because ``runs/signoff.csv`` has no row for the grade
-yet. Every other check passed.
+The grade's figures below are from its release sign-off run in
+release-1.1 on the layout in ``build/gwe_130``, and from ``make
+grade-views`` with that run's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -673,28 +672,28 @@ yet. Every other check passed.
      - sign-off (ns)
      - bundle (ns)
    * - func, slow, setup
-     - +0.2946
-     - +0.2898
+     - +0.2985
+     - +0.2890
    * - func, slow, hold
-     - +0.2439
-     - +0.2435
+     - +0.3547
+     - +0.3543
    * - func, fast, setup
-     - +1.9770
-     - +1.9767
+     - +1.8913
+     - +1.8913
    * - func, fast, hold
-     - +0.0587
-     - +0.0587
+     - +0.1071
+     - +0.1071
    * - shift, slow, setup
-     - +26.7897
-     - +26.7890
+     - +26.7922
+     - +26.7918
    * - shift, fast, hold
-     - +0.0587
-     - +0.0587
+     - +0.1071
+     - +0.1071
 
-The worst setup path at slow is a 512x32 read, from ``A_DOUT[0]`` of
-``u_front.u_line_store.u_line[5].u_macro`` into its capture register, as
-the GWE specification (Speed grade) expects. The bundle reads it 0.005 ns
-worse than sign-off, against 0.002 ns in the other two bundles.
+The worst setup path at slow is a 512x32 read, from ``A_DOUT[4]`` of
+``u_back.u_suppress.u_suppress_line[0].u_macro`` into its capture register,
+as the GWE specification (Speed grade) expects. The bundle reads it
+0.010 ns worse than sign-off, against 0.002 ns in the other two bundles.
 
 The port budgets are those of the I/O ECO. At 7.692 ns they leave the
 following time inside the block, and the port reports give the worst
@@ -712,38 +711,40 @@ sign-off's, see Timing reports).
    * - pixel in
      - 3.5
      - 3.93
-     - +2.703
-     - +0.110
+     - +2.739
+     - +0.185
    * - background in and out
      - 4.7
      - 2.73
-     - +0.846 (``bgo_ready``)
-     - +0.130
+     - +0.637 (``bgo_ready``)
+     - +0.133
    * - display out
      - 4.3
      - 3.13
-     - +2.309
-     - +0.122
+     - +2.286
+     - +0.125
    * - tip result
      - 4.3
      - 3.13
-     - +1.478
+     - +1.468
      - +0.183
    * - AXI4-Lite
      - 8.7, over two core cycles
      - 6.42
-     - +4.347
-     - +0.093
+     - +4.244
+     - +0.143
    * - clock phase, reset and scan
      - 3.5
      - 3.93
-     - +0.981 (``axi_phase``)
-     - +0.059 (``scan_in``)
+     - +0.984 (``axi_phase``)
+     - +0.140 (``scan_in``)
 
-Hold at fast was signed off with ``clk`` driven by an ``sg13g2_buf_4``, as
-for the other revisions. The grade is meant to need no limit on the chip's
-clock driver, but its hold with an ideal edge at ``clk`` has not been
-measured yet (figures: release-1.1).
+Hold at fast is met with the ``sg13g2_buf_4`` of the sign-off and with an
+ideal edge at ``clk`` alike, in both modes, so the grade asks nothing of the
+chip's clock driver. The margin comes from 888 delay cells on the scan
+inputs and the ends of port paths (GWE specification, Speed grade, and run
+grade-hold-1). ``make signoff`` reads both edges on the release run's fast
+extraction with ``make REVISION=gwe_130 hold-edges`` (release-1.1).
 
 Clock
 ~~~~~
@@ -751,14 +752,32 @@ Clock
 ``clk`` enters where the ECO has it, on the south edge at x = 1,309.44 um.
 The tree is the grade's own. Each SRAM's clock pin is fed from earlier in
 the tree than its capture registers, so that the 512x32 read closes at
-7.692 ns. The GWE specification (Speed grade) puts every SRAM clock 0.1 to 0.3 ns ahead of the mean
-arrival at its capture registers at slow. After the tree was built the 13
-SRAMs lay 0.134 to 0.229 ns ahead (the flow's tree stage, wires estimated
-from the placement). The offsets on the extracted layout are still to be
-reported for each macro (figures: release-1.1).
+7.692 ns. The GWE specification (Speed grade) puts every SRAM clock 0.1 to
+0.3 ns ahead of the mean arrival at its capture registers at slow, and the
+clock report of the routed layout gives each macro's offset (release-1.1,
+extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ahead at slow (ns)
+     - ahead at fast (ns)
+   * - suppress_line[0], suppress_line[1]
+     - 0.174, 0.172
+     - 0.078, 0.073
+   * - line[0] to line[5]
+     - 0.172, 0.170, 0.249, 0.218, 0.167, 0.170
+     - 0.074, 0.075, 0.116, 0.091, 0.061, 0.057
+   * - half[0], half[1], align
+     - 0.232, 0.183, 0.188
+     - 0.103, 0.077, 0.075
+   * - bank[0], bank[1]
+     - 0.164, 0.192
+     - 0.077, 0.085
 
 Insertion delay and skew over the 10,551 register and SRAM clock pins, from
-``make REVISION=gwe_130 clock-report`` on the same layout with the flow's
+``make REVISION=gwe_130 clock-report`` in release-1.1 with the flow's
 extraction:
 
 .. list-table::
@@ -770,31 +789,31 @@ extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.179
-     - 1.451
-     - 1.527
-     - 0.347
+     - 1.181
+     - 1.450
+     - 1.530
+     - 0.349
    * - fast
-     - 0.522
+     - 0.523
      - 0.636
      - 0.664
-     - 0.142
+     - 0.141
 
 The earliest pins at both corners are SRAM clock pins, so the early SRAM
 clocks set the skew, within the 0.6 ns limit. Sign-off, with its own
 extraction (maximum RC at slow), puts the mean register arrival at
-1.544 ns at slow and 0.671 ns at fast, and the port registers within
-0.060 ns of that mean (g130-full1). The chip's registers that talk to the
+1.544 ns at slow and 0.672 ns at fast, and the port registers within
+0.067 ns of that mean (g130-full2). The chip's registers that talk to the
 grade should be clocked with that mean arrival, as for the other revisions.
 
 Power
 ~~~~~
 
 The grade keeps the supply straps, feed points and grid of the other
-revisions. On the workload at 130 MHz it draws 99.06 mW at the typical
+revisions. On the workload at 130 MHz it draws 99.14 mW at the typical
 corner, and the static IR drop with the supply fed at the strap ends is
-0.695% on ``VDD`` and 0.669% on ``VSS`` (g130-full1). That leaves the chip
-2.305% on ``VDD`` and 2.331% on ``VSS`` of the 3% limit. The workload runs
+0.696% on ``VDD`` and 0.670% on ``VSS`` (release-1.1). That leaves the chip
+2.304% on ``VDD`` and 2.330% on ``VSS`` of the 3% limit. The workload runs
 at 125.59 Mpixel/s, above the grade's goal of 125 Mpixel/s.
 
 What was run
@@ -822,6 +841,11 @@ What was run
   targets were added wrote byte-identical files (without sign-off reports,
   which were not at hand, so the summaries stopped as they must).
 * ``make REVISION=gwe_130 clock-report`` on the grade's layout.
+* ``make views eco-views grade-views`` in release-1.1, on a clean checkout
+  of commit 2827fa7 after ``make signoff``, with the reports and
+  extractions of that run's three release runs. All three checks passed
+  with 249 pins, 492 arcs in each model and antenna figures on 245 pins,
+  and the grade's pins equal ``doc/pins_eco.csv``.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.
