@@ -198,3 +198,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - release-1.1
+     - 2827fa7
+     - clean checkout rebuilt to the three layouts; make signoff with the release bars on gwe, gwe_eco and gwe_130 and plainly on gwe_eco, four SIGNOFF PASS; three bundles
+     - +0.92 / +0.30
+     - 0.0
+     - +0.045 / +0.107
+     - 
+     - 0
+     - 

@@ -5,7 +5,7 @@ the guidewire as a dark ridge at two scales with steered second-derivative
 filters, fits a cubic B-spline to the ridge once a frame, reports the wire's
 tip, and sends the display a temporally filtered image with the wire drawn
 over it. It is one flat block in IHP SG13G2 at 115 MHz with 13 single-port
-SRAMs, signed off as the level `gwe`.
+SRAMs, signed off as the level `gwe`, and in a speed grade at 130 MHz.
 
 ![routed layout](doc/images/gwe_routed.png)
 
@@ -19,43 +19,50 @@ the I/O ECO moves them away.*
 
 ## Status
 
-This commit is **release 1.0** of the block (tag `v1.0`). Its design is that
-of commit 6372717, on which the release run release-1.0 was made. Later
-commits on the way to the tag changed only the documents, the run records
-and one error message of the views target.
+This commit is **release 1.1** of the block (tag `v1.1`; release 1.0 is tag
+`v1.0`). Its design is that of commit 2827fa7, on which the release run
+release-1.1 was made. Later commits on the way to the tag changed only the
+documents and the run records.
+
+Release 1.1 adds the speed grade `gwe_130`: the frozen RTL at 130 MHz
+(7.692 ns), with the I/O ECO's pins and budgets, laid out again from the RTL
+(GWE specification, Speed grade). The base (`gwe`) and the I/O ECO
+(`gwe_eco`) are unchanged: the release run rebuilt them to the same
+synthesized netlist, routed netlists and DEFs as release 1.0.
 
 The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
 1,557.36 um, 52.0% of the core less the keep-out, derived in the GWE
 specification (Floorplan) and held by a goal in the specification's limits.
 
-Both revisions are **signed off**, with the release bars too. One run of
-`make signoff` on a clean checkout of commit 6372717 with an empty build folder
-(release-1.0) rebuilt both layouts from the RTL, passed the project's own
-checks and ended in SIGNOFF PASS four times: the base (`gwe`) and the I/O
-ECO (`gwe_eco`), each with the specification's bars and with
-`signoff run --release`. Figures come from that run unless a row names
-another.
+All three configurations are **signed off** with the release bars. One run
+of `make signoff` on a clean checkout of commit 2827fa7 with an empty build
+folder (release-1.1) rebuilt the three layouts from the RTL, passed the
+project's own checks and ended in SIGNOFF PASS for `gwe`, `gwe_eco` and
+`gwe_130` with `signoff run --release`, and for a plain run of `gwe_eco`,
+which reads its pending row. Figures come from that run unless a row names
+another. The grade is drawn apart only in its cells, so no picture of it is
+shown.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| setup, slow corner, 5% OCV | 8.695 ns | sign-off worst slack +0.92 ns over both modes and three corners (router +0.96 ns) | release-1.0, route-3 |
-| setup, fast corner | met | worst slack +3.48 ns in function mode | release-1.0 |
-| hold, slow and fast | met | sign-off worst slack +0.045 ns (fast), +0.21 ns slow | release-1.0 |
-| throughput | 110 Mpixel/s | 111.11 Mpixel/s | release-1.0, bench workload |
-| latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | bench workload |
-| fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | tracker unit bench |
-| port budgets, base | pixel 3.5, background 3.9, display 3.5, tip 4.3, AXI 8.7 ns | met, least setup slack +1.64 ns (`axi_phase`), +1.94 ns on the background | release-1.0 |
-| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized (ceiling 64,000 in the specification's limits) | release-1.0 |
-| outline | 3:2 at 52%, die area goal 3,616,000 to 3,617,000 um2 | 2,322.2 x 1,557.4 um (3,616,564 um2), 52.0% of the core less the keep-out, frozen | release-1.0, place-3 |
-| clock insertion and skew | 3.0 ns, 0.6 ns | 1.51 ns and 0.18 ns slow, 0.67 ns and 0.07 ns fast | release-1.0 |
-| static IR drop | 3% a rail | 0.63% on the worst rail, fed at the strap ends | release-1.0, ir-edge |
-| DRC and LVS (kit decks) | clean | clean (extra and density rules not run) | release-1.0 |
-| coverage | 90% | lines 98.85%, branches 98.23% | release-1.0 |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20, the survivors argued or proved equivalent | release-1.0 |
-| power | | 87.6 mW on the workload (ECO 87.7 mW) | release-1.0 |
-| ECO port budgets | background 4.7, display 4.3 ns | met: +1.02 ns on `bgo_ready`, +2.20 ns on `bgi_ready`, +3.25 ns on the display at slow | release-1.0 |
-| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | release-1.0 |
-| antenna figures on the abstract | every connected pin | 245 pins of 249 in each revision (the four unread address bits have none) | release-1.0 |
+| target | limit | base and I/O ECO, 115 MHz | speed grade `gwe_130`, 130 MHz | run |
+| --- | --- | --- | --- | --- |
+| setup, slow corner, 5% OCV | period | +0.92 ns at 8.695 ns | +0.30 ns at 7.692 ns, on a 512x32 read | release-1.1 |
+| setup, fast corner | met | +3.48 ns (ECO +2.62 ns) | +1.89 ns | release-1.1 |
+| hold at fast, both modes | met with `sg13g2_buf_4` at `clk` and with an ideal edge | +0.045 ns, +0.047 ns ideal (base) | +0.107 ns with either edge, 888 hold pads on scan and port paths | release-1.1, grade-hold-1 |
+| throughput | 110 and 125 Mpixel/s | 111.11 Mpixel/s | 125.59 Mpixel/s | release-1.1, bench workload |
+| latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | the same in cycles | bench workload |
+| fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | the same | tracker unit bench |
+| port budgets | pixel 3.5, background 3.9 (ECO and grade 4.7), display 3.5 (4.3), tip 4.3, AXI 8.7 ns | base least +1.64 ns (`axi_phase`); ECO `bgo_ready` +1.02 ns | `bgo_ready` +0.64 ns (2.09 of its 2.73 ns at maximum RC), AXI +4.24 ns | release-1.1 |
+| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized | 41,995 synthesized (ceiling 64,000) | release-1.1 |
+| outline | 3:2 at 52%, die area 3,616,000 to 3,617,000 um2 | 2,322.2 x 1,557.4 um (3,616,564 um2), frozen | the same | release-1.1 |
+| clock insertion and skew, registers and SRAM pins | 3.0 ns, 0.6 ns | 1.51 and 0.18 ns slow, 0.67 and 0.07 ns fast | 1.53 and 0.35 ns slow, 0.66 and 0.14 ns fast | release-1.1 |
+| SRAM clock ahead of its capture registers | 0.1 to 0.3 ns at slow (grade) | -0.04 to +0.09 ns, not asked | 0.164 to 0.249 ns | release-1.1 |
+| static IR drop | 3% a rail | 0.63% | 0.70% | release-1.1 |
+| DRC and LVS (kit decks) | clean | clean (extra and density rules not run) | clean (the same not run) | release-1.1 |
+| coverage | 90% | lines 98.85%, branches 98.23% | the same at 7.692 ns | release-1.1 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 at 7.692 ns | release-1.1 |
+| power | | 87.6 mW on the workload (ECO 87.7 mW) | 99.1 mW | release-1.1 |
+| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | not an ECO | release-1.1 |
+| antenna figures on the abstract | every connected pin | 245 pins of 249 | 245 pins of 249 | release-1.1 |
 
 What is closed:
 
@@ -73,12 +80,17 @@ What is closed:
 * the scan shift simulation through all eight chains and the four-state
   reset check, in CI on the placed netlist and in `make signoff` on the
   routed ones;
-* the whole sign-off command on both layouts, with and without the release
-  bars (release-1.0);
+* the whole sign-off command on the three layouts with the release bars,
+  and on the ECO without them (release-1.1);
+* the speed grade from the RTL at 7.692 ns: capture registers held at each
+  SRAM's pins, each SRAM clock 0.16 to 0.25 ns ahead of its capture
+  registers, the background output skid buffer at the east pins, hold pads
+  on the scan and port paths, its routed netlist proved equal to the RTL,
+  and its reading at placement (runs grade-place-1 and grade-hold-1);
 * the I/O ECO as a script on the routed base: 46 background pins on the
   east edge below the keep-out, the clock tree held, equivalent to the base
   netlist;
-* the hand-off bundle of both revisions: GDS, abstract with antenna figures
+* the hand-off bundle of all three configurations: GDS, abstract with antenna figures
   on every connected pin, netlist, SPEF, constraints, timing models at three
   corners, timing reports by mode, corner and interface, the sign-off
   report, and the pin order for the top (`doc/pins_base.csv`,
@@ -91,14 +103,17 @@ What is open stands in `signoff/pending`, one row. The sign-off command
 holds the ECO's background and display ports to the base budgets, because
 the specification's limits name them first and the first entry that
 matches binds. Its slack check times them under the ECO constraints, and
-`make eco-check` holds those constraints to 4.7 and 4.3 ns. Not run: the
-kit's density rules, which the configuration does not ask for, the kit's
-extra DRC rules, which a release of over 10,000 cells leaves out, a
-stricter antenna deck on the GDS, and flat timing of the views at a top.
-The abstract's antenna figures have not been read by a top-level router.
-Hold at the fast corner is met by +0.045 ns, and by about +0.01 ns with an
-ideal clock edge at the pin, so the chip's clock driver should be no sharper
-than an `sg13g2_buf_4` (GWE integration notes).
+`make eco-check` holds those constraints to 4.7 and 4.3 ns. Retried with
+sign-off 1.6d in this release, the ECO read with the base budgets still
+passed its sdc check. The grade's own limits carry the ECO budgets, so the
+row does not touch it.
+
+Not run: the kit's density rules, which the configuration does not ask
+for, the kit's extra DRC rules, which a release of over 10,000 cells leaves
+out, a stricter antenna deck on the GDS, and flat timing of the views at a
+top. The abstracts' antenna figures have not been read by a top-level
+router. The hold with an ideal clock edge is measured on the base and the
+grade (`make hold-edges`), and not on the ECO, whose tree is the base's.
 
 ## Building
 
