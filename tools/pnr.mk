@@ -1,5 +1,8 @@
 # Placement with laypnr, which runs the stock flow's stage scripts and the hooks in flow/.
 LAYPNR ?= $(shell command -v laypnr)
+# The floorplan check and the feed points read the layout in laypnr too. The clock report and the
+# hold check at both clock edges stay in OpenROAD, for the reasons in tools/README.rst.
+DEF_CHECKER = $(LAYPNR)
 PNR_DIR = $(GWE_BUILD)/flow
 PNR_VARIANT = $(REVISION)
 PNR_RESULTS = $(PNR_DIR)/results/ihp-sg13g2/gwe/$(PNR_VARIANT)
