@@ -3,15 +3,15 @@ BUILD = build
 
 # REVISION
 # The base and its I/O ECO build in build/gwe and build/gwe_eco. REVISION=gwe_130 builds the speed
-# grade from the same RTL in a build folder and flow variant of its own; the constraints and the
-# flow's hooks read GWE_REVISION.
+# grade, and REVISION=gwe_compact the compact derivative, from the same RTL, each in a build folder
+# and flow variant of its own; the constraints and the flow's settings and hooks read GWE_REVISION.
 REVISION ?= base
-ifneq ($(filter-out base gwe_130,$(REVISION)),)
-$(error REVISION is $(REVISION), not base or gwe_130)
+ifneq ($(filter-out base gwe_130 gwe_compact,$(REVISION)),)
+$(error REVISION is $(REVISION), not base, gwe_130 or gwe_compact)
 endif
 GWE_BUILD = $(BUILD)/$(if $(filter base,$(REVISION)),gwe,$(REVISION))
-ifeq ($(REVISION),gwe_130)
-export GWE_REVISION = gwe_130
+ifneq ($(filter gwe_130 gwe_compact,$(REVISION)),)
+export GWE_REVISION = $(REVISION)
 endif
 FUNC_SDC = constraints/gwe_func.sdc
 PLACED_DEF = $(GWE_BUILD)/placed.def
@@ -45,7 +45,7 @@ include tools/eco.mk
 
 # CHECKS
 check: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	CHECK_DEF=$(PLACED_DEF) $(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 		2>&1 | tee $(GWE_BUILD)/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(GWE_BUILD)/check_floorplan.log
 
@@ -56,7 +56,7 @@ check-fails: $(PLACED_DEF)
 		-e 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( \1 $$((\2 + 3780)) ) ;"/e' \
 		$(PLACED_DEF) > $(GWE_BUILD)/broken.def
 	@! cmp -s $(PLACED_DEF) $(GWE_BUILD)/broken.def || { echo "the broken copy is unchanged"; exit 1; }
-	! CHECK_DEF=$(GWE_BUILD)/broken.def openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	! CHECK_DEF=$(GWE_BUILD)/broken.def $(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 		> $(GWE_BUILD)/check_broken.log 2>&1
 	grep '^FAIL: macro placement' $(GWE_BUILD)/check_broken.log
 	grep '^FAIL: die is' $(GWE_BUILD)/check_broken.log
@@ -159,37 +159,45 @@ clock-offsets-fails: $(BASE_DEF)
 # Hold at the fast corner in both modes, once with the specified driver on every input, clk
 # included, and once with an ideal edge at clk, on the sign-off run's extraction where the
 # revision's run has left one.
-HOLD_DIR = $(GWE_BUILD)/hold
-HOLD_SIGNOFF_SPEF = $(BUILD)/signoff/$(notdir $(GWE_BUILD))-release/parasitics/fast_1p32V_m40C.spef
+# HOLD_LAYOUT names another routed layout's folder (the I/O ECO's, by eco-hold-edges), and HOLD_ENV
+# the revision that its constraints take.
+HOLD_LAYOUT ?= $(GWE_BUILD)
+HOLD_ENV ?=
+HOLD_DIR = $(HOLD_LAYOUT)/hold
+HOLD_SIGNOFF_SPEF = $(BUILD)/signoff/$(notdir $(HOLD_LAYOUT))-release/parasitics/fast_1p32V_m40C.spef
 HOLD_SDC_func = $(FUNC_SDC)
 HOLD_SDC_shift = constraints/gwe_shift.sdc
 
 # $(1): mode, $(2): report, $(3): log
 define hold_edges
-HOLD_MODE=$(1) HOLD_SDC=$(HOLD_SDC_$(1)) HOLD_DEF=$(ROUTED_DEF) HOLD_SPEF_FLOW=$(ROUTED_SPEF) \
+$(HOLD_ENV) HOLD_MODE=$(1) HOLD_SDC=$(HOLD_SDC_$(1)) HOLD_DEF=$(HOLD_LAYOUT)/final.def HOLD_SPEF_FLOW=$(HOLD_LAYOUT)/final.spef \
 	HOLD_SPEF_SIGNOFF=$(HOLD_SIGNOFF_SPEF) HOLD_REPORT=$(2) SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/hold_edges.tcl > $(3) 2>&1
 endef
 
-.PHONY: hold-edges hold-edges-fails
-hold-edges: $(ROUTED_DEF) scripts/hold_edges.tcl
+.PHONY: hold-edges hold-edges-fails eco-hold-edges
+hold-edges: $(HOLD_LAYOUT)/final.def scripts/hold_edges.tcl
 	@mkdir -p $(HOLD_DIR)
 	@status=0; \
 	$(call hold_edges,func,$(HOLD_DIR)/func.txt,$(HOLD_DIR)/func.log) || status=1; \
 	$(call hold_edges,shift,$(HOLD_DIR)/shift.txt,$(HOLD_DIR)/shift.log) || status=1; \
-	{ echo "Hold at the fast corner of $(ROUTED_DEF)"; \
+	{ echo "Hold at the fast corner of $(HOLD_LAYOUT)/final.def"; \
 	  grep -h -m 1 '^parasitics:' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log | sort -u; \
 	  printf '%-6s %-7s %9s  %s\n' mode edge hold "worst endpoint"; \
 	  grep -h -E '^(func|shift) ' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
 	  grep -h -E '^(FAIL|Error|HOLD EDGES)' $(HOLD_DIR)/func.log $(HOLD_DIR)/shift.log; \
 	  if [ $$status -eq 0 ]; then echo "HOLD EDGES PASS"; else echo "HOLD EDGES FAIL"; fi; \
 	  for mode in func shift; do echo; cat $(HOLD_DIR)/$$mode.txt 2>/dev/null || echo "no report of $$mode"; done; \
-	} > $(GWE_BUILD)/hold_edges.txt; \
-	sed '/^HOLD EDGES [PF]A[SI][SL]$$/q' $(GWE_BUILD)/hold_edges.txt; \
+	} > $(HOLD_LAYOUT)/hold_edges.txt; \
+	sed '/^HOLD EDGES [PF]A[SI][SL]$$/q' $(HOLD_LAYOUT)/hold_edges.txt; \
 	exit $$status
 
+# The I/O ECO's layout, with its budgets, on its own release run's extraction.
+eco-hold-edges: $(ECO_DEF)
+	$(MAKE) hold-edges HOLD_LAYOUT=$(ECO_BUILD) HOLD_ENV=GWE_REVISION=eco
+
 # The check must fail once 0.5 ns of hold uncertainty is added to the function mode.
-hold-edges-fails: $(ROUTED_DEF) scripts/hold_edges.tcl
+hold-edges-fails: $(HOLD_LAYOUT)/final.def scripts/hold_edges.tcl
 	@mkdir -p $(HOLD_DIR)
 	! HOLD_EXTRA_UNCERTAINTY=0.5 $(call hold_edges,func,$(HOLD_DIR)/func_margin.txt,$(HOLD_DIR)/func_margin.log)
 	grep -E '^(func|shift) ' $(HOLD_DIR)/func_margin.log
@@ -203,17 +211,17 @@ hold-edges-fails: $(ROUTED_DEF) scripts/hold_edges.tcl
 .PHONY: eco-check eco-check-fails eco-picture
 eco-check: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/check_floorplan.log
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(ECO_BUILD)/check_floorplan.log
 
 # The check must fail on the base layout, whose background pins are on the north edge, and on the
 # ECO layout read with the base constraints.
 eco-check-fails: $(ROUTED_DEF) $(ECO_DEF)
 	! CHECK_DEF=$(ROUTED_DEF) CHECK_REVISION=eco GWE_REVISION=eco \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base.log 2>&1
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base.log 2>&1
 	grep '^FAIL: pins' $(ECO_BUILD)/check_base.log
 	! CHECK_DEF=$(ECO_DEF) CHECK_REVISION=eco \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base_sdc.log 2>&1
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_base_sdc.log 2>&1
 	grep '^FAIL: port budgets' $(ECO_BUILD)/check_base_sdc.log
 
 # Insertion delay and skew of the frozen tree on the ECO's extracted layout.
@@ -297,9 +305,12 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 # The ends of the TopMetal2 straps at the die's edges, where the chip joins them, for the IR drop
 # check. The file is committed, so that the sign-off configuration reads without a layout.
 .PHONY: power-sources
+# The compact derivative has straps of its own, and its own feed points.
+POWER_SOURCES = signoff/$(if $(filter gwe_compact,$(REVISION)),gwe_compact_sources.toml,gwe_sources.toml)
+
 power-sources: $(ROUTED_DEF)
-	SOURCES_DEF=$(ROUTED_DEF) SOURCES_TOML=signoff/gwe_sources.toml \
-		openroad -no_init -exit scripts/power_sources.tcl > $(GWE_BUILD)/power_sources.log 2>&1; \
+	SOURCES_DEF=$(ROUTED_DEF) SOURCES_TOML=$(POWER_SOURCES) \
+		$(DEF_CHECKER) -no_init -exit scripts/power_sources.tcl > $(GWE_BUILD)/power_sources.log 2>&1; \
 		status=$$?; tail -3 $(GWE_BUILD)/power_sources.log; exit $$status
 
 # SPEED GRADE
@@ -333,7 +344,7 @@ endif
 grade-power-sources: $(GRADE_GDS)
 	$(GRADE_MAKE) route
 	SOURCES_DEF=$(GRADE_BUILD)/final.def SOURCES_TOML=$(GRADE_BUILD)/power_sources.toml \
-		openroad -no_init -exit scripts/power_sources.tcl > $(GRADE_BUILD)/power_sources.log 2>&1; \
+		$(DEF_CHECKER) -no_init -exit scripts/power_sources.tcl > $(GRADE_BUILD)/power_sources.log 2>&1; \
 		status=$$?; tail -1 $(GRADE_BUILD)/power_sources.log; exit $$status
 	cmp signoff/gwe_sources.toml $(GRADE_BUILD)/power_sources.toml
 	@echo "the grade's feed points are the committed ones"
@@ -348,18 +359,18 @@ grade-power-sources-fails: grade-power-sources
 .PHONY: grade-check grade-check-fails
 grade-check: $(GRADE_DEF)
 	CHECK_DEF=$(GRADE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=gwe_130 \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(GRADE_BUILD)/check_floorplan.log
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(GRADE_BUILD)/check_floorplan.log
 	@grep -q '^FLOORPLAN CHECK PASS' $(GRADE_BUILD)/check_floorplan.log
 
 # The check must fail on the base layout, whose pins stand elsewhere, and on the grade layout read
 # with the I/O ECO's constraints, whose period is the base's.
 grade-check-fails: $(BASE_DEF) $(GRADE_DEF)
 	! CHECK_DEF=$(BASE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=gwe_130 \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_base.log 2>&1
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_base.log 2>&1
 	grep -E '^FAIL: pin(s| positions):' $(GRADE_BUILD)/check_base.log | cut -c 1-240
 	grep -q '^FAIL: pin positions' $(GRADE_BUILD)/check_base.log
 	! CHECK_DEF=$(GRADE_DEF) CHECK_REVISION=gwe_130 GWE_REVISION=eco \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_eco_sdc.log 2>&1
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(GRADE_BUILD)/check_eco_sdc.log 2>&1
 	grep '^FAIL: clock period' $(GRADE_BUILD)/check_eco_sdc.log
 
 grade-own-checks: $(GRADE_GDS)
@@ -367,6 +378,94 @@ grade-own-checks: $(GRADE_GDS)
 	$(GRADE_MAKE) scan-sim SCAN_NETLIST=$(GRADE_BUILD)/final.v
 	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(GRADE_BUILD)/final.v EQUIV_DIR=$(GRADE_BUILD)/equiv_routed
 	$(MAKE) grade-power-sources
+
+# COMPACT DERIVATIVE
+# The derivative builds with REVISION=gwe_compact in build/gwe_compact, in an outline of its own. Its
+# own checks are the grade's, with the floorplan check in the derivative's mode, its own feed points
+# and the utilization of its placed and routed layouts.
+COMPACT_MAKE = $(MAKE) --no-print-directory REVISION=gwe_compact
+COMPACT_BUILD = $(BUILD)/gwe_compact
+COMPACT_GDS = $(COMPACT_BUILD)/final.gds
+COMPACT_DEF = $(COMPACT_BUILD)/final.def
+
+.PHONY: compact-place compact-gds compact-check compact-check-fails compact-own-checks
+compact-place:
+	$(COMPACT_MAKE) place
+
+compact-gds:
+	$(COMPACT_MAKE) gds
+
+ifeq ($(REVISION),base)
+$(COMPACT_GDS): FORCE
+	$(COMPACT_MAKE) gds
+
+$(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.spef $(COMPACT_BUILD)/final.v:
+	$(COMPACT_MAKE) route
+endif
+
+# The floorplan check in the derivative's mode holds its outline and keep-out, every pin where
+# doc/pins_compact.csv puts it, and the derivative's period and budgets (CHECK_REVISION=gwe_compact).
+compact-check: $(COMPACT_DEF)
+	CHECK_DEF=$(COMPACT_DEF) CHECK_REVISION=gwe_compact GWE_REVISION=gwe_compact \
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(COMPACT_BUILD)/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(COMPACT_BUILD)/check_floorplan.log
+
+# The check must fail on the base layout, whose outline, keep-out and pins stand elsewhere.
+compact-check-fails: $(BASE_DEF) $(COMPACT_DEF)
+	! CHECK_DEF=$(BASE_DEF) CHECK_REVISION=gwe_compact GWE_REVISION=gwe_compact \
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(COMPACT_BUILD)/check_base.log 2>&1
+	grep -E '^FAIL: (die|core|keep-out|pins|pin positions)' $(COMPACT_BUILD)/check_base.log | cut -c 1-240
+	grep -q '^FAIL: die is' $(COMPACT_BUILD)/check_base.log
+	grep -q '^FAIL: keep-out at' $(COMPACT_BUILD)/check_base.log
+	grep -q '^FAIL: pin positions' $(COMPACT_BUILD)/check_base.log
+
+compact-own-checks: $(COMPACT_GDS)
+	$(COMPACT_MAKE) clock-report xcheck utilization power-sources-check
+	$(MAKE) compact-check
+	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_BUILD)/final.v
+	$(COMPACT_MAKE) equiv EQUIV_NETLIST=$(COMPACT_BUILD)/final.v EQUIV_DIR=$(COMPACT_BUILD)/equiv_routed
+
+# UTILIZATION
+# Cell and macro area over the core less the keep-out, of the placed and the routed layout, fill
+# cells left out.
+UTILIZATION_LEF = $(PICTURE_LEF)
+UTILIZATION_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+utilization_of = python3 scripts/utilization.py $(1) --label $(2) --lef $(UTILIZATION_LEF) --fill $(UTILIZATION_FILL)
+
+.PHONY: utilization utilization-fails
+utilization: $(PLACED_DEF) $(ROUTED_DEF) scripts/utilization.py
+	status=0; \
+	$(call utilization_of,$(PLACED_DEF),placed) > $(GWE_BUILD)/utilization.txt || status=1; \
+	$(call utilization_of,$(ROUTED_DEF),routed) >> $(GWE_BUILD)/utilization.txt || status=1; \
+	cat $(GWE_BUILD)/utilization.txt; exit $$status
+
+# The script must fail on a copy of the placed layout in which one cell has a master that no LEF
+# holds.
+utilization-fails: $(PLACED_DEF) scripts/utilization.py
+	awk '!done && /^ *- [^ ]+ sg13g2_[a-z0-9_]+ / {sub(/ sg13g2_[a-z0-9_]+ /, " sg13g2_spare_cell "); done = 1} {print}' \
+		$(PLACED_DEF) > $(GWE_BUILD)/broken_utilization.def
+	@! cmp -s $(PLACED_DEF) $(GWE_BUILD)/broken_utilization.def || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call utilization_of,$(GWE_BUILD)/broken_utilization.def,broken) > $(GWE_BUILD)/utilization_broken.txt
+	grep '^FAIL: no size for sg13g2_spare_cell' $(GWE_BUILD)/utilization_broken.txt
+	grep '^UTILIZATION FAIL' $(GWE_BUILD)/utilization_broken.txt
+
+# FEED POINTS
+# The strap ends of the routed layout must be the committed feed points that sign-off reads.
+.PHONY: power-sources-check power-sources-check-fails
+power-sources-check: $(ROUTED_DEF)
+	SOURCES_DEF=$(ROUTED_DEF) SOURCES_TOML=$(GWE_BUILD)/power_sources.toml \
+		$(DEF_CHECKER) -no_init -exit scripts/power_sources.tcl > $(GWE_BUILD)/power_sources.log 2>&1; \
+		status=$$?; tail -1 $(GWE_BUILD)/power_sources.log; exit $$status
+	cmp $(POWER_SOURCES) $(GWE_BUILD)/power_sources.toml
+	@echo "the feed points of $(ROUTED_DEF) are those of $(POWER_SOURCES)"
+
+# The comparison must fail once one feed point is moved by a fraction of a micron.
+power-sources-check-fails: power-sources-check
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r"(\"TopMetal2\", [0-9.]+, )([0-9.]+)", lambda m: m.group(1) + "%.2f" % (float(m.group(2)) + 0.46), text, count=1); \
+		open(sys.argv[2], "w").write(moved)' $(GWE_BUILD)/power_sources.toml $(GWE_BUILD)/power_sources_moved.toml
+	@! cmp -s $(GWE_BUILD)/power_sources.toml $(GWE_BUILD)/power_sources_moved.toml || { echo "the moved copy is unchanged"; exit 1; }
+	! cmp $(POWER_SOURCES) $(GWE_BUILD)/power_sources_moved.toml
 
 # SIGN-OFF
 # The project's own checks of the three routed layouts, then the whole sign-off command on each
@@ -412,7 +511,8 @@ signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) power-sources
 # I/O ECO's exported layout lies in a build folder of its own, and so does the speed grade's.
 # Under REVISION=gwe_130 the base's paths and GWE_REVISION point at the grade, so the views are
 # made only by a plain make, which names every revision's folder itself.
-VIEWS_TARGETS = views eco-views grade-views pin-order eco-pin-order grade-pins grade-pins-fails views-check-fails
+VIEWS_TARGETS = views eco-views grade-views compact-views pin-order eco-pin-order compact-pin-order grade-pins \
+	grade-pins-fails compact-pins compact-pins-fails views-check-fails
 .PHONY: $(VIEWS_TARGETS)
 ifeq ($(REVISION),base)
 VIEWS_DIR = $(BUILD)/views
@@ -429,14 +529,17 @@ SHIFT_SDC = constraints/gwe_shift.sdc
 VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe-release
 VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco-release
 VIEWS_SIGNOFF_gwe_130 = $(BUILD)/signoff/gwe_130-release
+VIEWS_SIGNOFF_gwe_compact = $(BUILD)/signoff/gwe_compact-release
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_TARGET_base = views
 VIEWS_TARGET_eco = eco-views
 VIEWS_TARGET_gwe_130 = grade-views
+VIEWS_TARGET_gwe_compact = compact-views
 VIEWS_PINS_TARGET_base = pin-order
 VIEWS_PINS_TARGET_eco = eco-pin-order
 VIEWS_PINS_TARGET_gwe_130 = grade-views
+VIEWS_PINS_TARGET_gwe_compact = compact-pin-order
 
 # The views are written without set_driving_cell, because the model writer would add the clock
 # port's driver to every arc.
@@ -447,6 +550,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 
 include tools/views.mk
 include tools/grade.mk
+include tools/compact.mk
 
 $(VIEWS_DIR)/base/gwe.gds: $(GDS)
 	@mkdir -p $(@D)
@@ -460,6 +564,10 @@ $(VIEWS_DIR)/gwe_130/gwe.gds: $(GRADE_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/gwe_compact/gwe.gds: $(COMPACT_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # SIGN-OFF REPORT
 # Each bundle carries the report of its revision's latest whole sign-off run, which must be of the
 # same routed layout, and a summary of it. The report is copied, because the next run empties its
@@ -467,11 +575,14 @@ $(VIEWS_DIR)/gwe_130/gwe.gds: $(GRADE_BUILD)/final.gds
 VIEWS_LAYOUT_base = $(ROUTED_DEF)
 VIEWS_LAYOUT_eco = $(ECO_DEF)
 VIEWS_LAYOUT_gwe_130 = $(GRADE_BUILD)/final.def
+VIEWS_LAYOUT_gwe_compact = $(COMPACT_DEF)
 VIEWS_RUN_base = signoff
 VIEWS_RUN_eco = signoff
 VIEWS_RUN_gwe_130 = signoff
+VIEWS_RUN_gwe_compact = signoff
 
 $(VIEWS_DIR)/gwe_130/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_130)
+$(VIEWS_DIR)/gwe_compact/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_compact)
 
 $(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/signoff_summary.py \
 		$(addprefix $(VIEWS_DIR)/%/,$(filter timing_%,$(VIEWS_TIMING))) FORCE
@@ -483,6 +594,8 @@ views: $(addprefix $(VIEWS_DIR)/base/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/base_che
 eco-views: $(addprefix $(VIEWS_DIR)/eco/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/eco_check.log
 grade-views: $(addprefix $(VIEWS_DIR)/gwe_130/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/gwe_130_check.log \
 	$(VIEWS_DIR)/logs/gwe_130_pins.log
+compact-views: $(addprefix $(VIEWS_DIR)/gwe_compact/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/gwe_compact_check.log \
+	$(VIEWS_DIR)/logs/gwe_compact_pins.log
 
 # The pin order for the top is committed for each revision.
 pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
@@ -491,29 +604,41 @@ pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
 eco-pin-order: $(VIEWS_DIR)/eco/gwe_pins.csv
 	cp $< doc/pins_eco.csv
 
-# GRADE PINS
-# The grade takes the I/O ECO's pins, so its pin order must be exactly doc/pins_eco.csv, the
-# generator's comment line aside.
-# $(1): pin order of the grade, $(2): log
+# The compact derivative's pins are placed by the floorplan's rule for its outline, in the I/O ECO's
+# sides and order, and its pin order is then committed as the reference that its views must meet.
+compact-pin-order: $(VIEWS_DIR)/gwe_compact/gwe_pins.csv
+	cp $< doc/pins_compact.csv
+
+# GRADE AND COMPACT PINS
+# The grade takes the I/O ECO's pins, so its pin order must be exactly doc/pins_eco.csv, and the
+# compact derivative's exactly doc/pins_compact.csv, the generator's comment line aside.
+# $(1): pin order of the layout, $(2): log, $(3): reference, $(4): label
 define compare_pins
-grep -v '^#' doc/pins_eco.csv > $(2).eco && grep -v '^#' $(1) > $(2).grade && \
-	if [ $$(wc -l < $(2).eco) -lt 2 ]; then echo "FAIL: doc/pins_eco.csv lists no pins" > $(2); false; \
-	elif diff $(2).eco $(2).grade > $(2).diff; then \
-		echo "GRADE PINS PASS: $$(($$(wc -l < $(2).grade) - 1)) pins as in doc/pins_eco.csv" > $(2); \
-		rm $(2).eco $(2).grade $(2).diff; \
+grep -v '^#' $(3) > $(2).reference && grep -v '^#' $(1) > $(2).layout && \
+	if [ $$(wc -l < $(2).reference) -lt 2 ]; then echo "FAIL: $(3) lists no pins" > $(2); false; \
+	elif diff $(2).reference $(2).layout > $(2).diff; then \
+		echo "$(4) PINS PASS: $$(($$(wc -l < $(2).layout) - 1)) pins as in $(3)" > $(2); \
+		rm $(2).reference $(2).layout $(2).diff; \
 	else \
-		{ echo "FAIL: the pins of $(1) differ from doc/pins_eco.csv (< ECO, > grade)"; \
-		  cat $(2).diff; echo "GRADE PINS FAIL"; } > $(2); false; \
+		{ echo "FAIL: the pins of $(1) differ from $(3) (< reference, > layout)"; \
+		  cat $(2).diff; echo "$(4) PINS FAIL"; } > $(2); false; \
 	fi
 endef
 
 $(VIEWS_DIR)/logs/gwe_130_pins.log: $(VIEWS_DIR)/gwe_130/gwe_pins.csv doc/pins_eco.csv
 	@mkdir -p $(@D)
-	@$(call compare_pins,$<,$@.new) || { cat $@.new; exit 1; }
+	@$(call compare_pins,$<,$@.new,doc/pins_eco.csv,GRADE) || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+$(VIEWS_DIR)/logs/gwe_compact_pins.log: $(VIEWS_DIR)/gwe_compact/gwe_pins.csv doc/pins_compact.csv
+	@mkdir -p $(@D)
+	@$(call compare_pins,$<,$@.new,doc/pins_compact.csv,COMPACT) || { cat $@.new; exit 1; }
 	@cat $@.new
 	@mv $@.new $@
 
 grade-pins: $(VIEWS_DIR)/logs/gwe_130_pins.log
+compact-pins: $(VIEWS_DIR)/logs/gwe_compact_pins.log
 
 # The comparison must fail on a copy of the grade's pin order in which bgi_data[0] lies one pitch
 # further north.
@@ -522,9 +647,16 @@ grade-pins-fails: $(VIEWS_DIR)/gwe_130/gwe_pins.csv
 	awk -F, -v OFS=, '$$1 == "bgi_data[0]" {$$5 = sprintf("%.3f", $$5 + 3.78)} {print}' $< \
 		> $(VIEWS_DIR)/broken/gwe_130_pins.csv
 	@! cmp -s $< $(VIEWS_DIR)/broken/gwe_130_pins.csv || { echo "the broken copy is unchanged"; exit 1; }
-	@! ( $(call compare_pins,$(VIEWS_DIR)/broken/gwe_130_pins.csv,$(VIEWS_DIR)/broken/gwe_130_pins.log) )
+	@! ( $(call compare_pins,$(VIEWS_DIR)/broken/gwe_130_pins.csv,$(VIEWS_DIR)/broken/gwe_130_pins.log,doc/pins_eco.csv,GRADE) )
 	grep -F '> bgi_data[0],input,east' $(VIEWS_DIR)/broken/gwe_130_pins.log
 	grep '^GRADE PINS FAIL' $(VIEWS_DIR)/broken/gwe_130_pins.log
+
+# The comparison must fail on the base's pin order, whose background pins stand on the north edge.
+compact-pins-fails: $(VIEWS_DIR)/base/gwe_pins.csv
+	@mkdir -p $(VIEWS_DIR)/broken
+	@! ( $(call compare_pins,$<,$(VIEWS_DIR)/broken/gwe_compact_pins.log,doc/pins_compact.csv,COMPACT) )
+	grep -F '> bgi_data[0],input,north' $(VIEWS_DIR)/broken/gwe_compact_pins.log
+	grep '^COMPACT PINS FAIL' $(VIEWS_DIR)/broken/gwe_compact_pins.log
 
 else
 $(VIEWS_TARGETS):

@@ -8,6 +8,8 @@ GWE_ROOT := $(patsubst %/,%,$(dir $(GWE_FLOW)))
 export GWE_FLOW
 # The speed grade's pins stand where the I/O ECO revision has them.
 export GWE_PIN_FILE = $(GWE_ROOT)/doc/pins_eco.csv
+# The compact derivative is laid out again in an outline of its own.
+GWE_COMPACT := $(filter gwe_compact,$(GWE_REVISION))
 
 export VERILOG_FILES = $(sort $(wildcard $(GWE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(GWE_ROOT)/constraints/gwe_func.sdc
@@ -27,12 +29,22 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(GWE_FLOW)/floorplan.tcl
+# The compact derivative's pin channels and the share of band A, from the plan.
+export GWE_PIN_CHANNEL = 20.0
+export GWE_BAND_A_SHARE = 0.527
 export MAKE_TRACKS = $(GWE_FLOW)/tracks.tcl
 # The outline is frozen. It was derived from the synthesized area at 52% utilization of the core
-# less the keep-out; the plan gives the derivation.
-export FLOORPLAN_UTILIZATION = 0.52
-export DIE_AREA = 0 0 2322.24 1557.36
-export CORE_AREA = 10.08 11.34 2312.16 1546.02
+# less the keep-out, and the compact derivative's at 65%; the plan gives both derivations. The
+# floorplan check reads the BASE_ and COMPACT_ values.
+BASE_FLOORPLAN_UTILIZATION = 0.52
+BASE_DIE_AREA = 0 0 2322.24 1557.36
+BASE_CORE_AREA = 10.08 11.34 2312.16 1546.02
+COMPACT_FLOORPLAN_UTILIZATION = 0.65
+COMPACT_DIE_AREA = 0 0 2084.16 1398.60
+COMPACT_CORE_AREA = 10.08 11.34 2074.08 1387.26
+export FLOORPLAN_UTILIZATION = $(if $(GWE_COMPACT),$(COMPACT_FLOORPLAN_UTILIZATION),$(BASE_FLOORPLAN_UTILIZATION))
+export DIE_AREA = $(if $(GWE_COMPACT),$(COMPACT_DIE_AREA),$(BASE_DIE_AREA))
+export CORE_AREA = $(if $(GWE_COMPACT),$(COMPACT_CORE_AREA),$(BASE_CORE_AREA))
 export POST_FLOORPLAN_TCL = $(GWE_FLOW)/scan.tcl
 export IO_CONSTRAINTS = $(GWE_FLOW)/io.tcl
 
@@ -50,6 +62,12 @@ export GPL_TIMING_DRIVEN = 0
 # The density is the least that fits the cells into the free core (about 0.49 with scan), plus a
 # fifth of the rest for repair and the clock tree (about 0.60).
 export PLACE_DENSITY_LB_ADDON = 0.20
+# The placer swells cells where the global routes fill their tiles, by default up to full. The
+# compact derivative's global route must keep every tile at or under the base's 94%, so the placer
+# aims at 90% there.
+ifneq ($(GWE_COMPACT),)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+endif
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GWE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(GWE_FLOW)/place_repair.tcl
 export SCAN_CHAINS = 8

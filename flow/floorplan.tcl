@@ -105,10 +105,17 @@ set channel 60.0          ;# between the third and fourth slots
 set back_gap 7.56         ;# between rows 2 and 3, which turn their backs to each other
 set pin_channel 40.0      ;# in front of every pin edge
 set halo 4.8              ;# on the other edges
+set band_a_share 0.55     ;# of the height that the macros leave
 # The speed grade holds the SRAMs' capture registers in a strip of four rows just outside the halo
 # of each pin edge (grade_regions.tcl), so its soft channel starts behind that strip.
 set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "base"}]
 set capture_reach [expr {$revision eq "gwe_130" ? $halo + 15.12 : 0.0}]
+# The compact derivative sizes its pin channels from the pins and its bands from the placed area of
+# the units that each holds (see the plan's section on the derivative).
+if {$revision eq "gwe_compact"} {
+    set pin_channel $::env(GWE_PIN_CHANNEL)
+    set band_a_share $::env(GWE_BAND_A_SHARE)
+}
 
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
@@ -122,9 +129,10 @@ set slot_x [list $core_x1 \
 set channel_x1 [expr {[lindex $slot_x 2] + $store_width}]
 set channel_x2 [lindex $slot_x 3]
 
-# Band A (window columns, filters, steering) gets 55% of the height that the macros leave.
+# Band A (window columns, filters, steering) gets 55% of the height that the macros leave in the
+# base.
 set free_height [expr {$core_height - 3 * $store_height - $bank_height - $back_gap}]
-set band_a [snap [expr {0.55 * $free_height}] $row_height]
+set band_a [snap [expr {$band_a_share * $free_height}] $row_height]
 set row4_y $core_y1
 set row1_y [expr {$core_y2 - $store_height}]
 set row2_y [expr {$row1_y - $band_a - $store_height}]
@@ -182,4 +190,5 @@ block_area $block [expr {$channel_x2 - $halo}] [expr {$row3_y + $store_height}] 
 # The vertical channel through rows 2 and 3 is kept for wires and the clock trunk.
 block_area $block $channel_x1 $row3_y $channel_x2 [expr {$row2_y + $store_height}] 1
 
-utl::report [format "Channel between the macro slots: x %.2f to %.2f um" $channel_x1 $channel_x2]
+utl::report [format "Channel between the macro slots: x %.2f to %.2f um; band A %.2f um of %.2f um; pin channels %.1f um" \
+    $channel_x1 $channel_x2 $band_a $free_height $pin_channel]

@@ -1,5 +1,5 @@
 # HOLD PADS AT THE SCAN AND PORT PATHS
-# Sourced by post_cts.tcl for the speed grade after the hold repair. The repair aims every endpoint
+# Sourced by post_cts.tcl for the speed grade and the compact derivative after the hold repair. The repair aims every endpoint
 # at the common margin, but extraction after routing takes up to 0.06 ns more off the shortest
 # paths, which are scan chain links and paths from input ports. Such an endpoint still under its pad
 # margin at the fast corner gets a delay cell in front of its pin. A port path's margin is the

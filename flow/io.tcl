@@ -49,6 +49,7 @@ proc place_row {names layer edge start step die_width die_height} {
     foreach name $names {
         switch $edge {
             west  { set location [list 0 $position]; set size {1.0 0.2} }
+            east  { set location [list $die_width $position]; set size {1.0 0.2} }
             south { set location [list $position 0]; set size {0.2 1.0} }
             north { set location [list $position $die_height]; set size {0.2 1.0} }
         }
@@ -82,6 +83,7 @@ proc place_from_file {block path} {
     return $placed
 }
 set from_file [expr {$revision eq "gwe_130"}]
+set compact [expr {$revision eq "gwe_compact"}]
 
 # WEST
 # Pixel inputs at the middle of band A, south to north.
@@ -99,8 +101,21 @@ set north [concat \
     [ports $block {bgo_valid bgo_ready bgo_frame_start bgo_frame_tag* bgo_data*}]]
 set pitch 3.84
 set start [expr {$die_width - $keepout - 10.0 - ([llength $north] - 1) * $pitch}]
-if {!$from_file} {
+if {!$from_file && !$compact} {
     place_row $north Metal2 north $start $pitch $die_width $die_height
+}
+
+# EAST
+# The compact derivative keeps the I/O ECO's sides and order: both background buses on the east
+# edge in dictionary order, south to north, on Metal3 at the west pins' pitch, the last pin 9.84 um
+# below the keep-out as in the I/O ECO.
+set east {}
+if {$compact} {
+    set east [lsort -dictionary $north]
+    set north {}
+    set pitch 3.78
+    set start [expr {$die_height - $keepout - 9.84 - ([llength $east] - 1) * $pitch}]
+    place_row $east Metal3 east $start $pitch $die_width $die_height
 }
 
 # SOUTH
@@ -128,7 +143,6 @@ if {!$from_file} {
     place_row $south Metal2 south $start $pitch $die_width $die_height
 }
 
-set east {}
 if {$from_file} {
     set from_csv [place_from_file $block $::env(GWE_PIN_FILE)]
     set east [lsort -dictionary [dict get $from_csv east]]

@@ -145,7 +145,8 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) eq "gwe_130"} {
+# The speed grade and the compact derivative pad the scan and port paths that need it.
+if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) in {gwe_130 gwe_compact}} {
     source $::env(GWE_FLOW)/hold_pads.tcl
 }
 detailed_placement

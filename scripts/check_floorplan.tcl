@@ -2,8 +2,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file $::env(CHECK_DEF)
 # The function-mode constraints, read further down, set a variable named revision of their own.
 set check_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-if {$check_revision ni {base eco gwe_130}} {
-    puts "FAIL: CHECK_REVISION is $check_revision, not base, eco or gwe_130"
+if {$check_revision ni {base eco gwe_130 gwe_compact}} {
+    puts "FAIL: CHECK_REVISION is $check_revision, not base, eco, gwe_130 or gwe_compact"
     puts "FLOORPLAN CHECK FAIL (1)"
     exit 1
 }
@@ -39,7 +39,15 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
         pass "$name is [dict get $settings $name]"
     }
 }
-set utilization_target [dict get $settings FLOORPLAN_UTILIZATION]
+# The outline of the base, which its I/O ECO and the speed grade share, and the compact derivative's.
+set outline [expr {$check_revision eq "gwe_compact" ? "COMPACT" : "BASE"}]
+foreach name {FLOORPLAN_UTILIZATION DIE_AREA CORE_AREA} {
+    if {![dict exists $settings ${outline}_$name]} {
+        fail "${outline}_$name is not set in [file tail $config_file]"
+        dict set settings ${outline}_$name {}
+    }
+}
+set utilization_target [dict get $settings ${outline}_FLOORPLAN_UTILIZATION]
 
 # DESIGN
 read_lef $platform/lef/sg13g2_tech.lef
@@ -126,6 +134,15 @@ if {[llength $intruders]} {
 } else {
     pass "keep-out of $keepout um at the north-east corner is empty"
 }
+# The compact derivative's keep-out is given by its corners.
+if {$check_revision eq "gwe_compact"} {
+    set corners [format "x %.2f to %.2f um, y %.2f to %.2f um" [um $keepout_x] $die_width [um $keepout_y] $die_height]
+    if {$corners ne "x 1904.16 to 2084.16 um, y 1218.60 to 1398.60 um"} {
+        fail "keep-out at $corners, not x 1904.16 to 2084.16 um, y 1218.60 to 1398.60 um"
+    } else {
+        pass "keep-out at $corners"
+    }
+}
 
 # UTILIZATION AND OUTLINE
 set cell_area 0.0
@@ -161,7 +178,7 @@ if {$utilization < $utilization_target - 0.005 || $utilization > $utilization_ta
 }
 foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
     set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [um $value]}]
-    set frozen [lmap value [dict get $settings $name] {format %.2f $value}]
+    set frozen [lmap value [dict get $settings ${outline}_$name] {format %.2f $value}]
     if {$placed ne $frozen} {
         fail "[string tolower [string map {_AREA ""} $name]] is $placed, not the frozen $frozen"
     } else {
@@ -206,10 +223,31 @@ foreach inst $macros {
 if {[llength $macros] != 13} {
     lappend bad "[llength $macros] macros, not 13"
 }
+# Rows 1 and 3 face their pins south, rows 2 and 4 north.
+set orientations {
+    *u_line_store.u_line?0?* R0 *u_line_store.u_line?1?* R0 *u_line_store.u_line?2?* R0
+    *u_line_store.u_line?3?* MX *u_line_store.u_line?4?* MX *u_line_store.u_line?5?* MX
+    *u_half?0?* R0 *u_half?1?* MX *u_suppress_line* R0 *u_align* R0 *u_bank* MX
+}
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    set wanted ""
+    foreach {pattern orientation} $orientations {
+        if {[string match $pattern $name]} {
+            set wanted $orientation
+            break
+        }
+    }
+    if {$wanted eq ""} {
+        lappend bad "$name has no row"
+    } elseif {[$inst getOrient] ne $wanted} {
+        lappend bad "$name is [$inst getOrient], not $wanted"
+    }
+}
 if {[llength $bad]} {
     fail "macro placement: [join [lrange $bad 0 5] {; }]"
 } else {
-    pass "13 macros fixed in R0 or MX, on the grid, inside the core, without overlap"
+    pass "13 macros fixed in the orientations of their rows, on the grid, inside the core, without overlap"
 }
 
 # PINS
@@ -245,7 +283,7 @@ proc side {bterm} {
     return inside
 }
 # The I/O ECO moves both background buses to the east edge, and the speed grade keeps its pins.
-set background [expr {$check_revision in {eco gwe_130} ? "east" : "north"}]
+set background [expr {$check_revision in {eco gwe_130 gwe_compact} ? "east" : "north"}]
 set sides [subst {
     pix_*         west
     bgi_*         $background
@@ -285,7 +323,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^bg[io]_} $name] && $check_revision eq "base" && $x > $keepout_x} {
         lappend bad "$name is not west of the keep-out"
     }
-    if {[regexp {^bg[io]_} $name] && $check_revision in {eco gwe_130} && $y > $keepout_y} {
+    if {[regexp {^bg[io]_} $name] && $check_revision in {eco gwe_130 gwe_compact} && $y > $keepout_y} {
         lappend bad "$name is not below the keep-out"
     }
     if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
@@ -305,13 +343,21 @@ if {[llength $bad]} {
     pass "pins on their sides by prefix ($check_revision revision), pixel pins at band A, clk below the channel"
 }
 
-# PIN ORDER OF THE SPEED GRADE
-# Every signal pin of the grade stands exactly where the I/O ECO revision's pin order puts it: the
-# same edge, the same layer and the same centre, to the database unit.
-if {$check_revision eq "gwe_130"} {
-    set pin_file $root/doc/pins_eco.csv
+# PIN ORDER OF THE SPEED GRADE AND THE COMPACT DERIVATIVE
+# Every signal pin of the grade stands exactly where the I/O ECO revision's pin order puts it, and
+# every pin of the compact derivative where its own pin order does: the same edge, the same layer
+# and the same centre, to the database unit.
+if {$check_revision in {gwe_130 gwe_compact}} {
+    set pin_file $root/doc/[expr {$check_revision eq "gwe_130" ? "pins_eco.csv" : "pins_compact.csv"}]
+    if {[info exists ::env(CHECK_PIN_FILE)]} {
+        set pin_file $::env(CHECK_PIN_FILE)
+    }
     set bad {}
     set listed {}
+    if {![file readable $pin_file]} {
+        fail "pin positions: [file tail $pin_file] cannot be read"
+        set pin_file /dev/null
+    }
     set file [open $pin_file]
     foreach line [split [read $file] "\n"] {
         if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
@@ -565,7 +611,8 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 switch -- $check_revision {
     base    { set budgets {bgi_ 3.9 bgo_ 3.9 dsp_ 3.5} }
     eco     { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3} }
-    gwe_130 { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3 pix_ 3.5 tip_ 4.3 s_axi_ 8.7 rst_n 3.5 axi_phase 3.5 scan_ 3.5} }
+    gwe_130 -
+    gwe_compact { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3 pix_ 3.5 tip_ 4.3 s_axi_ 8.7 rst_n 3.5 axi_phase 3.5 scan_ 3.5} }
 }
 set written [file tempfile written_name .sdc]
 close $written
@@ -594,22 +641,22 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $bad]} {
     fail "port budgets: [join [lrange $bad 0 5] {; }]"
-} elseif {$check_revision eq "gwe_130"} {
-    pass "every port has the gwe_130 budget ([join $budgets { }])"
+} elseif {$check_revision in {gwe_130 gwe_compact}} {
+    pass "every port has the $check_revision budget ([join $budgets { }])"
 } else {
     pass "background and display ports have the $check_revision budgets ([join $budgets { }])"
 }
 
-# CLOCK PERIOD OF THE SPEED GRADE
-if {$check_revision eq "gwe_130"} {
-    set grade_period 7.692
+# CLOCK PERIOD OF THE SPEED GRADE AND THE COMPACT DERIVATIVE
+if {$check_revision in {gwe_130 gwe_compact}} {
+    set grade_period [expr {$check_revision eq "gwe_130" ? 7.692 : 8.695}]
     set clock [get_clocks -quiet clk]
     if {$clock eq ""} {
         fail "clock period: the constraints define no clock clk"
     } elseif {abs([get_property $clock period] - $grade_period) > 1e-6} {
         fail "clock period: clk has [get_property $clock period] ns, not $grade_period"
     } else {
-        pass "clk has the gwe_130 period of $grade_period ns"
+        pass "clk has the $check_revision period of $grade_period ns"
     }
 }
 

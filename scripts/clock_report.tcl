@@ -7,8 +7,8 @@ set skew_limit 0.6
 set output_aim 2.4
 # The function-mode constraints set a variable named revision of their own when they are read.
 set clock_revision [expr {[info exists ::env(CLOCK_REVISION)] ? $::env(CLOCK_REVISION) : "base"}]
-if {$clock_revision ni {base eco gwe_130}} {
-    puts "FAIL: CLOCK_REVISION is $clock_revision, not base, eco or gwe_130"
+if {$clock_revision ni {base eco gwe_130 gwe_compact}} {
+    puts "FAIL: CLOCK_REVISION is $clock_revision, not base, eco, gwe_130 or gwe_compact"
     puts "CLOCK REPORT FAIL"
     exit 1
 }
