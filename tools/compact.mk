@@ -2,25 +2,27 @@
 # build folder of its own, and the reading of the chosen one by unit and by port. Run them from the
 # base's make (no REVISION).
 TRIALS_DIR = $(BUILD)/trials
-COMPACT_TRIALS = trial-1 trial-2 trial-3 trial-4
+COMPACT_TRIALS = trial-1 trial-2 trial-3 trial-4 trial-5
 # trial-1: band A at 58% of the free height, placer aiming at full tiles
 # trial-2: band A at 52.7%, from the placed area of its units
 # trial-3: as trial-2, placer aiming at 90% (the layout)
 # trial-4: as trial-3, window column nets on Metal4 and Metal5
+# trial-5: as trial-3, band A at 55.6%, from the corrected equal-density estimate
 TRIAL_ARGS_trial-1 = GWE_BAND_A_SHARE=0.58 GLOBAL_PLACEMENT_ARGS=
 TRIAL_ARGS_trial-2 = GLOBAL_PLACEMENT_ARGS=
 TRIAL_ARGS_trial-3 =
 TRIAL_ARGS_trial-4 =
+TRIAL_ARGS_trial-5 = GWE_BAND_A_SHARE=0.556
 TRIAL_ENV_trial-4 = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/column_layers.tcl
 TRIAL_LOGS = flow/logs/ihp-sg13g2/gwe/gwe_compact
 
 .PHONY: compact-trials $(COMPACT_TRIALS)
 $(COMPACT_TRIALS):
-	$(TRIAL_ENV_$@) $(COMPACT_MAKE) grt BUILD=$(TRIALS_DIR)/$@ $(TRIAL_ARGS_$@) > $(TRIALS_DIR)/$@.log 2>&1 \
+	$(TRIAL_ENV_$@) $(COMPACT_MAKE) place grt BUILD=$(TRIALS_DIR)/$@ $(TRIAL_ARGS_$@) > $(TRIALS_DIR)/$@.log 2>&1 \
 		|| { tail -20 $(TRIALS_DIR)/$@.log; exit 1; }
 
-# Global route of each trial: band A, the congestion by layer and the tightest tile, and the worst
-# setup slack once the tree is built.
+# Global route of each trial: band A, the congestion by layer and the tightest tile, the worst setup
+# slack once the tree is built, and the placed cell area of each band and open area.
 compact-trials:
 	@mkdir -p $(TRIALS_DIR)
 	@for trial in $(COMPACT_TRIALS); do $(MAKE) --no-print-directory $$trial || exit 1; done
@@ -32,6 +34,8 @@ compact-trials:
 		sed -n '/GRT-0096/,/^Total/p' $$logs/5_1_grt.log | grep -E '^(Layer|Metal[2-5]|Total)'; \
 		grep -h 'GRT-9011' $$logs/5_1_grt.log | sed 's/.*Tightest/Tightest/'; \
 		grep -h -A1 '^worst slack max' $$logs/4_1_cts.log | sed 's/^/after the tree, slow: /'; \
+		python3 scripts/band_areas.py $(TRIALS_DIR)/$$trial/gwe_compact/placed.def --lef $(UTILIZATION_LEF) \
+			--pin-channel $$(grep -h -o 'pin channels [0-9.]*' $$logs/2_1_floorplan.log | cut -d ' ' -f 3) || exit 1; \
 		echo; \
 	done | tee $(TRIALS_DIR)/summary.txt
 
@@ -60,3 +64,16 @@ compact-place-report: $(PNR_RESULTS)/6_final.odb scripts/endpoint_slacks.tcl scr
 		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) scripts/handoff_timing.tcl > $(COMPACT_REPORT)/ports_cts.log 2>&1 \
 		|| { tail -20 $(COMPACT_REPORT)/ports_cts.log; exit 1; }
 	@grep -E '^(func slow|[a-zA-Z4 ,-]+: worst)' $(COMPACT_REPORT)/ports_cts.log
+
+# The routed derivative with its cells coloured by unit, and the tightest tile of its global route
+# outlined.
+.PHONY: compact-picture
+compact-picture: $(COMPACT_DEF) $(UNIT_DIR)/compact.csv
+	tile=$$(grep -h -o 'Tightest area ([0-9.]*, [0-9.]*) ([0-9.]*, [0-9.]*) um: [0-9]*%' \
+		$(COMPACT_BUILD)/$(TRIAL_LOGS)/5_1_grt.log | tail -1); \
+	test -n "$$tile" || { echo "FAIL: no tightest tile in the global route's log"; exit 1; }; \
+	box=$$(echo "$$tile" | sed -E 's/.*\(([0-9.]*), ([0-9.]*)\) \(([0-9.]*), ([0-9.]*)\).*/\1,\2,\3,\4/'); \
+	share=$$(echo "$$tile" | sed -E 's/.*: ([0-9]*%)/\1/'); \
+	$(call unit_picture,$(COMPACT_DEF),$(UNIT_DIR)/compact.csv,doc/images/gwe_compact_routed.png) \
+		--title "GWE compact derivative, routed" --mark-box "$$box" \
+		--mark-label "tightest global-route tile ($$share)"
