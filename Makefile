@@ -26,6 +26,7 @@ ECO_DEF = $(ECO_BUILD)/final.def
 ECO_NETLIST = $(ECO_BUILD)/final.v
 ECO_SPEF = $(ECO_BUILD)/final.spef
 ECO_GDS = $(ECO_BUILD)/final.gds
+COMPACT_BUILD = $(BUILD)/gwe_compact
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -84,6 +85,10 @@ unit-cells: $(SYNTH_NETLIST) scripts/unit_cells.py scripts/unit_prefixes.tsv
 	$(call unit_cells,$(SYNTH_NETLIST),$(UNIT_DIR)/synth)
 
 $(UNIT_DIR)/base.csv: $(ROUTED_NETLIST) scripts/unit_cells.py scripts/unit_prefixes.tsv
+	@mkdir -p $(@D)
+	$(call unit_cells,$<,$(basename $@)) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
+
+$(UNIT_DIR)/compact.csv: $(COMPACT_BUILD)/final.v scripts/unit_cells.py scripts/unit_prefixes.tsv
 	@mkdir -p $(@D)
 	$(call unit_cells,$<,$(basename $@)) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
 
@@ -384,7 +389,6 @@ grade-own-checks: $(GRADE_GDS)
 # own checks are the grade's, with the floorplan check in the derivative's mode, its own feed points
 # and the utilization of its placed and routed layouts.
 COMPACT_MAKE = $(MAKE) --no-print-directory REVISION=gwe_compact
-COMPACT_BUILD = $(BUILD)/gwe_compact
 COMPACT_GDS = $(COMPACT_BUILD)/final.gds
 COMPACT_DEF = $(COMPACT_BUILD)/final.def
 
@@ -468,22 +472,26 @@ power-sources-check-fails: power-sources-check
 	! cmp $(POWER_SOURCES) $(GWE_BUILD)/power_sources_moved.toml
 
 # SIGN-OFF
-# The project's own checks of the three routed layouts, then the whole sign-off command on each
+# The project's own checks of the four routed layouts, then the whole sign-off command on each
 # configuration with the release bars, under which nothing may stay open. A configuration with rows
-# in signoff/pending (the ECO's) also gets a plain run, which reads them. The runs go side by side,
-# with SIGNOFF_JOBS workers each and one fewer for the last, so that they fill the machine's cores
-# without oversubscribing them. Hold at both clock edges is then read on the release runs' fast
-# extraction of the base and the grade. The target fails if any own check or run fails.
-.PHONY: signoff own-checks eco-own-checks
+# in signoff/pending (the ECO's) also gets a plain run, which reads them. Four runs go side by side
+# and the fifth starts when one of them ends, with 4, 4, 4, 3 and 3 workers, so that they fill the
+# machine's 15 cores without oversubscribing them. Hold at both clock edges is then read on the
+# release runs' fast extraction of every layout. The target fails if any own check or run fails.
+.PHONY: signoff signoff-runs own-checks eco-own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv for every configuration.
-SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS = gwe-release gwe_eco-release gwe_130-release gwe_eco
+SIGNOFF_RUNS = gwe-release gwe_eco-release gwe_130-release gwe_compact-release gwe_eco
 SIGNOFF_ARGS_gwe-release = signoff/gwe.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_eco-release = signoff/gwe_eco.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_130-release = signoff/gwe_130.toml --release $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_compact-release = signoff/gwe_compact.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_eco = signoff/gwe_eco.toml
-SIGNOFF_WORKERS_gwe_eco = $(shell echo $$(($(SIGNOFF_JOBS) - 1)))
+SIGNOFF_WORKERS_gwe-release = 4
+SIGNOFF_WORKERS_gwe_eco-release = 4
+SIGNOFF_WORKERS_gwe_130-release = 4
+SIGNOFF_WORKERS_gwe_compact-release = 3
+SIGNOFF_WORKERS_gwe_eco = 3
 
 own-checks: $(GDS)
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
@@ -492,18 +500,34 @@ eco-own-checks: $(ECO_GDS)
 	$(MAKE) eco-check eco-equiv eco-clock-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
 
-signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) power-sources
+# Each run is a target of its own, so that make -j 4 keeps four going and starts the fifth as soon
+# as one ends. A run that fails leaves its status behind and the others go on.
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)):
+	signoff run $(SIGNOFF_ARGS_$(@:signoff-run-%=%)) -j $(SIGNOFF_WORKERS_$(@:signoff-run-%=%)) \
+		--out $(BUILD)/signoff/$(@:signoff-run-%=%) > $(BUILD)/signoff/$(@:signoff-run-%=%).log 2>&1; \
+		echo $$? > $(BUILD)/signoff/$(@:signoff-run-%=%).status
+
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff
+	rm -f $(addprefix $(BUILD)/signoff/,$(addsuffix .status,$(SIGNOFF_RUNS)))
+	$(MAKE) -j 4 $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	@status=0; for run in $(SIGNOFF_RUNS); do \
+		printf '%-20s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; \
+		[ "$$(cat $(BUILD)/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; exit $$status
+
+signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) power-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
-	$(foreach run,$(SIGNOFF_RUNS),signoff run $(SIGNOFF_ARGS_$(run)) -j $(or $(SIGNOFF_WORKERS_$(run)),$(SIGNOFF_JOBS)) \
-		--out $(BUILD)/signoff/$(run) > $(BUILD)/signoff/$(run).log 2>&1 & pids="$$pids $$!"; ) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) compact-own-checks || status=1; \
+	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) hold-edges || status=1; \
+	$(MAKE) eco-hold-edges || status=1; \
 	$(GRADE_MAKE) hold-edges || status=1; \
-	for run in $(SIGNOFF_RUNS); do printf '%-16s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; done; \
+	$(COMPACT_MAKE) hold-edges || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -254,3 +254,60 @@ run that signs it off.
        * bench throughput at 7.692 ns (release-1.1)
        * base and ECO netlists equivalent to those of release 1.0
          (release-1.1)
+
+Compact derivative
+------------------
+
+The compact derivative ``gwe_compact`` lays the released RTL out again in
+an outline planned at 65% starting utilization, so its plan had the same
+reading. It took the requirements, the specification with its section on
+the derivative as first proposed, the floorplan and budgets of release 1.0
+and the routed picture of the base. Run compact-trials holds the floorplan
+trials at placement and global route, and release-1.2 is the release run
+that signs the derivative off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the four macro rows, their halos and 40 um pin channels at
+       872.0 um of the core height, the logic bands get 503.9 um against
+       662.7 um in the base, 24% less rather than the fifth first planned.
+       The free area for logic falls from 2.199 to 1.506 mm2, and the
+       routed cells (about 1.063 mm2) would fill 70.6% of it against
+       48.3%. The base's tightest global-route tile, at 94% in band A
+       between LB1 and LB2, carries the window column nets through a band
+       24% lower and scales to about 108 to 124%, so a shrunk copy of the
+       base's floorplan would overflow. The proposal's 69% and 45% were
+       miscounted.
+     - serious
+     - The figures are corrected. The floorplan is designed for the
+       outline: pin channels sized from the macros' pins (20 um), band
+       heights from the placed area of their units, the window column nets
+       tried on Metal4 and Metal5, and the placer aiming at 90% tile use.
+       The outline is frozen only after a trial placement and global route
+       in it with no overflow and no tile above 94%. Failing that, and a
+       second different floorplan, the outline is derived again from the
+       free area that the trials show the cells need.
+     - compact-trials, with the congestion by layer, the tightest tile and
+       the placed area of each band for each trial, and the worst paths by
+       unit and the port paths of the chosen one
+   * - C2
+     - The integration notes gave the block the whole 3% of static IR drop,
+       while the requirements add the chip's drop and the block's. A
+       derivative signed off at 1.0% would meet its own limit while the
+       notes left the chip 2.37%, 3.37% in sum. The drop is not expected
+       below the base's either: current density rises by about 24% and the
+       square of the strap length falls by about 20%, so about 0.63%.
+     - minor
+     - The derivative's integration notes give the chip its remainder of
+       the 3% from the drop measured with the supply fed only at the
+       TopMetal2 strap ends, as the base's do.
+     - the derivative's IR drop in its sign-off runs, fed at the strap ends
+       of ``signoff/gwe_compact_sources.toml`` (release-1.2)

@@ -1139,3 +1139,249 @@ elaborates to the released logic. The default must be proven equivalent to
 the released netlist, so that the base and the ECO keep their netlists and
 their sign-off, and only the grade sets the parameter. The testbench runs,
 mutants and coverage then run at the grade's setting as well.
+
+Compact derivative
+------------------
+
+The compact derivative ``gwe_compact`` is GWE for a derivative of the chip
+that gives the block a smaller slot. It is the frozen design laid out again
+from the RTL in an outline planned at 65% starting utilization instead of
+52%, and it is released as 1.2. The base, the I/O ECO and the speed grade
+stay as released, and ``make`` still builds all three to the netlists and
+layouts that the chip holds.
+
+The derivative keeps:
+
+* the RTL as frozen (N = 6), the function, the testbench and the reference
+  model
+* the core clock at 115 MHz (8.695 ns) with the base's uncertainty and
+  derates, AXI4-Lite at half of it, and the shift mode at 25 MHz
+* the scan architecture with eight chains, and the level name ``gwe``
+* the 180 x 180 um keep-out at the north-east corner, signals on Metal1 to
+  Metal5, and the grid on TopMetal1 and TopMetal2 with the base's widths
+  and pitches
+* the I/O ECO's pin sides, pin order and budgets: ``pix_`` on the west
+  edge, ``bgi_`` and ``bgo_`` on the east edge below the keep-out (4.7 ns),
+  and ``dsp_`` (4.3 ns), ``tip_`` (4.3 ns), AXI4-Lite (8.7 ns), control
+  and scan on the south edge.
+
+What changes is the outline and everything laid out in it: the floorplan,
+the macro places, the pin places along their edges, the grid straps, the
+clock tree and the placement. Like the grade, it is a new implementation
+from the RTL, with its own design description (``design_compact.json``,
+the base's period, so the testbench gives 111.11 Mpixel/s against a goal
+of 110), sign-off configuration (``signoff/gwe_compact.toml``) with the
+specification's limits for it (``signoff/gwe_compact.limits.toml``), feed
+points, flow variant and build folder (``make REVISION=gwe_compact`` builds
+in ``build/gwe_compact``). The function-mode constraints give it a row of
+their revision table with the ECO's budgets, and its pin order is
+``doc/pins_compact.csv``.
+
+Outline
+~~~~~~~
+
+The outline is derived as the base's was, from the frozen netlist.
+
+* Cells 0.803 mm2 and macros 1.019 mm2 give 1.821 mm2. At 65% this needs
+  2,801,920 um2 of core outside the keep-out, and the keep-out takes
+  169.92 x 168.66 um = 28,659 um2 of the core, so the core needs
+  2,830,579 um2.
+* A 3:2 core of that area is 1,373.7 um high. Rounded up to whole rows (364
+  of 3.78 um) and sites (4,300 of 0.48 um) it is 2,064.00 x 1,375.92 um,
+  and with the base's margin of 21 sites and 3 rows on each side the die is
+  2,084.16 x 1,398.60 um.
+* The die area is 2,914,906 um2, 19.4% less than the base's 3,616,564 um2,
+  and the synthesized netlist fills 64.8% of the core less the keep-out.
+* The keep-out spans x = 1,904.16 to 2,084.16 um and y = 1,218.60 to
+  1,398.60 um.
+
+The outline was frozen after the trials below, which met the freeze rule
+in it: no overflow and no global-route tile above the base's 94%.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the base's order of macro rows, because it follows
+the data flow. The pixels enter at the west edge into band A, where the
+line stores above and below feed the window columns, the full-resolution
+filter and steering. The half-resolution stores close band A at its east
+end beside the half-resolution logic, and the back end and background
+streams lie east of them, next to the east pins. Band B holds the
+suppression, the scale alignment and the tracker between the suppression
+and alignment stores and the two candidate banks, with the AXI4-Lite slave
+at the south pins. A shrunk copy of this floorplan overflows (review C1),
+so the heights of the bands and channels were set again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation
+     - y (um)
+   * - 1 (north edge)
+     - LB1, LB2, LB3, channel, HR0
+     - R0, pins south
+     - 1,195.92 to 1,387.26
+   * - band A
+     - window columns, filters, steering, decimator
+     -
+     - 840.60 to 1,195.92
+   * - 2
+     - LB6, LB5, LB4, channel, HR1
+     - MX, pins north
+     - 649.26 to 840.60
+   * - 3
+     - NMS0, NMS1, open slot, channel, ALIGN
+     - R0, pins south
+     - 450.36 to 641.70
+   * - band B
+     - suppression, alignment, tracker, AXI4-Lite
+     -
+     - 130.12 to 450.36
+   * - 4 (south edge)
+     - CAND0, CAND1
+     - MX, pins north
+     - 11.34 to 130.12
+
+* Pin channels. Each macro edge with pins has 186 of them at a mean pitch
+  of 2.24 um. Their nets leave on Metal2 and turn onto Metal3 within a few
+  pin pitches. With half of Metal3 left to global routing, a 20 um channel
+  gives about 23 tracks along the 416.64 um edge, some 9,600 um of track,
+  against about 1,900 um that 186 turns of 10 um take. The channels are
+  therefore 20 um deep instead of 40 um, which gives the bands 80 um more
+  height.
+* Band heights. Band A gets 52.7% of the 675.56 um that the macro rows
+  leave (355.32 um) and band B the rest (320.24 um). In the first trial
+  band A had 58% and the placed cells filled 0.63 of its free area against
+  0.71 in band B. The share was lowered so that band B gets more room.
+  The estimate that gave 52.7% counted band B's pin channels twice;
+  redone, it gives 55.6%. Both were placed and globally routed (trials 3
+  and 5), and the measured one stands, as the table of trials shows. Band
+  B stays at 0.69 to 0.71 in every trial, because the placer moves tracker
+  cells into the open slot of row 3 and the east column whatever the
+  share.
+* Window columns on Metal5. The column nets (the line stores' read data,
+  their held upper halves and the window column registers, 400 nets) were
+  held to Metal4 and Metal5 in trial 4, so that they could cross the macro
+  rows. Global routing moved about 200 tracks of demand from Metal3 to
+  Metal5 of some 106,000, and the tightest tile stayed where it was. Band
+  A is not the tight area of this floorplan, so the layout keeps no layer
+  rule on these nets.
+* Routability. Every trial's tightest tile lies in the AXI4-Lite slave and
+  register file in band B near the south pins, where the register outputs
+  fan out to every unit. The placer spreads cells where global routes
+  crowd, aiming by default at full tiles. The derivative's placer aims at
+  90%, below the freeze rule's 94%, and this took the tile from 97% to
+  92%.
+* The channel between the third and fourth slots (60 um, x = 1,279.20 to
+  1,339.20 um) carries the clock trunk as in the base, with ``clk`` below
+  it on the south edge.
+* Pins. ``pix_`` stand at the middle of band A on the west edge (y = 984.06
+  to 1,052.10 um), the 46 background pins on the east edge from 1,038.66
+  to 1,208.76 um with the last 9.84 um below the keep-out, and the south
+  pins from x = 1,349.76 to 2,048.64 um at 3.84 um, in the I/O ECO's
+  order. The register behind each port is held within 40 um of its pin.
+* Grid. The TopMetal2 straps keep the base's width and pitch (4 um every
+  150 um), so the shorter die has nine straps of each supply. The chip
+  feeds them at their ends on the west and east edges, 17 points a supply
+  since the keep-out cuts one strap of each short, at the points in
+  ``signoff/gwe_compact_sources.toml``.
+
+Trials
+~~~~~~
+
+Each trial placed the synthesized netlist with scan and repair, built the
+tree and routed it globally (``make compact-trials``, run compact-trials).
+The figures of the router are the demand on each layer against its
+resources after the adjustments of the base, and the tile that detailed
+routing would find fullest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - floorplan
+     - overflow
+     - tightest tile
+     - setup after the tree
+   * - 1
+     - band A 58%, 20 um pin channels
+     - 1 track on Metal3
+     - 97%, band B at the AXI4-Lite slave
+     - +1.06 ns
+   * - 2
+     - band A 52.7%
+     - none
+     - 97%, the same place
+     - +0.97 ns
+   * - 3
+     - as 2, placer aiming at 90%
+     - none
+     - 92%, the same place
+     - +0.89 ns
+   * - 4
+     - as 3, column nets on Metal4 and Metal5
+     - none
+     - 92%, the same place
+     - +0.89 ns
+   * - 5
+     - as 3, band A 55.6%
+     - 1 track on Metal3
+     - 89%, the same place
+     - +1.01 ns
+
+Trial 3 is the layout. It meets the freeze rule, and its worst setup slack
+after the tree, +0.89 ns, is close to the base's +0.92 ns at sign-off, so
+timing was well within 5% of the period and the trial was routed. The
+outline therefore stands at 2,084.16 x 1,398.60 um, 2,914,906 um2.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - plan
+   * - die area
+     - 2,914,906 um2 at 64.8%
+     - frozen after the trials
+   * - setup at slow, 5% OCV
+     - 8.695 ns
+     - the base's constraints, ECO budgets
+   * - hold at fast, both modes
+     - met with ``sg13g2_buf_4`` at ``clk`` and with an ideal edge there
+     - margin on the scan and port paths that need it, as in the grade
+   * - port budgets
+     - ``pix_`` 3.5, ``bgi_`` and ``bgo_`` 4.7, ``dsp_`` 4.3, ``tip_``
+       4.3, AXI4-Lite 8.7 ns
+     - the I/O ECO's sides and order
+   * - global route
+     - no overflow, no tile above 94%, before detailed routing
+     - 20 um pin channels, band heights from the placed area, placer
+       aiming at 90%
+   * - cells
+     - ceiling 64,000
+     - the frozen netlist
+   * - throughput
+     - at least 110 Mpixel/s
+     - the same cycles per frame
+   * - static IR drop
+     - 3% for the chip and the block together
+     - about 0.6% here, the chip's remainder in the integration notes
+   * - clock insertion and skew
+     - 3.0 and 0.6 ns, registers and SRAM clock pins, every corner
+     - the clock report
+
+Hold uses the grade's method: after the tree's hold repair at the common
+0.1 ns margin, a delay cell goes in front of each scan input still under
+0.15 ns at the fast corner and each end of an input port path still under
+0.35 ns (``flow/hold_pads.tcl``). The derivative's own checks report hold
+at the fast corner in both modes with the specified driver and with an
+ideal edge at ``clk``, on the release run's extraction.
+
+The same activity at the same clock gives about the base's 88 mW. The
+current density rises by about 24% and the square of the strap length
+falls by about 20%, so the static drop stays near the base's 0.63%.

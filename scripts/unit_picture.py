@@ -123,6 +123,8 @@ def main():
     parser.add_argument("--mark-pins", default="")
     parser.add_argument("--mark-cells", default="")
     parser.add_argument("--mark-label", default="")
+    parser.add_argument("--mark-box", action="append", default=[], metavar="X1,Y1,X2,Y2",
+                        help="outline of an area in um, drawn in the marker's colour")
     arguments = parser.parse_args()
 
     sizes, blocks = read_masters(arguments.lef)
@@ -210,6 +212,14 @@ def main():
             shapes("pin").insert(db.DBox(x - 5, y - 5, x + 5, y + 5))
     for box in marked:
         shapes("mark").insert(box.enlarged(3, 1))
+    for text in arguments.mark_box:
+        corners = [float(value) for value in text.split(",")]
+        if len(corners) != 4:
+            print(f"FAIL: --mark-box {text} is not four numbers")
+            return 1
+        box = db.DBox(*corners).enlarged(6, 6)
+        shapes("mark").insert(db.DPath([box.p1, db.DPoint(box.left, box.top), box.p2,
+                                        db.DPoint(box.right, box.bottom), box.p1], 8.0))
 
     # Legend
     legend = [(group, group) for group, _ in GROUP_COLOURS] + [("macro", "SRAM macro")]
