@@ -241,7 +241,7 @@ eco-picture: $(ECO_DEF) $(UNIT_DIR)/eco.csv
 		--title "GWE I/O ECO, routed" --mark-pins '^(bgi|bgo)_' --mark-cells '^eco_port_buffer' \
 		--mark-label "moved pins and port buffers"
 
-ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails grade-place
+ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails utilization-fails grade-place compact-place
 
 # SIMULATION MODELS
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
