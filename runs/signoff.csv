@@ -27,6 +27,20 @@ gwe_130,setup_slack_ns,0.298464
 gwe_130,synth_cells,41995
 gwe_130,timed_endpoints,45277
 gwe_130,wire_length_um,3.14795e+06
+gwe_compact,bench_mpixels_per_s,111.11
+gwe_compact,cell_area_um2,1.07438e+06
+gwe_compact,core_area_um2,2.8399e+06
+gwe_compact,die_area_um2,2.91491e+06
+gwe_compact,excepted_endpoints,358
+gwe_compact,exceptions,8
+gwe_compact,hold_slack_ns,0.093823
+gwe_compact,multicycles,3
+gwe_compact,period_ns,8.695
+gwe_compact,power_mw,87.2562
+gwe_compact,setup_slack_ns,0.977598
+gwe_compact,synth_cells,42062
+gwe_compact,timed_endpoints,45277
+gwe_compact,wire_length_um,2.89404e+06
 gwe_eco,bench_mpixels_per_s,111.11
 gwe_eco,cell_area_um2,1.0652e+06
 gwe_eco,core_area_um2,3.53296e+06
