@@ -55,7 +55,9 @@ the instances may be added or moved.
 One constraints file serves both revisions. With ``GWE_REVISION=eco`` in the
 environment it applies the ECO's budgets, and otherwise the base's. The
 speed grade ``gwe_130`` is a third configuration with the ECO's pins and
-budgets at 130 MHz, described under Speed grade.
+budgets at 130 MHz, described under Speed grade, and the compact derivative
+``gwe_compact`` a fourth, at 115 MHz in a smaller die, described under
+Compact derivative.
 
 Views
 -----
@@ -816,6 +818,212 @@ corner, and the static IR drop with the supply fed at the strap ends is
 2.304% on ``VDD`` and 2.330% on ``VSS`` of the 3% limit. The workload runs
 at 125.59 Mpixel/s, above the grade's goal of 125 Mpixel/s.
 
+Compact derivative
+------------------
+
+The compact derivative ``gwe_compact`` is GWE for the chip's derivative,
+which gives the block a smaller slot. It runs at 115 MHz with the pin
+sides, pin order and budgets of the I/O ECO, and it is laid out again from
+the RTL of release 1.0 in a die of its own (``make REVISION=gwe_compact
+gds``, into ``build/gwe_compact``). Its cell and net names, placement and
+clock tree differ from those of every other revision, so its netlist, SPEF
+and models must never be mixed with theirs.
+
+.. figure:: images/gwe_compact_routed.png
+   :alt: routed compact derivative with the cells coloured by unit
+
+   The routed derivative (``make compact-picture``), cells coloured by unit,
+   with the tightest tile of its global route outlined. The macro rows keep
+   the base's order in a die 238 um narrower and 159 um lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - I/O ECO
+     - compact derivative
+   * - die
+     - 2,322.24 x 1,557.36 um (3,616,564 um2)
+     - 2,084.16 x 1,398.60 um (2,914,906 um2)
+   * - keep-out, north-east corner
+     - x = 2,142.24 to 2,322.24 um, y = 1,377.36 to 1,557.36 um
+     - x = 1,904.16 to 2,084.16 um, y = 1,218.60 to 1,398.60 um
+   * - core clock, uncertainty, derates
+     - 8.695 ns
+     - the same
+   * - pins
+     - ``doc/pins_eco.csv``
+     - ``doc/pins_compact.csv``, the same sides and order
+   * - port budgets (ns)
+     - as listed under Port budgets
+     - the same
+   * - views
+     - ``make eco-views``, into ``build/views/eco``
+     - ``make compact-views``, into ``build/views/gwe_compact``
+   * - sign-off configuration
+     - ``signoff/gwe_eco.toml``
+     - ``signoff/gwe_compact.toml``
+
+Pins
+~~~~
+
+The pins keep the I/O ECO's sides and order, at places that follow the
+derivative's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - centres (um)
+   * - ``pix_``, 19
+     - west
+     - Metal3
+     - y = 984.06 to 1,052.10, every 3.78
+   * - ``bgi_`` and ``bgo_``, 46, dictionary order south to north
+     - east
+     - Metal3
+     - y = 1,038.66 to 1,208.76, every 3.78
+   * - ``clk``
+     - south
+     - Metal2
+     - x = 1,309.44
+   * - control, scan, AXI4-Lite, ``tip_``, ``dsp_``, 183, west to east
+     - south
+     - Metal2
+     - x = 1,349.76 to 2,048.64, every 3.84
+
+``doc/pins_compact.csv`` gives every pin's place for the top. ``make
+compact-views`` fails unless the bundle's pin order equals it line for line,
+and ``make compact-pins-fails`` shows the comparison failing on the base's
+pin order.
+
+Power
+~~~~~
+
+The grid has the base's layers, widths and pitches. The TopMetal2 straps
+run east-west from x = 10.08 to 2,074.08 um, 4 um wide, with ``VDD`` and
+``VSS`` alternating every 75 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centres (y, um)
+     - feed points
+   * - ``VDD``
+     - 9
+     - 116.34 to 1,316.34, every 150
+     - 17
+   * - ``VSS``
+     - 9
+     - 41.34 to 1,241.34, every 150
+     - 17
+
+The keep-out cuts the top strap of each net (``VDD`` at 1,316.34 um,
+``VSS`` at 1,241.34 um), which end at x = 1,902.16 um and are fed at their
+west end only. ``signoff/gwe_compact_sources.toml`` lists the 34 feed
+points, and the derivative's own checks fail if the routed layout's strap
+ends differ from them.
+
+On the workload at 115 MHz the derivative draws 87.26 mW at the typical
+corner, against 87.6 mW in the base. With the supply fed only at the strap
+ends, the static IR drop is 0.588% on ``VDD`` and 0.607% on ``VSS``. The
+chip's drop and ours add up to the 3% limit, so the chip has 2.412% on
+``VDD`` and 2.393% on ``VSS`` up to the strap ends.
+
+Clock
+~~~~~
+
+``clk`` enters at x = 1,309.44 um on the south edge, below the 60 um
+channel between the third and fourth macro slots, and the trunk runs north
+up the channel as in the base. Insertion delay and skew over the 10,551
+register and SRAM clock pins, from ``make REVISION=gwe_compact
+clock-report`` with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+     - skew (ns)
+   * - slow
+     - 1.288
+     - 1.361
+     - 1.498
+     - 0.210
+   * - fast
+     - 0.563
+     - 0.596
+     - 0.659
+     - 0.095
+
+The chip's registers that talk to the derivative should be clocked with its
+mean register arrival. Sign-off, with its own extraction (maximum RC at
+slow), puts it at 1.454 ns at slow and 0.636 ns at fast, with every port
+register within 0.158 ns of it at slow.
+
+Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
+sign-off and with an ideal edge at ``clk`` alike (+0.094 ns with either,
+``make REVISION=gwe_compact hold-edges`` on the sign-off run's fast
+extraction), so the derivative asks nothing of the chip's clock driver. The
+margin comes from delay cells on the scan inputs and the port path ends
+that needed them, as in the grade.
+
+Timing
+~~~~~~
+
+Worst slacks of each interface against the I/O ECO's budgets, from the
+bundle's port tables on sign-off's extraction (output rows up to about
+0.12 ns more pessimistic than sign-off's, see Timing reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget (ns)
+     - inside (ns)
+     - setup at slow (ns)
+     - hold at fast (ns)
+   * - pixel in
+     - 3.5
+     - 4.935
+     - +3.774
+     - +0.210
+   * - background in and out
+     - 4.7
+     - 3.735
+     - +1.608 (``bgo_ready``)
+     - +0.089
+   * - display out
+     - 4.3
+     - 4.135
+     - +3.078
+     - +0.139
+   * - tip result
+     - 4.3
+     - 4.135
+     - +2.298
+     - +0.186
+   * - AXI4-Lite
+     - 8.7, over two core cycles
+     - 8.43
+     - +5.268
+     - +0.144
+   * - clock phase, reset and scan
+     - 3.5
+     - 4.935
+     - +1.884 (``axi_phase``)
+     - +0.134 (``scan_in``)
+
+The worst setup slack of the function mode is +0.978 ns at slow (sign-off),
+on an SRAM read into its capture register as in the base, and +2.93 ns at
+fast.
+
 What was run
 ------------
 
@@ -846,6 +1054,12 @@ What was run
   extractions of that run's three release runs. All three checks passed
   with 249 pins, 492 arcs in each model and antenna figures on 245 pins,
   and the grade's pins equal ``doc/pins_eco.csv``.
+* ``make compact-views`` and ``make compact-pins-fails`` on the
+  derivative's layout, with the report and extractions of its plain
+  sign-off run in ``build/signoff/gwe_compact`` (run compact-signoff-1).
+  The check found 249 pins with 492 arcs in each model and antenna figures
+  on 245 pins, the pins equal ``doc/pins_compact.csv``, and the comparison failed on the base's pin
+  order as it must.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.
