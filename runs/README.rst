@@ -207,3 +207,30 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - compact-trials
+     - 56f672f
+     - compact derivative gwe_compact: five floorplan trials placed and routed globally; trial 3 (no overflow, tightest tile 92%) freezes the outline at 2,084.16 x 1,398.60 um
+     - +0.89
+     - 0.0
+     - 
+     - 0
+     - 
+     - 2.033
+   * - compact-signoff-1
+     - 8e357af
+     - trial 3 routed to GDS; whole sign-off with --record, SIGNOFF PASS; own checks of the derivative
+     - +0.98
+     - 0.0
+     - +0.094
+     - 
+     - 0
+     - 2.093
+   * - release-1.2
+     - 072a1b3
+     - clean checkout rebuilt to the four layouts; make signoff with the release bars on gwe, gwe_eco, gwe_130 and gwe_compact and plainly on gwe_eco; four bundles
+     - +0.92 / +0.30 / +0.98
+     - 0.0
+     - +0.045 / +0.107 / +0.094
+     - 
+     - 0
+     - 

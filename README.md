@@ -5,7 +5,8 @@ the guidewire as a dark ridge at two scales with steered second-derivative
 filters, fits a cubic B-spline to the ridge once a frame, reports the wire's
 tip, and sends the display a temporally filtered image with the wire drawn
 over it. It is one flat block in IHP SG13G2 at 115 MHz with 13 single-port
-SRAMs, signed off as the level `gwe`, and in a speed grade at 130 MHz.
+SRAMs, signed off as the level `gwe`, in a speed grade at 130 MHz and in a
+compact derivative at 115 MHz in a 19% smaller die.
 
 ![routed layout](doc/images/gwe_routed.png)
 
@@ -19,50 +20,62 @@ the I/O ECO moves them away.*
 
 ## Status
 
-This commit is **release 1.1** of the block (tag `v1.1`; release 1.0 is tag
-`v1.0`). Its design is that of commit 2827fa7, on which the release run
-release-1.1 was made. Later commits on the way to the tag changed only the
-documents and the run records.
+This commit is **release 1.2** of the block. Its design is that of commit
+072a1b3, on which the release run release-1.2 was made; later commits
+changed only the documents and the run records. Each release is named by
+the commit that carries its record and the commit its run was made on:
 
-Release 1.1 adds the speed grade `gwe_130`: the frozen RTL at 130 MHz
-(7.692 ns), with the I/O ECO's pins and budgets, laid out again from the RTL
-(GWE specification, Speed grade). The base (`gwe`) and the I/O ECO
-(`gwe_eco`) are unchanged: the release run rebuilt them to the same
-synthesized netlist, routed netlists and DEFs as release 1.0.
+| release | commit | design and release run | record |
+| --- | --- | --- | --- |
+| 1.0 | 4d4a2d0 | 6372717 | `runs/release-1.0.rst` |
+| 1.1 | 71bdbd4 | 2827fa7 | `runs/release-1.1.rst` |
+| 1.2 | this commit | 072a1b3 | `runs/release-1.2.rst` |
 
-The RTL is frozen at commit 57804bd, and the outline with it: 2,322.24 x
-1,557.36 um, 52.0% of the core less the keep-out, derived in the GWE
-specification (Floorplan) and held by a goal in the specification's limits.
+Release 1.2 adds the compact derivative `gwe_compact`: the frozen RTL at
+115 MHz, with the I/O ECO's pins and budgets, laid out again from the RTL in
+an outline planned at 65% starting utilization (GWE specification, Compact
+derivative). After five floorplan trials at global route (run
+compact-trials), its outline is frozen at 2,084.16 x 1,398.60 um,
+2,914,906 um2, 19.4% less than the base's. The base (`gwe`), the I/O ECO
+(`gwe_eco`) and the speed grade (`gwe_130`) are unchanged: the release run
+rebuilt them to the same synthesized and routed netlists and DEFs as
+release 1.1.
 
-All three configurations are **signed off** with the release bars. One run
-of `make signoff` on a clean checkout of commit 2827fa7 with an empty build
-folder (release-1.1) rebuilt the three layouts from the RTL, passed the
-project's own checks and ended in SIGNOFF PASS for `gwe`, `gwe_eco` and
-`gwe_130` with `signoff run --release`, and for a plain run of `gwe_eco`,
-which reads its pending row. Figures come from that run unless a row names
-another. The grade is drawn apart only in its cells, so no picture of it is
-shown.
+The RTL is frozen at commit 57804bd, and the base's outline with it:
+2,322.24 x 1,557.36 um, 52.0% of the core less the keep-out, held by a goal
+in the specification's limits. The derivative's limits have no die-area
+goal yet; its outline is held by its floorplan check.
 
-| target | limit | base and I/O ECO, 115 MHz | speed grade `gwe_130`, 130 MHz | run |
-| --- | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV | period | +0.92 ns at 8.695 ns | +0.30 ns at 7.692 ns, on a 512x32 read | release-1.1 |
-| setup, fast corner | met | +3.48 ns (ECO +2.62 ns) | +1.89 ns | release-1.1 |
-| hold at fast, both modes | met with `sg13g2_buf_4` at `clk` and with an ideal edge | +0.045 ns, +0.047 ns ideal (base) | +0.107 ns with either edge, 888 hold pads on scan and port paths | release-1.1, grade-hold-1 |
-| throughput | 110 and 125 Mpixel/s | 111.11 Mpixel/s | 125.59 Mpixel/s | release-1.1, bench workload |
-| latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | the same in cycles | bench workload |
-| fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | the same | tracker unit bench |
-| port budgets | pixel 3.5, background 3.9 (ECO and grade 4.7), display 3.5 (4.3), tip 4.3, AXI 8.7 ns | base least +1.64 ns (`axi_phase`); ECO `bgo_ready` +1.02 ns | `bgo_ready` +0.64 ns (2.09 of its 2.73 ns at maximum RC), AXI +4.24 ns | release-1.1 |
-| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized | 41,995 synthesized (ceiling 64,000) | release-1.1 |
-| outline | 3:2 at 52%, die area 3,616,000 to 3,617,000 um2 | 2,322.2 x 1,557.4 um (3,616,564 um2), frozen | the same | release-1.1 |
-| clock insertion and skew, registers and SRAM pins | 3.0 ns, 0.6 ns | 1.51 and 0.18 ns slow, 0.67 and 0.07 ns fast | 1.53 and 0.35 ns slow, 0.66 and 0.14 ns fast | release-1.1 |
-| SRAM clock ahead of its capture registers | 0.1 to 0.3 ns at slow (grade) | -0.04 to +0.09 ns, not asked | 0.164 to 0.249 ns | release-1.1 |
-| static IR drop | 3% a rail | 0.63% | 0.70% | release-1.1 |
-| DRC and LVS (kit decks) | clean | clean (extra and density rules not run) | clean (the same not run) | release-1.1 |
-| coverage | 90% | lines 98.85%, branches 98.23% | the same at 7.692 ns | release-1.1 |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 at 7.692 ns | release-1.1 |
-| power | | 87.6 mW on the workload (ECO 87.7 mW) | 99.1 mW | release-1.1 |
-| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | not an ECO | release-1.1 |
-| antenna figures on the abstract | every connected pin | 245 pins of 249 | 245 pins of 249 | release-1.1 |
+All four configurations are **signed off** with the release bars. One run
+of `make signoff` on a clean checkout of commit 072a1b3 with an empty build
+folder (release-1.2) rebuilt the four layouts from the RTL, passed the
+project's own checks and ended in SIGNOFF PASS for `gwe`, `gwe_eco`,
+`gwe_130` and `gwe_compact` with `signoff run --release`, and for a plain
+run of `gwe_eco`, which reads its pending row. Figures come from that run
+unless a row names another.
+
+| target | limit | base and I/O ECO, 115 MHz | speed grade `gwe_130`, 130 MHz | compact `gwe_compact`, 115 MHz | run |
+| --- | --- | --- | --- | --- | --- |
+| setup, slow corner, 5% OCV | period | +0.92 ns at 8.695 ns | +0.30 ns at 7.692 ns, on a 512x32 read | +0.98 ns at 8.695 ns | release-1.2 |
+| setup, fast corner | met | +3.48 ns (ECO +2.62 ns) | +1.89 ns | +2.93 ns | release-1.2 |
+| hold at fast, both modes | met with `sg13g2_buf_4` at `clk` and with an ideal edge | base +0.045, +0.047 ns ideal; ECO +0.045 ns, ideal in the release record | +0.107 ns with either edge, 888 hold pads | +0.094 ns with either edge | release-1.2 |
+| throughput | 110 (grade 125) Mpixel/s | 111.11 Mpixel/s | 125.59 Mpixel/s | 111.11 Mpixel/s | release-1.2, bench workload |
+| latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | the same in cycles | the same | bench workload |
+| fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | the same | the same | tracker unit bench |
+| port budgets | pixel 3.5, background 3.9 (ECO, grade, compact 4.7), display 3.5 (4.3), tip 4.3, AXI 8.7 ns | base least +1.64 ns (`axi_phase`); ECO `bgo_ready` +1.02 ns | `bgo_ready` +0.64 ns, AXI +4.24 ns | `bgo_ready` +1.61 ns, AXI +5.27 ns | release-1.2 |
+| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized | 41,995 synthesized (ceiling 64,000) | 42,062 synthesized | release-1.2 |
+| outline | 3:2; base 52%, die area 3,616,000 to 3,617,000 um2; compact planned at 65% | 2,322.2 x 1,557.4 um (3,616,564 um2), frozen | the same | 2,084.16 x 1,398.60 um (2,914,906 um2), 64.8%, frozen after the trials | compact-trials |
+| global route before detailed routing | no overflow, no tile above 94% (compact) | none, 94% | | none, 92% | route-3, compact-trials |
+| utilization of the core less the keep-out | | 58.0% placed (place-3), 59.4% routed (route-3) | | 72.3% placed, 74.5% routed | release-1.2 |
+| clock insertion and skew, registers and SRAM pins | 3.0 ns, 0.6 ns | 1.51 and 0.18 ns slow, 0.67 and 0.07 ns fast | 1.53 and 0.35 ns slow, 0.66 and 0.14 ns fast | 1.50 and 0.21 ns slow, 0.66 and 0.10 ns fast | release-1.2 |
+| SRAM clock ahead of its capture registers | 0.1 to 0.3 ns at slow (grade) | -0.04 to +0.09 ns, not asked | 0.164 to 0.249 ns | not asked | release-1.2 |
+| static IR drop, fed at the strap ends | 3% for chip and block together | 0.63% | 0.70% | 0.61% (chip's remainder 2.39%) | release-1.2 |
+| DRC and LVS (kit decks) | clean | clean (extra and density rules not run) | clean (the same not run) | clean (the same not run; extra rules clean in compact-signoff-1) | release-1.2 |
+| coverage | 90% | lines 98.85%, branches 98.23% | the same at 7.692 ns | the same | release-1.2 |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 at 7.692 ns | 27 of 30, 19 of 20 | release-1.2 |
+| power | | 87.6 mW on the workload (ECO 87.7 mW) | 99.1 mW | 87.3 mW | release-1.2 |
+| ECO disturbance | 2% | 46 port buffers added, no cell moved or removed (0.087%) | not an ECO | not an ECO | release-1.2 |
+| antenna figures on the abstract | every connected pin | 245 pins of 249 | 245 pins of 249 | 245 pins of 249 | release-1.2 |
 
 What is closed:
 
@@ -70,7 +83,7 @@ What is closed:
   the unit notes in `doc/`, with the planned size corrected to the
   synthesized count unit by unit (GWE specification, Planned size);
 * a bit-exact reference model and a self-checking testbench of eleven runs,
-  all passing on the RTL and on both netlists, whose mutant and coverage
+  all passing on the RTL and on every netlist, whose mutant and coverage
   figures are above;
 * synthesis, floorplan, power grid, scan swap and stitch (eight chains),
   placement with setup repair, equivalence of the placed netlist with the
@@ -80,21 +93,27 @@ What is closed:
 * the scan shift simulation through all eight chains and the four-state
   reset check, in CI on the placed netlist and in `make signoff` on the
   routed ones;
-* the whole sign-off command on the three layouts with the release bars,
-  and on the ECO without them (release-1.1);
-* the speed grade from the RTL at 7.692 ns: capture registers held at each
-  SRAM's pins, each SRAM clock 0.16 to 0.25 ns ahead of its capture
-  registers, the background output skid buffer at the east pins, hold pads
-  on the scan and port paths, its routed netlist proved equal to the RTL,
-  and its reading at placement (runs grade-place-1 and grade-hold-1);
+* the whole sign-off command on the four layouts with the release bars,
+  and on the ECO without them (release-1.2);
+* the speed grade from the RTL at 7.692 ns (runs grade-place-1 and
+  grade-hold-1);
+* the compact derivative from the RTL: five floorplan trials at global
+  route with the congestion by layer, the tightest tile and the placed area
+  of each band, the worst paths by unit and the port paths (compact-trials);
+  20 um pin channels, bands set from the placed area, the placer aiming at
+  90% tile use; hold pads on the scan and port paths; its routed netlist
+  proved equal to the RTL; its own feed points and utilization checks;
+* hold at the fast corner with the specified driver and with an ideal edge
+  at `clk` on every layout, the I/O ECO's included;
 * the I/O ECO as a script on the routed base: 46 background pins on the
   east edge below the keep-out, the clock tree held, equivalent to the base
   netlist;
-* the hand-off bundle of all three configurations: GDS, abstract with antenna figures
-  on every connected pin, netlist, SPEF, constraints, timing models at three
-  corners, timing reports by mode, corner and interface, the sign-off
-  report, and the pin order for the top (`doc/pins_base.csv`,
-  `doc/pins_eco.csv`), described in the GWE integration notes.
+* the hand-off bundle of all four configurations: GDS, abstract with
+  antenna figures on every connected pin, netlist, SPEF, constraints, timing
+  models at three corners, timing reports by mode, corner and interface,
+  the sign-off report, and the pin order for the top (`doc/pins_base.csv`,
+  `doc/pins_eco.csv`, `doc/pins_compact.csv`), described in the GWE
+  integration notes.
 
 The block is flat, a single level, so flat timing across a hierarchy does
 not apply and the IR-drop limit is not shared out between levels.
@@ -105,15 +124,20 @@ the specification's limits name them first and the first entry that
 matches binds. Its slack check times them under the ECO constraints, and
 `make eco-check` holds those constraints to 4.7 and 4.3 ns. Retried with
 sign-off 1.6d in this release, the ECO read with the base budgets still
-passed its sdc check. The grade's own limits carry the ECO budgets, so the
-row does not touch it.
+passed its sdc check. The grade's and the derivative's own limits carry the
+ECO budgets, so the row does not touch them.
 
-Not run: the kit's density rules, which the configuration does not ask
-for, the kit's extra DRC rules, which a release of over 10,000 cells leaves
-out, a stricter antenna deck on the GDS, and flat timing of the views at a
-top. The abstracts' antenna figures have not been read by a top-level
-router. The hold with an ideal clock edge is measured on the base and the
-grade (`make hold-edges`), and not on the ECO, whose tree is the base's.
+The derivative's limits, as locked, have no die-area goal; the frozen
+outline and its area above are for that goal. The window column nets were
+tried on Metal4 and Metal5 (trial 4), and the layout keeps no such rule,
+because the tightest tiles lie elsewhere.
+
+Not run: the kit's density rules, which the configurations do not ask for,
+the kit's extra DRC rules in the release runs, which a release of over
+10,000 cells leaves out (they ran clean in the derivative's plain run
+compact-signoff-1), a stricter antenna deck on the GDS, and flat timing of
+the views at a top. The abstracts' antenna figures have not been read by a
+top-level router.
 
 ## Building
 
@@ -121,7 +145,8 @@ grade (`make hold-edges`), and not on the ECO, whose tree is the base's.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
 simulation of the placed netlist, the four-state reset check, the early
-sign-off check, the floorplan check and the speed grade's placement.
+sign-off check, the floorplan check, the utilization script's failing case,
+and the placements of the speed grade and the compact derivative.
 
 `make place` stops after placement, `make gds` goes on to the routed layout
 and its GDS, and `make eco-gds` builds the I/O ECO on it (`make eco-check`
@@ -130,26 +155,35 @@ with `make REVISION=gwe_130 gds` (or `make grade-gds`) into `build/gwe_130`,
 and `make grade-place-report` reads its endpoints, SRAM reads and ports at
 placement against the base.
 
-`make signoff` builds all three layouts and runs the project's own checks
+`make signoff` builds all four layouts and runs the project's own checks
 of each: clock report (with each SRAM's clock offset), scan shift of the
 routed netlist and the reset check; the ECO's pin-side and budget check and
 its equivalence with the base; the grade's floorplan check with the ECO's
 pins and the grade's budgets, the equivalence of its routed netlist with
-the RTL and its power feed points. It then runs the sign-off command side
-by side on each configuration with `--release`, and plainly on the ECO,
-whose pending row the plain run reads, with `SIGNOFF_JOBS` workers each
-(4 by default, one fewer for the last run). Hold at both clock edges
-(`make hold-edges`) is then read on the release runs' fast extraction of the
-base and the grade. Logs and reports go to `build/signoff/`.
+the RTL and its power feed points; and the same for the compact derivative
+in its own mode, with its utilization and its own feed points. It then runs
+the sign-off command on each configuration with `--release`, and plainly on
+the ECO, whose pending row the plain run reads: four runs side by side and
+the fifth when one ends, with 4, 4, 4, 3 and 3 workers on 15 cores. Hold at
+both clock edges (`make hold-edges`, `make eco-hold-edges`) is then read on
+the release runs' fast extraction of every layout. Logs and reports go to
+`build/signoff/`.
 
-After `make signoff`, `make views` and `make eco-views` write the hand-off
-bundles of the base and the I/O ECO into `build/views/`, and `make
-pin-order` and `make eco-pin-order` the pin order for the top. `make
-grade-views` writes the speed grade's bundle from `build/gwe_130` and
-checks that its pins are those of `doc/pins_eco.csv`. The GWE integration
-notes list every file. `make clock-report` measures the clock
-tree, `make unit-cells` counts the synthesized cells by unit, and `make
-picture`, `make route-picture` and `make eco-picture` draw the layouts.
+The compact derivative builds with `make REVISION=gwe_compact gds` (or
+`make compact-gds`) into `build/gwe_compact`. `make compact-trials` repeats
+its floorplan trials at global route in `build/trials`, `make
+compact-place-report` reads its endpoints by unit and its port paths, and
+`make compact-check` holds its outline, keep-out, pins and budgets.
+
+After `make signoff`, `make views`, `make eco-views`, `make grade-views`
+and `make compact-views` write the hand-off bundles into `build/views/`,
+and `make pin-order`, `make eco-pin-order` and `make compact-pin-order` the
+pin order for the top. The grade's bundle must have the pins of
+`doc/pins_eco.csv`, and the derivative's those of `doc/pins_compact.csv`.
+The GWE integration notes list every file. `make clock-report` measures the
+clock tree, `make unit-cells` counts the synthesized cells by unit, and
+`make picture`, `make route-picture`, `make eco-picture` and `make
+compact-picture` draw the layouts.
 
 The project needs the installed sign-off command `signoff`, the kit in
 `$PDK_ROOT`, the stock flow in `$FLOW_HOME` and KLayout's Python module for
