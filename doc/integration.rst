@@ -439,6 +439,8 @@ worst hold slack at the fast corner, on sign-off's extraction, is
 arrival and launch and capture move together. The chip's clock driver is
 therefore free. An earlier estimate of +0.01 ns with an ideal edge, which
 asked for a driver no sharper than ``sg13g2_buf_4``, is withdrawn.
+The I/O ECO reads the same, +0.045 ns with the driver and +0.047 ns with
+an ideal edge in both modes (``make eco-hold-edges``, release-1.2).
 
 Port budgets
 ------------
@@ -1060,6 +1062,13 @@ What was run
   The check found 249 pins with 492 arcs in each model and antenna figures
   on 245 pins, the pins equal ``doc/pins_compact.csv``, and the comparison failed on the base's pin
   order as it must.
+* ``make views eco-views grade-views`` and ``make compact-views`` in
+  release-1.2, on a clean checkout of commit 2926d24 after the release runs
+  of ``make signoff``, with the reports and extractions of those four
+  runs. All four checks passed with 249 pins, 492 arcs in each model and
+  antenna figures on 245 pins; the grade's pins equal ``doc/pins_eco.csv``
+  and the derivative's ``doc/pins_compact.csv``. The derivative's port
+  slacks above read the same in this bundle as in compact-signoff-1's.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.

@@ -226,7 +226,7 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 2.093
    * - release-1.2
-     - 072a1b3
+     - 2926d24
      - clean checkout rebuilt to the four layouts; make signoff with the release bars on gwe, gwe_eco, gwe_130 and gwe_compact and plainly on gwe_eco; four bundles
      - +0.92 / +0.30 / +0.98
      - 0.0

@@ -20,16 +20,16 @@ the I/O ECO moves them away.*
 
 ## Status
 
-This commit is **release 1.2** of the block. Its design is that of commit
-072a1b3, on which the release run release-1.2 was made; later commits
-changed only the documents and the run records. Each release is named by
+This commit is **release 1.2** of the block. The release run release-1.2
+was made on commit 2926d24, whose design has been unchanged since 072a1b3;
+later commits changed only the documents and the run records. Each release is named by
 the commit that carries its record and the commit its run was made on:
 
 | release | commit | design and release run | record |
 | --- | --- | --- | --- |
 | 1.0 | 4d4a2d0 | 6372717 | `runs/release-1.0.rst` |
 | 1.1 | 71bdbd4 | 2827fa7 | `runs/release-1.1.rst` |
-| 1.2 | this commit | 072a1b3 | `runs/release-1.2.rst` |
+| 1.2 | this commit | 2926d24 | `runs/release-1.2.rst` |
 
 Release 1.2 adds the compact derivative `gwe_compact`: the frozen RTL at
 115 MHz, with the I/O ECO's pins and budgets, laid out again from the RTL in
@@ -47,7 +47,7 @@ in the specification's limits. The derivative's limits have no die-area
 goal yet; its outline is held by its floorplan check.
 
 All four configurations are **signed off** with the release bars. One run
-of `make signoff` on a clean checkout of commit 072a1b3 with an empty build
+of `make signoff` on a clean checkout of commit 2926d24 with an empty build
 folder (release-1.2) rebuilt the four layouts from the RTL, passed the
 project's own checks and ended in SIGNOFF PASS for `gwe`, `gwe_eco`,
 `gwe_130` and `gwe_compact` with `signoff run --release`, and for a plain
@@ -58,7 +58,7 @@ unless a row names another.
 | --- | --- | --- | --- | --- | --- |
 | setup, slow corner, 5% OCV | period | +0.92 ns at 8.695 ns | +0.30 ns at 7.692 ns, on a 512x32 read | +0.98 ns at 8.695 ns | release-1.2 |
 | setup, fast corner | met | +3.48 ns (ECO +2.62 ns) | +1.89 ns | +2.93 ns | release-1.2 |
-| hold at fast, both modes | met with `sg13g2_buf_4` at `clk` and with an ideal edge | base +0.045, +0.047 ns ideal; ECO +0.045 ns, ideal in the release record | +0.107 ns with either edge, 888 hold pads | +0.094 ns with either edge | release-1.2 |
+| hold at fast, both modes | met with `sg13g2_buf_4` at `clk` and with an ideal edge | base +0.045, +0.047 ns ideal; ECO +0.045, +0.047 ns ideal | +0.107 ns with either edge, 888 hold pads | +0.094 ns with either edge | release-1.2 |
 | throughput | 110 (grade 125) Mpixel/s | 111.11 Mpixel/s | 125.59 Mpixel/s | 111.11 Mpixel/s | release-1.2, bench workload |
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | the same in cycles | the same | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | the same | the same | tracker unit bench |
@@ -126,6 +126,10 @@ matches binds. Its slack check times them under the ECO constraints, and
 sign-off 1.6d in this release, the ECO read with the base budgets still
 passed its sdc check. The grade's and the derivative's own limits carry the
 ECO budgets, so the row does not touch them.
+
+`make signoff` took 4 h 15 min in release-1.2, a quarter of an hour over
+the four hours aimed at: the plain ECO run, which starts when a release run
+ends and keeps its 3 workers, is the long pole.
 
 The derivative's limits, as locked, have no die-area goal; the frozen
 outline and its area above are for that goal. The window column nets were
