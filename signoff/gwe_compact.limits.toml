@@ -86,3 +86,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 110.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 2914000
+max = 2916000

@@ -43,8 +43,9 @@ release 1.1.
 
 The RTL is frozen at commit 57804bd, and the base's outline with it:
 2,322.24 x 1,557.36 um, 52.0% of the core less the keep-out, held by a goal
-in the specification's limits. The derivative's limits have no die-area
-goal yet; its outline is held by its floorplan check.
+in the specification's limits. The compact derivative's outline is held the
+same way: its limits carry a die-area goal of 2,914,000 to 2,916,000 um2,
+and its floorplan check holds the outline itself.
 
 All four configurations are **signed off** with the release bars. One run
 of `make signoff` on a clean checkout of commit 2926d24 with an empty build
@@ -63,7 +64,7 @@ unless a row names another.
 | latency | 8 lines + 64 cycles | 5 lines + 64 cycles, checked on every pixel | the same in cycles | the same | bench workload |
 | fit in the frame gap | 4,096 cycles | 3,628 cycles with every band filled | the same | the same | tracker unit bench |
 | port budgets | pixel 3.5, background 3.9 (ECO, grade, compact 4.7), display 3.5 (4.3), tip 4.3, AXI 8.7 ns | base least +1.64 ns (`axi_phase`); ECO `bgo_ready` +1.02 ns | `bgo_ready` +0.64 ns, AXI +4.24 ns | `bgo_ready` +1.61 ns, AXI +5.27 ns | release-1.2 |
-| cells | about 32,000 first estimated, corrected to 41,988 in the plan | 41,988 synthesized | 41,995 synthesized (ceiling 64,000) | 42,062 synthesized | release-1.2 |
+| cells | ceiling 64,000 in the limits, twice the requirements' first estimate of about 32,000 and not a target; 41,988 in the plan | 41,988 synthesized | 41,995 synthesized | 42,062 synthesized | release-1.2 |
 | outline | 3:2; base 52%, die area 3,616,000 to 3,617,000 um2; compact planned at 65% | 2,322.2 x 1,557.4 um (3,616,564 um2), frozen | the same | 2,084.16 x 1,398.60 um (2,914,906 um2), 64.8%, frozen after the trials | compact-trials |
 | global route before detailed routing | no overflow, no tile above 94% (compact) | none, 94% | | none, 92% | route-3, compact-trials |
 | utilization of the core less the keep-out | | 58.0% placed (place-3), 59.4% routed (route-3) | | 72.3% placed, 74.5% routed | release-1.2 |
@@ -131,8 +132,8 @@ ECO budgets, so the row does not touch them.
 the four hours aimed at: the plain ECO run, which starts when a release run
 ends and keeps its 3 workers, is the long pole.
 
-The derivative's limits, as locked, have no die-area goal; the frozen
-outline and its area above are for that goal. The window column nets were
+The derivative's die area is a goal in its limits (2,914,000 to
+2,916,000 um2), which its frozen outline of 2,914,906 um2 meets. The window column nets were
 tried on Metal4 and Metal5 (trial 4), and the layout keeps no such rule,
 because the tightest tiles lie elsewhere.
 
