@@ -13,6 +13,7 @@ $(SYNTH_DIR)/files.f: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(shell cat $(SYNTH_DIR)/files.f 2>/dev/null) tools/synth.tcl $(FUNC_SDC)
 	SYNTH_TOP=gwe SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.f SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CLOCK_GATING=$(if $(filter gwe_lp,$(REVISION)),1,0) \
 	SYNTH_PARAMETERS="$(if $(ORIENTATIONS),ORIENTATIONS=$(ORIENTATIONS))" NUM_CORES=$(NUM_CORES) \
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log

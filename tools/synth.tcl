@@ -26,6 +26,10 @@ set_dont_use {
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 }
+# The low-power revision frees the scan-enabled clock gate, which it infers from register enables.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+    unset_dont_use sg13g2_slgcp_1
+}
 set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_port_buffer sg13g2_buf_1
 
@@ -69,6 +73,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# CLOCK GATING
+# Only the low-power revision gates. A group of fewer than 11 register bits saves less than its gate
+# draws, and the tree builder may leave a clock of ten registers or fewer with no tree.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 11
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 
@@ -79,4 +90,7 @@ report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
 report_estimate > $out/estimate.txt
 write_register_record $out/registers.tsv
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+    write_hints $out/hints
+}
 write_netlist $out/$top.v
