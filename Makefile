@@ -3,14 +3,15 @@ BUILD = build
 
 # REVISION
 # The base and its I/O ECO build in build/gwe and build/gwe_eco. REVISION=gwe_130 builds the speed
-# grade, and REVISION=gwe_compact the compact derivative, from the same RTL, each in a build folder
-# and flow variant of its own; the constraints and the flow's settings and hooks read GWE_REVISION.
+# grade, REVISION=gwe_compact the compact derivative and REVISION=gwe_lp the low-power revision, from
+# the same RTL, each in a build folder and flow variant of its own; the constraints and the flow's
+# settings and hooks read GWE_REVISION. Only the low-power revision infers clock gates in synthesis.
 REVISION ?= base
-ifneq ($(filter-out base gwe_130 gwe_compact,$(REVISION)),)
-$(error REVISION is $(REVISION), not base, gwe_130 or gwe_compact)
+ifneq ($(filter-out base gwe_130 gwe_compact gwe_lp,$(REVISION)),)
+$(error REVISION is $(REVISION), not base, gwe_130, gwe_compact or gwe_lp)
 endif
 GWE_BUILD = $(BUILD)/$(if $(filter base,$(REVISION)),gwe,$(REVISION))
-ifneq ($(filter gwe_130 gwe_compact,$(REVISION)),)
+ifneq ($(filter gwe_130 gwe_compact gwe_lp,$(REVISION)),)
 export GWE_REVISION = $(REVISION)
 endif
 FUNC_SDC = constraints/gwe_func.sdc
@@ -306,12 +307,79 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	! $(call simulate,$(XCHECK_DIR)/broken/files.f,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck_broken.log)
 	grep -E 'tip_valid is|XCHECK FAIL' $(XCHECK_DIR)/xcheck_broken.log
 
+# RELEASED NETLISTS
+# Clock gating is a branch of synthesis that only the low-power revision takes. The four released
+# configurations must still synthesize, byte for byte, to their netlists of release 1.2, whose hashes
+# are committed (the I/O ECO is laid out from the base's netlist), and the low-power revision must
+# have more clock gates than the RTL's own 72.
+RELEASED_NETLISTS = runs/release-1.2.netlists.sha256
+RELEASED_CONFIGS = gwe gwe_eco gwe_130 gwe_compact
+NETLIST_OF_gwe = gwe
+NETLIST_OF_gwe_eco = gwe
+NETLIST_OF_gwe_130 = gwe_130
+NETLIST_OF_gwe_compact = gwe_compact
+RTL_CLOCK_GATES = 72
+
+# $(1): file of hashes, $(2): build folder, $(3): report
+define check_netlists
+	status=0; for config in $(RELEASED_CONFIGS); do \
+		case $$config in gwe|gwe_eco) folder=gwe;; *) folder=$$config;; esac; \
+		want=$$(awk -v c=$$config '$$2 == c {print $$1}' $(1)); \
+		have=$$(sha256sum < $(2)/$$folder/synth/gwe.v | cut -d ' ' -f 1); \
+		if [ -z "$$want" ]; then echo "FAIL: $(1) has no hash for $$config"; status=1; \
+		elif [ "$$want" = "$$have" ]; then echo "$$config: synthesized netlist equal to release 1.2 ($$have)"; \
+		else echo "FAIL: $$config: synthesized netlist $$have, release 1.2 $$want"; status=1; fi; \
+	done; \
+	gates=$$(grep -c '^ *sg13g2_slgcp_1 ' $(2)/gwe_lp/synth/gwe.v); \
+	if [ "$$gates" -gt $(RTL_CLOCK_GATES) ]; then echo "gwe_lp: $$gates clock gates, $(RTL_CLOCK_GATES) of them the RTL's"; \
+	else echo "FAIL: gwe_lp has $$gates clock gates, not more than the RTL's $(RTL_CLOCK_GATES)"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "SYNTH CHECK PASS"; else echo "SYNTH CHECK FAIL"; fi; exit $$status
+endef
+
+.PHONY: synth-all synth-check synth-check-fails netlist-hashes
+synth-all:
+	$(MAKE) --no-print-directory REVISION=base synth
+	$(MAKE) --no-print-directory REVISION=gwe_130 synth
+	$(MAKE) --no-print-directory REVISION=gwe_compact synth
+	$(MAKE) --no-print-directory REVISION=gwe_lp synth
+
+synth-check: synth-all
+	@mkdir -p $(BUILD)/synth_check
+	@( $(call check_netlists,$(RELEASED_NETLISTS),$(BUILD)) ) > $(BUILD)/synth_check/report.txt; \
+		status=$$?; cat $(BUILD)/synth_check/report.txt; exit $$status
+
+# The check must fail on a hash file in which the compact derivative's hash is another's, and on a
+# build folder in which the low-power revision's netlist is the derivative's.
+synth-check-fails: synth-all
+	@mkdir -p $(BUILD)/synth_check/broken/gwe_lp/synth
+	awk '$$2 == "gwe_compact" {$$1 = "0" substr($$1, 2)} {print}' $(RELEASED_NETLISTS) > $(BUILD)/synth_check/broken.sha256
+	@! cmp -s $(RELEASED_NETLISTS) $(BUILD)/synth_check/broken.sha256 || { echo "the broken copy is unchanged"; exit 1; }
+	! ( $(call check_netlists,$(BUILD)/synth_check/broken.sha256,$(BUILD)) ) > $(BUILD)/synth_check/broken_hash.txt
+	grep '^FAIL: gwe_compact: synthesized netlist' $(BUILD)/synth_check/broken_hash.txt
+	for folder in gwe gwe_130 gwe_compact; do mkdir -p $(BUILD)/synth_check/broken/$$folder/synth; \
+		ln -sf $(abspath $(BUILD))/$$folder/synth/gwe.v $(BUILD)/synth_check/broken/$$folder/synth/gwe.v; done
+	cp $(BUILD)/gwe_compact/synth/gwe.v $(BUILD)/synth_check/broken/gwe_lp/synth/gwe.v
+	! ( $(call check_netlists,$(RELEASED_NETLISTS),$(BUILD)/synth_check/broken) ) > $(BUILD)/synth_check/broken_gates.txt
+	grep '^FAIL: gwe_lp has 72 clock gates' $(BUILD)/synth_check/broken_gates.txt
+
+# The hashes are written once, from the build folder of the release run.
+RELEASE_BUILD ?= $(BUILD)
+netlist-hashes:
+	@{ sed -n '1,/^# base.s netlist/p' $(RELEASED_NETLISTS) | grep '^#'; \
+	  for config in $(RELEASED_CONFIGS); do \
+		case $$config in gwe|gwe_eco) folder=gwe;; *) folder=$$config;; esac; \
+		echo "$$(sha256sum < $(RELEASE_BUILD)/$$folder/synth/gwe.v | cut -d ' ' -f 1) $$config"; \
+	  done; } > $(RELEASED_NETLISTS).new
+	mv $(RELEASED_NETLISTS).new $(RELEASED_NETLISTS)
+	cat $(RELEASED_NETLISTS)
+
 # SUPPLY FEED POINTS
 # The ends of the TopMetal2 straps at the die's edges, where the chip joins them, for the IR drop
 # check. The file is committed, so that the sign-off configuration reads without a layout.
 .PHONY: power-sources
-# The compact derivative has straps of its own, and its own feed points.
-POWER_SOURCES = signoff/$(if $(filter gwe_compact,$(REVISION)),gwe_compact_sources.toml,gwe_sources.toml)
+# The compact derivative has straps of its own, and its own feed points; the low-power revision has
+# the derivative's grid, and a file of its own.
+POWER_SOURCES = signoff/$(if $(filter gwe_compact gwe_lp,$(REVISION)),$(REVISION)_sources.toml,gwe_sources.toml)
 
 power-sources: $(ROUTED_DEF)
 	SOURCES_DEF=$(ROUTED_DEF) SOURCES_TOML=$(POWER_SOURCES) \

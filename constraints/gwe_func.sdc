@@ -2,15 +2,16 @@
 # The base runs at 115 MHz. The I/O ECO moves both background buses to the east edge, and the chip
 # then leaves less of the cycle to the background and display ports. The speed grade gwe_130 runs at
 # 130 MHz with the I/O ECO's pins and budgets. The compact derivative gwe_compact runs at 115 MHz
-# with the I/O ECO's pins and budgets in a smaller outline. Every other budget is the same in ns in
-# all four.
+# with the I/O ECO's pins and budgets in a smaller outline, and the low-power revision gwe_lp takes
+# all of the derivative's values. Every other budget is the same in ns in all five.
 set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "base"}]
 switch -- $revision {
     base    { set period 8.695; set background_budget 3.9; set display_budget 3.5 }
     eco     { set period 8.695; set background_budget 4.7; set display_budget 4.3 }
     gwe_130 { set period 7.692; set background_budget 4.7; set display_budget 4.3 }
     gwe_compact { set period 8.695; set background_budget 4.7; set display_budget 4.3 }
-    default { error "GWE_REVISION is $revision, not base, eco, gwe_130 or gwe_compact" }
+    gwe_lp  { set period 8.695; set background_budget 4.7; set display_budget 4.3 }
+    default { error "GWE_REVISION is $revision, not base, eco, gwe_130, gwe_compact or gwe_lp" }
 }
 
 # CLOCK

@@ -8,8 +8,9 @@ GWE_ROOT := $(patsubst %/,%,$(dir $(GWE_FLOW)))
 export GWE_FLOW
 # The speed grade's pins stand where the I/O ECO revision has them.
 export GWE_PIN_FILE = $(GWE_ROOT)/doc/pins_eco.csv
-# The compact derivative is laid out again in an outline of its own.
-GWE_COMPACT := $(filter gwe_compact,$(GWE_REVISION))
+# The compact derivative is laid out again in an outline of its own, and the low-power revision in
+# the same outline, with the same floorplan.
+GWE_COMPACT := $(filter gwe_compact gwe_lp,$(GWE_REVISION))
 
 export VERILOG_FILES = $(sort $(wildcard $(GWE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(GWE_ROOT)/constraints/gwe_func.sdc

@@ -112,7 +112,7 @@ set revision [expr {[info exists ::env(GWE_REVISION)] ? $::env(GWE_REVISION) : "
 set capture_reach [expr {$revision eq "gwe_130" ? $halo + 15.12 : 0.0}]
 # The compact derivative sizes its pin channels from the pins and its bands from the placed area of
 # the units that each holds (see the plan's section on the derivative).
-if {$revision eq "gwe_compact"} {
+if {$revision in {gwe_compact gwe_lp}} {
     set pin_channel $::env(GWE_PIN_CHANNEL)
     set band_a_share $::env(GWE_BAND_A_SHARE)
 }

@@ -83,7 +83,7 @@ proc place_from_file {block path} {
     return $placed
 }
 set from_file [expr {$revision eq "gwe_130"}]
-set compact [expr {$revision eq "gwe_compact"}]
+set compact [expr {$revision in {gwe_compact gwe_lp}}]
 
 # WEST
 # Pixel inputs at the middle of band A, south to north.

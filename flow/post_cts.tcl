@@ -127,6 +127,33 @@ foreach leaf $sram_leaves {
 }
 utl::report "Moved $moved SRAM clock leaves onto the register tree."
 
+# GATED CLOCKS
+# The tree builder may leave a clock of ten registers or fewer with no tree. A clock gate drives its
+# registers through at least one buffer, so that it drives no more clock pins than the fanout limit
+# allows and the slew limit holds behind it; a buffer is put in where the tree left none.
+set gated_added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [loads_of $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+            -buffer_name gated_clock_buffer -net_name gated_clock_net
+        incr gated_added
+    }
+}
+utl::report "Gated clocks: $gated_added buffers put behind clock gates that the tree left without one."
+
 # CONSTRAINTS ON THE TREE
 # The port delays now refer to a register at the tree's mean arrival, at every corner.
 set ::clock_tree_built 1
@@ -145,8 +172,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-# The speed grade and the compact derivative pad the scan and port paths that need it.
-if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) in {gwe_130 gwe_compact}} {
+# The speed grade, the compact derivative and the low-power revision pad the scan and port paths
+# that need it.
+if {[info exists ::env(GWE_REVISION)] && $::env(GWE_REVISION) in {gwe_130 gwe_compact gwe_lp}} {
     source $::env(GWE_FLOW)/hold_pads.tcl
 }
 detailed_placement

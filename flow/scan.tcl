@@ -42,3 +42,42 @@ foreach flop $flops {
 }
 
 utl::report "Scan: [llength $flops] flops replaced by their scan twins"
+
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers (the low-power revision's) to a
+# constant, since scan does not exist then. Every gate's SCE goes on scan_en here, before the
+# chains are stitched and before the scan_en tree is built, so that shift clocks every register.
+# The RTL's own gates have it there already.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set tied 0
+set unused {}
+foreach gate $gates {
+    set sce [$gate findITerm SCE]
+    set old [$sce getNet]
+    if {$old eq $scan_enable} {
+        continue
+    }
+    $sce disconnect
+    $sce connect $scan_enable
+    incr tied
+    if {$old ne "NULL"} {
+        lappend unused $old
+    }
+}
+# Tie cells left driving nothing are removed with their nets.
+foreach net [lsort -unique $unused] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex $iterms 0] getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+}
+utl::report "Scan: $tied of [llength $gates] clock gates had their test enable put on scan_en"

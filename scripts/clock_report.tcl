@@ -7,12 +7,17 @@ set skew_limit 0.6
 set output_aim 2.4
 # The function-mode constraints set a variable named revision of their own when they are read.
 set clock_revision [expr {[info exists ::env(CLOCK_REVISION)] ? $::env(CLOCK_REVISION) : "base"}]
-if {$clock_revision ni {base eco gwe_130 gwe_compact}} {
-    puts "FAIL: CLOCK_REVISION is $clock_revision, not base, eco, gwe_130 or gwe_compact"
+if {$clock_revision ni {base eco gwe_130 gwe_compact gwe_lp}} {
+    puts "FAIL: CLOCK_REVISION is $clock_revision, not base, eco, gwe_130, gwe_compact or gwe_lp"
     puts "CLOCK REPORT FAIL"
     exit 1
 }
 set offset_window {0.1 0.3}
+# The low-power revision replaces the compact derivative, to whose mean register arrival at sign-off
+# (release 1.2) the chip clocks the registers that talk to the block. Its own mean must stay within
+# 0.05 ns of it for the revision to be a drop-in.
+set arrival_reference {slow 1.454 fast 0.636}
+set arrival_window 0.05
 
 # LIBRARIES AND DESIGN
 define_corners slow fast
@@ -34,7 +39,22 @@ read_sdc $::env(CLOCK_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+# The sign-off run's own extraction, one file a corner, where CLOCK_SIGNOFF names a run that left it.
+set signoff_spef {}
+if {[info exists ::env(CLOCK_SIGNOFF)] && $::env(CLOCK_SIGNOFF) ne ""} {
+    foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set path $::env(CLOCK_SIGNOFF)/parasitics/$file.spef
+        if {[file exists $path]} {
+            dict set signoff_spef $corner $path
+        }
+    }
+}
+if {[dict size $signoff_spef] == 2} {
+    dict for {corner path} $signoff_spef {
+        read_spef -corner $corner $path
+    }
+    set wires "extracted by the sign-off run in $::env(CLOCK_SIGNOFF)"
+} elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef -corner slow $::env(CLOCK_SPEF)
     read_spef -corner fast $::env(CLOCK_SPEF)
     set wires "extracted"
@@ -151,6 +171,11 @@ foreach cell $macro_cells {
 }
 
 # REPORT
+set macro_names [dict create]
+foreach cell $macro_cells {
+    dict set macro_names [get_full_name $cell] 1
+}
+set register_means [dict create]
 puts "Clock latency of $::env(CLOCK_DEF), wires $wires"
 puts [format "%d sinks: %d register and %d macro clock pins" [llength $sinks] [expr {[llength $sinks] - $macro_pins}] $macro_pins]
 puts ""
@@ -179,6 +204,9 @@ foreach corner {slow fast} {
     if {$output_high > $output_aim} {
         puts [format "note: %s: background and display output registers reach %.3f ns, above the %.1f ns aim" $corner $output_high $output_aim]
     }
+    # The mean over register clock pins alone, gated registers included, as sign-off takes it.
+    set register_values [lmap {name time} $times { if {[dict exists $::macro_names [file dirname $name]]} continue; set time }]
+    dict set register_means $corner [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
     set ranked [lsort -real -stride 2 -index 1 $times]
     puts "  earliest: [join [lmap {name time} [lrange $ranked 0 5] { format "%s %.3f" $name $time }] {, }]"
     puts "  latest:   [join [lmap {name time} [lrange $ranked end-5 end] { format "%s %.3f" $name $time }] {, }]"
@@ -227,9 +255,59 @@ foreach macro [lsort -dictionary [dict keys $captures]] {
     puts [format "%-46s %8s   %7s %7s %7s   %7s %7s %7s" {*}$row]
 }
 
+# MEAN REGISTER ARRIVAL
+puts ""
+puts "Mean register arrival (register clock pins only):"
+dict for {corner mean} $register_means {
+    set line [format "  %-4s %.3f ns" $corner $mean]
+    if {$clock_revision eq "gwe_lp"} {
+        set reference [dict get $arrival_reference $corner]
+        append line [format ", %+.3f ns from the compact derivative's %.3f ns" [expr {$mean - $reference}] $reference]
+        if {abs($mean - $reference) > $arrival_window} {
+            lappend failures [format "%s: mean register arrival %.3f ns, more than %.2f ns from the compact derivative's %.3f ns" \
+                $corner $mean $arrival_window $reference]
+        }
+    }
+    puts $line
+}
+
+# CLOCK GATES
+# Each gate's output: the clock pins that it drives directly, the registers behind it, and the
+# largest slew at the slow corner at the gate's output and at the clock pins of its registers.
+set gate_cells [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gate_cells]} {
+    set fanouts {}
+    set gate_slew 0.0
+    set leaf_slew 0.0
+    set worst_gate ""
+    foreach cell $gate_cells {
+        set out [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+        set net [get_nets -of_objects $out]
+        lappend fanouts [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        set slew [get_property $out slew_max]
+        if {$slew > $gate_slew} {
+            set gate_slew $slew
+            set worst_gate [get_full_name $cell]
+        }
+    }
+    foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew > $leaf_slew} {
+            set leaf_slew $slew
+        }
+    }
+    puts ""
+    puts [format "Clock gates: %d; pins driven directly by a gate: %d to %d; largest slew at a gate output %.3f ns (%s), at a register clock pin %.3f ns (all corners)" \
+        [llength $gate_cells] [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] $gate_slew $worst_gate $leaf_slew]
+}
+
 puts ""
 puts [format "Limits: insertion delay %.1f ns, skew %.1f ns at each corner; output registers aimed at %.1f ns" \
     $insertion_limit $skew_limit $output_aim]
+if {$clock_revision eq "gwe_lp"} {
+    puts [format "Limit of gwe_lp: mean register arrival within %.2f ns of %.3f ns at slow and %.3f ns at fast" \
+        $arrival_window [dict get $arrival_reference slow] [dict get $arrival_reference fast]]
+}
 if {$clock_revision eq "gwe_130"} {
     puts [format "Limits of gwe_130: every SRAM clock pin %.1f to %.1f ns ahead of its capture registers at slow" {*}$offset_window]
     if {[llength $outside]} {
