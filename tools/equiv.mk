@@ -13,6 +13,10 @@ $(EQUIV_DIR)/ref/gwe.v: $(SYNTH_DIR)/files.f $(shell cat $(SYNTH_DIR)/files.f 2>
 		--remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt --threads $(NUM_CORES) \
 		-o $@ $$(cat $(SYNTH_DIR)/files.f) > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
 
+# The low-power revision's synthesis writes hints for its clock gates, with the stages inside, and
+# its job lets a library clock gate stand for the enable of its registers.
+EQUIV_HINTS = $(if $(filter gwe_lp,$(REVISION)),hints,stages)
+
 # The placed netlist by default; EQUIV_NETLIST names another, such as a routed one.
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
@@ -22,11 +26,12 @@ $(EQUIV_DIR)/net/gwe.v: $(EQUIV_NETLIST) FORCE
 
 $(EQUIV_DIR)/job.yaml: tools/equiv.job $(EQUIV_DIR)/ref/gwe.v $(EQUIV_DIR)/net/gwe.v $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)/stages
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	cp -r $(SYNTH_DIR)/$(EQUIV_HINTS) $(EQUIV_DIR)/stages
 	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/findings.txt; \
 		then unknown=dont_care; else unknown=free; fi; \
 	sed -e "s|@LIBS@|$(shell echo $(foreach lib,$(EQUIV_LIBS),'$(lib)') | sed 's/ /, /g')|" \
 		-e "s|@THREADS@|$(NUM_CORES)|" -e "s|@UNKNOWN@|$$unknown|" tools/equiv.job > $@
+	$(if $(filter gwe_lp,$(REVISION)),echo 'clock_gates: as_enables' >> $@)
 
 # eqcheck refuses paths through links, so it runs in the real folder behind build/.
 .PHONY: equiv
