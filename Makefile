@@ -284,6 +284,30 @@ scan-sim-fails: $(SCAN_STEM)_chains.f
 	grep -m 1 'chain 3: shift' $(SCAN_STEM)_broken_shift.log
 	grep 'SCAN SHIFT FAIL' $(SCAN_STEM)_broken_shift.log
 
+# CLOCK GATE ENABLES
+# Every clock gate's SCE must be on scan_en, through the scan_en tree, and every gate must drive its
+# registers through a buffer of the clock tree. Equivalence and the functional checks hold scan_en
+# at 0 and cannot see a gate left off it. The low-power revision must have more gates than the
+# RTL's 72. The routed netlist by default.
+GATES_NETLIST ?= $(ROUTED_NETLIST)
+GATES_LEAST = $(if $(filter gwe_lp,$(REVISION)),$(shell echo $$(($(RTL_CLOCK_GATES) + 1))),$(RTL_CLOCK_GATES))
+gate_enables = python3 tests/scan/gate_enables.py $(1) --units scripts/unit_prefixes.tsv --least $(GATES_LEAST) --buffered
+
+.PHONY: scan-gates scan-gates-fails
+scan-gates: $(GATES_NETLIST) tests/scan/gate_enables.py
+	@mkdir -p $(SCAN_DIR)
+	$(call gate_enables,$(GATES_NETLIST)) > $(SCAN_DIR)/gate_enables.txt; \
+		status=$$?; cat $(SCAN_DIR)/gate_enables.txt; exit $$status
+
+# The check must fail on a copy of the netlist in which one gate's SCE is tied low.
+scan-gates-fails: $(GATES_NETLIST) tests/scan/gate_enables.py
+	@mkdir -p $(SCAN_DIR)
+	perl -0pe 's/(sg13g2_slgcp_1 [^;]*?\.SCE\()[^()]*(\))/$${1}1\x27b0$${2}/' $(GATES_NETLIST) > $(SCAN_DIR)/gate_tied.v
+	@! cmp -s $(GATES_NETLIST) $(SCAN_DIR)/gate_tied.v || { echo "the broken copy is unchanged"; exit 1; }
+	! $(call gate_enables,$(SCAN_DIR)/gate_tied.v) > $(SCAN_DIR)/gate_tied.txt
+	grep "^FAIL: .*: SCE on 1'b0" $(SCAN_DIR)/gate_tied.txt
+	grep '^CLOCK GATE ENABLES FAIL' $(SCAN_DIR)/gate_tied.txt
+
 # RESET CHECK
 # The RTL starts with every register and memory word unknown, and no control output may be
 # unknown from the first cycle after both resets.
@@ -496,6 +520,73 @@ compact-own-checks: $(COMPACT_GDS)
 	$(MAKE) compact-check
 	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_BUILD)/final.v
 	$(COMPACT_MAKE) equiv EQUIV_NETLIST=$(COMPACT_BUILD)/final.v EQUIV_DIR=$(COMPACT_BUILD)/equiv_routed
+
+# LOW-POWER REVISION
+# The revision builds with REVISION=gwe_lp in build/gwe_lp: the RTL synthesized with clock gates
+# inferred from register enables, laid out in the compact derivative's outline with its pins, budgets
+# and grid. Its own checks are the derivative's, with the floorplan check in the revision's mode, the
+# clock gates' test enables, and the mean register arrival held to the derivative's in the clock
+# report.
+LP_MAKE = $(MAKE) --no-print-directory REVISION=gwe_lp
+LP_BUILD = $(BUILD)/gwe_lp
+LP_GDS = $(LP_BUILD)/final.gds
+LP_DEF = $(LP_BUILD)/final.def
+
+.PHONY: lp-place lp-gds lp-check lp-check-fails lp-own-checks lp-clock-report
+lp-place:
+	$(LP_MAKE) place
+
+lp-gds:
+	$(LP_MAKE) gds
+
+ifeq ($(REVISION),base)
+$(LP_GDS): FORCE
+	$(LP_MAKE) gds
+
+$(LP_BUILD)/final.def $(LP_BUILD)/final.spef $(LP_BUILD)/final.v:
+	$(LP_MAKE) route
+endif
+
+# The floorplan check in the revision's mode holds the derivative's outline, keep-out, pins, period
+# and budgets (CHECK_REVISION=gwe_lp).
+lp-check: $(LP_DEF)
+	CHECK_DEF=$(LP_DEF) CHECK_REVISION=gwe_lp GWE_REVISION=gwe_lp \
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(LP_BUILD)/check_floorplan.log
+	@grep -q '^FLOORPLAN CHECK PASS' $(LP_BUILD)/check_floorplan.log
+
+# The check must fail on the base layout, whose outline, keep-out and pins stand elsewhere.
+lp-check-fails: $(BASE_DEF) $(LP_DEF)
+	! CHECK_DEF=$(BASE_DEF) CHECK_REVISION=gwe_lp GWE_REVISION=gwe_lp \
+		$(DEF_CHECKER) -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(LP_BUILD)/check_base.log 2>&1
+	grep -q '^FAIL: die is' $(LP_BUILD)/check_base.log
+	grep -q '^FAIL: pin positions' $(LP_BUILD)/check_base.log
+
+# The mean register arrival is judged on the sign-off run's own extraction at each corner, as the
+# derivative's figures were; LP_SIGNOFF names that run (the release run by default), and without it
+# the flow's extraction is read.
+LP_SIGNOFF ?= $(BUILD)/signoff/gwe_lp-release
+lp-clock-report: $(LP_DEF)
+	CLOCK_DEF=$(LP_DEF) CLOCK_SPEF=$(LP_BUILD)/final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REVISION=gwe_lp GWE_REVISION=gwe_lp \
+	CLOCK_SIGNOFF=$(wildcard $(LP_SIGNOFF)) \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(LP_BUILD)/clock_report.log 2>&1; \
+		status=$$?; sed -n '/^Clock latency/,$$p' $(LP_BUILD)/clock_report.log; exit $$status
+
+lp-own-checks: $(LP_GDS)
+	$(LP_MAKE) xcheck utilization power-sources-check scan-gates
+	$(MAKE) lp-check
+	$(LP_MAKE) scan-sim SCAN_NETLIST=$(LP_BUILD)/final.v
+	$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_BUILD)/final.v EQUIV_DIR=$(LP_BUILD)/equiv_routed
+	$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_BUILD)/synth/gwe.v EQUIV_DIR=$(LP_BUILD)/equiv_synth
+
+# The routed revision with its cells coloured by unit and its clock gates marked.
+$(UNIT_DIR)/lp.csv: $(LP_BUILD)/final.v scripts/unit_cells.py scripts/unit_prefixes.tsv
+	@mkdir -p $(@D)
+	$(call unit_cells,$<,$(basename $@)) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
+
+.PHONY: lp-picture
+lp-picture: $(LP_DEF) $(UNIT_DIR)/lp.csv
+	$(call unit_picture,$(LP_DEF),$(UNIT_DIR)/lp.csv,doc/images/gwe_lp_routed.png) \
+		--title "GWE low-power revision, routed" --mark-cells '^clockgate' --mark-label "inferred clock gates"
 
 # UTILIZATION
 # Cell and macro area over the core less the keep-out, of the placed and the routed layout, fill

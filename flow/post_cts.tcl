@@ -154,6 +154,19 @@ foreach inst [$block getInsts] {
 }
 utl::report "Gated clocks: $gated_added buffers put behind clock gates that the tree left without one."
 
+# CLOCK ROOT DELAY
+# The chip clocks the registers that talk to the low-power revision at the compact derivative's mean
+# register arrival. Its tree, with fewer leaves behind the gates, reaches the registers earlier on
+# average, so buffers at the root delay every arrival alike (GWE_CLOCK_ROOT_BUFFERS, from the port
+# inwards).
+if {[info exists ::env(GWE_CLOCK_ROOT_BUFFERS)]} {
+    foreach cell [lreverse $::env(GWE_CLOCK_ROOT_BUFFERS)] {
+        insert_buffer -buffer_cell $cell -net [$clock_root getName] \
+            -buffer_name clock_root_buffer -net_name clock_root_net
+    }
+    utl::report "Clock root: [llength $::env(GWE_CLOCK_ROOT_BUFFERS)] buffers ($::env(GWE_CLOCK_ROOT_BUFFERS)) put between clk and the tree."
+}
+
 # CONSTRAINTS ON THE TREE
 # The port delays now refer to a register at the tree's mean arrival, at every corner.
 set ::clock_tree_built 1

@@ -2,8 +2,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set def_file $::env(CHECK_DEF)
 # The function-mode constraints, read further down, set a variable named revision of their own.
 set check_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
-if {$check_revision ni {base eco gwe_130 gwe_compact}} {
-    puts "FAIL: CHECK_REVISION is $check_revision, not base, eco, gwe_130 or gwe_compact"
+if {$check_revision ni {base eco gwe_130 gwe_compact gwe_lp}} {
+    puts "FAIL: CHECK_REVISION is $check_revision, not base, eco, gwe_130, gwe_compact or gwe_lp"
     puts "FLOORPLAN CHECK FAIL (1)"
     exit 1
 }
@@ -39,8 +39,9 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
         pass "$name is [dict get $settings $name]"
     }
 }
-# The outline of the base, which its I/O ECO and the speed grade share, and the compact derivative's.
-set outline [expr {$check_revision eq "gwe_compact" ? "COMPACT" : "BASE"}]
+# The outline of the base, which its I/O ECO and the speed grade share, and the compact derivative's,
+# which the low-power revision shares.
+set outline [expr {$check_revision in {gwe_compact gwe_lp} ? "COMPACT" : "BASE"}]
 foreach name {FLOORPLAN_UTILIZATION DIE_AREA CORE_AREA} {
     if {![dict exists $settings ${outline}_$name]} {
         fail "${outline}_$name is not set in [file tail $config_file]"
@@ -135,7 +136,7 @@ if {[llength $intruders]} {
     pass "keep-out of $keepout um at the north-east corner is empty"
 }
 # The compact derivative's keep-out is given by its corners.
-if {$check_revision eq "gwe_compact"} {
+if {$check_revision in {gwe_compact gwe_lp}} {
     set corners [format "x %.2f to %.2f um, y %.2f to %.2f um" [um $keepout_x] $die_width [um $keepout_y] $die_height]
     if {$corners ne "x 1904.16 to 2084.16 um, y 1218.60 to 1398.60 um"} {
         fail "keep-out at $corners, not x 1904.16 to 2084.16 um, y 1218.60 to 1398.60 um"
@@ -283,7 +284,7 @@ proc side {bterm} {
     return inside
 }
 # The I/O ECO moves both background buses to the east edge, and the speed grade keeps its pins.
-set background [expr {$check_revision in {eco gwe_130 gwe_compact} ? "east" : "north"}]
+set background [expr {$check_revision in {eco gwe_130 gwe_compact gwe_lp} ? "east" : "north"}]
 set sides [subst {
     pix_*         west
     bgi_*         $background
@@ -323,7 +324,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^bg[io]_} $name] && $check_revision eq "base" && $x > $keepout_x} {
         lappend bad "$name is not west of the keep-out"
     }
-    if {[regexp {^bg[io]_} $name] && $check_revision in {eco gwe_130 gwe_compact} && $y > $keepout_y} {
+    if {[regexp {^bg[io]_} $name] && $check_revision in {eco gwe_130 gwe_compact gwe_lp} && $y > $keepout_y} {
         lappend bad "$name is not below the keep-out"
     }
     if {$name eq "clk" && ($x < $channel_low || $x > $channel_high)} {
@@ -347,7 +348,7 @@ if {[llength $bad]} {
 # Every signal pin of the grade stands exactly where the I/O ECO revision's pin order puts it, and
 # every pin of the compact derivative where its own pin order does: the same edge, the same layer
 # and the same centre, to the database unit.
-if {$check_revision in {gwe_130 gwe_compact}} {
+if {$check_revision in {gwe_130 gwe_compact gwe_lp}} {
     set pin_file $root/doc/[expr {$check_revision eq "gwe_130" ? "pins_eco.csv" : "pins_compact.csv"}]
     if {[info exists ::env(CHECK_PIN_FILE)]} {
         set pin_file $::env(CHECK_PIN_FILE)
@@ -613,6 +614,7 @@ switch -- $check_revision {
     eco     { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3} }
     gwe_130 -
     gwe_compact { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3 pix_ 3.5 tip_ 4.3 s_axi_ 8.7 rst_n 3.5 axi_phase 3.5 scan_ 3.5} }
+    gwe_lp { set budgets {bgi_ 4.7 bgo_ 4.7 dsp_ 4.3 pix_ 3.5 tip_ 4.3 s_axi_ 8.7 rst_n 3.5 axi_phase 3.5 scan_ 3.5} }
 }
 set written [file tempfile written_name .sdc]
 close $written
@@ -641,14 +643,14 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $bad]} {
     fail "port budgets: [join [lrange $bad 0 5] {; }]"
-} elseif {$check_revision in {gwe_130 gwe_compact}} {
+} elseif {$check_revision in {gwe_130 gwe_compact gwe_lp}} {
     pass "every port has the $check_revision budget ([join $budgets { }])"
 } else {
     pass "background and display ports have the $check_revision budgets ([join $budgets { }])"
 }
 
 # CLOCK PERIOD OF THE SPEED GRADE AND THE COMPACT DERIVATIVE
-if {$check_revision in {gwe_130 gwe_compact}} {
+if {$check_revision in {gwe_130 gwe_compact gwe_lp}} {
     set grade_period [expr {$check_revision eq "gwe_130" ? 7.692 : 8.695}]
     set clock [get_clocks -quiet clk]
     if {$clock eq ""} {

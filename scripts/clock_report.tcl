@@ -15,8 +15,13 @@ if {$clock_revision ni {base eco gwe_130 gwe_compact gwe_lp}} {
 set offset_window {0.1 0.3}
 # The low-power revision replaces the compact derivative, to whose mean register arrival at sign-off
 # (release 1.2) the chip clocks the registers that talk to the block. Its own mean must stay within
-# 0.05 ns of it for the revision to be a drop-in.
-set arrival_reference {slow 1.454 fast 0.636}
+# 0.05 ns of it for the revision to be a drop-in. The derivative's figures are those of its release
+# run's own extraction, and those of this report on the flow's extraction of the same layout, so
+# that each extraction is held to its own.
+set arrival_references {
+    signoff {slow 1.454 fast 0.636}
+    flow {slow 1.361 fast 0.596}
+}
 set arrival_window 0.05
 
 # LIBRARIES AND DESIGN
@@ -54,13 +59,16 @@ if {[dict size $signoff_spef] == 2} {
         read_spef -corner $corner $path
     }
     set wires "extracted by the sign-off run in $::env(CLOCK_SIGNOFF)"
+    set arrival_reference [dict get $arrival_references signoff]
 } elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef -corner slow $::env(CLOCK_SPEF)
     read_spef -corner fast $::env(CLOCK_SPEF)
     set wires "extracted"
+    set arrival_reference [dict get $arrival_references flow]
 } else {
     estimate_parasitics -placement
     set wires "estimated from the placement"
+    set arrival_reference {}
 }
 
 # SINKS
@@ -260,7 +268,7 @@ puts ""
 puts "Mean register arrival (register clock pins only):"
 dict for {corner mean} $register_means {
     set line [format "  %-4s %.3f ns" $corner $mean]
-    if {$clock_revision eq "gwe_lp"} {
+    if {$clock_revision eq "gwe_lp" && [llength $arrival_reference]} {
         set reference [dict get $arrival_reference $corner]
         append line [format ", %+.3f ns from the compact derivative's %.3f ns" [expr {$mean - $reference}] $reference]
         if {abs($mean - $reference) > $arrival_window} {
@@ -304,7 +312,7 @@ if {[llength $gate_cells]} {
 puts ""
 puts [format "Limits: insertion delay %.1f ns, skew %.1f ns at each corner; output registers aimed at %.1f ns" \
     $insertion_limit $skew_limit $output_aim]
-if {$clock_revision eq "gwe_lp"} {
+if {$clock_revision eq "gwe_lp" && [llength $arrival_reference]} {
     puts [format "Limit of gwe_lp: mean register arrival within %.2f ns of %.3f ns at slow and %.3f ns at fast" \
         $arrival_window [dict get $arrival_reference slow] [dict get $arrival_reference fast]]
 }

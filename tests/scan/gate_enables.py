@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--units", required=True, help="unit table, prefix and unit by tab")
     parser.add_argument("--least", type=int, default=1, help="fewest gates that the netlist must have")
     parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--buffered", action="store_true",
+                        help="fail on a gate that drives register clock pins with no buffer between")
     args = parser.parse_args()
 
     cells, drivers, loads, aliases = read_netlist(args.netlist)
@@ -170,6 +172,8 @@ def main():
     print("buffers and inverters between scan_en and SCE: " + ", ".join(f"{depth} x{count}" for depth, count in sorted(depths.items())))
     print(f"gates with no buffer behind them: {len(unbuffered)}"
           + (" (" + ", ".join(f"{name} {count}" for name, count in unbuffered[:5]) + ")" if unbuffered else ""))
+    if args.buffered:
+        failures.extend(f"{name}: no buffer behind the gate, which drives {count} registers" for name, count in unbuffered)
     for failure in failures[:50]:
         print(f"FAIL: {failure}")
     if len(failures) > 50:
