@@ -22,7 +22,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 $(EQUIV_DIR)/net/gwe.v: $(EQUIV_NETLIST) FORCE
 	@mkdir -p $(@D)
-	perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $< > $@
+	perl -0pe 's/(module gwe\s*\([^;]*?)\bscan_out,\s*/$$1/s; s/,\s*scan_out\);/);/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $< > $@
 
 $(EQUIV_DIR)/job.yaml: tools/equiv.job $(EQUIV_DIR)/ref/gwe.v $(EQUIV_DIR)/net/gwe.v $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)/stages

@@ -1,18 +1,20 @@
 # Hand-off views of each routed revision, written by laypnr from the revision's database.
 # The base comes from the frozen flow; the I/O ECO is a flow variant of its own, with its exported
 # files in $(ECO_BUILD). The speed grade is the flow variant gwe_130 in $(GRADE_BUILD), and the
-# compact derivative the flow variant gwe_compact in $(COMPACT_BUILD), both read here from a plain
-# make.
+# compact derivative the flow variant gwe_compact in $(COMPACT_BUILD), and the low-power revision the
+# flow variant gwe_lp in $(LP_BUILD), all read here from a plain make.
 ECO_RESULTS ?= $(PNR_DIR)/results/ihp-sg13g2/gwe/eco
 GRADE_RESULTS = $(GRADE_BUILD)/flow/results/ihp-sg13g2/gwe/gwe_130
 VIEWS_DB_base = $(PNR_RESULTS)/6_final.odb
 VIEWS_DB_eco = $(ECO_RESULTS)/6_final.odb
 VIEWS_DB_gwe_130 = $(GRADE_RESULTS)/6_final.odb
 VIEWS_DB_gwe_compact = $(COMPACT_BUILD)/flow/results/ihp-sg13g2/gwe/gwe_compact/6_final.odb
+VIEWS_DB_gwe_lp = $(LP_BUILD)/flow/results/ihp-sg13g2/gwe/gwe_lp/6_final.odb
 VIEWS_SPEF_base = $(ROUTED_SPEF)
 VIEWS_SPEF_eco = $(ECO_BUILD)/final.spef
 VIEWS_SPEF_gwe_130 = $(GRADE_BUILD)/final.spef
 VIEWS_SPEF_gwe_compact = $(COMPACT_BUILD)/final.spef
+VIEWS_SPEF_gwe_lp = $(LP_BUILD)/final.spef
 
 PNR_LIBS_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -22,6 +24,7 @@ $(addprefix $(VIEWS_DIR)/base/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.cs
 $(addprefix $(VIEWS_DIR)/eco/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(VIEWS_DB_eco) $(VIEWS_SPEF_eco)
 $(addprefix $(VIEWS_DIR)/gwe_130/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(VIEWS_DB_gwe_130) $(VIEWS_SPEF_gwe_130)
 $(addprefix $(VIEWS_DIR)/gwe_compact/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(VIEWS_DB_gwe_compact) $(VIEWS_SPEF_gwe_compact)
+$(addprefix $(VIEWS_DIR)/gwe_lp/,gwe_slow.lib gwe_typ.lib gwe_fast.lib gwe_pins.csv): $(VIEWS_DB_gwe_lp) $(VIEWS_SPEF_gwe_lp)
 
 # $(1): corner, $(2): its libraries, $(3): revision, $(4): 1 where the session also writes the
 # abstract, netlist and constraints
@@ -84,6 +87,7 @@ VIEWS_MODE_SDC_shift = $(SHIFT_SDC)
 VIEWS_MODE_ENV_eco_func = GWE_REVISION=eco
 VIEWS_MODE_ENV_gwe_130_func = GWE_REVISION=gwe_130
 VIEWS_MODE_ENV_gwe_compact_func = GWE_REVISION=gwe_compact
+VIEWS_MODE_ENV_gwe_lp_func = GWE_REVISION=gwe_lp
 
 # $(1): revision, $(2): mode, $(3): corner
 define views_timing
@@ -102,7 +106,7 @@ $(VIEWS_DIR)/$(1)/timing_$(2)_$(3).rpt $(if $(filter func,$(2)),$(VIEWS_DIR)/$(1
 	@grep -E '^$(2) $(3): ' $(VIEWS_DIR)/logs/$(1)_timing_$(2)_$(3).log
 endef
 
-$(foreach revision,base eco gwe_130 gwe_compact,$(foreach mode,func shift,$(foreach corner,slow fast, \
+$(foreach revision,base eco gwe_130 gwe_compact gwe_lp,$(foreach mode,func shift,$(foreach corner,slow fast, \
 	$(eval $(call views_timing,$(revision),$(mode),$(corner))))))
 
 # PIN ORDER
