@@ -242,7 +242,15 @@ eco-picture: $(ECO_DEF) $(UNIT_DIR)/eco.csv
 		--title "GWE I/O ECO, routed" --mark-pins '^(bgi|bgo)_' --mark-cells '^eco_port_buffer' \
 		--mark-label "moved pins and port buffers"
 
-ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails utilization-fails grade-place compact-place
+ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails utilization-fails grade-place compact-place \
+	synth-check synth-check-fails lp-place lp-scan-gates
+
+# The low-power revision's placed netlist, before the tree: every gate's SCE on scan_en, and the
+# check failing on a copy with one gate's SCE tied low.
+.PHONY: lp-scan-gates
+lp-scan-gates:
+	$(MAKE) --no-print-directory REVISION=gwe_lp place
+	$(MAKE) --no-print-directory REVISION=gwe_lp scan-gates scan-gates-fails GATES_NETLIST=$(BUILD)/gwe_lp/placed.v GATES_BUFFERED=
 
 # SIMULATION MODELS
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -291,7 +299,9 @@ scan-sim-fails: $(SCAN_STEM)_chains.f
 # RTL's 72. The routed netlist by default.
 GATES_NETLIST ?= $(ROUTED_NETLIST)
 GATES_LEAST = $(if $(filter gwe_lp,$(REVISION)),$(shell echo $$(($(RTL_CLOCK_GATES) + 1))),$(RTL_CLOCK_GATES))
-gate_enables = python3 tests/scan/gate_enables.py $(1) --units scripts/unit_prefixes.tsv --least $(GATES_LEAST) --buffered
+# The placed netlist has no clock tree yet, so CI checks it with GATES_BUFFERED empty.
+GATES_BUFFERED ?= --buffered
+gate_enables = python3 tests/scan/gate_enables.py $(1) --units scripts/unit_prefixes.tsv --least $(GATES_LEAST) $(GATES_BUFFERED)
 
 .PHONY: scan-gates scan-gates-fails
 scan-gates: $(GATES_NETLIST) tests/scan/gate_enables.py
@@ -578,6 +588,27 @@ lp-own-checks: $(LP_GDS)
 	$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_BUILD)/final.v EQUIV_DIR=$(LP_BUILD)/equiv_routed
 	$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_BUILD)/synth/gwe.v EQUIV_DIR=$(LP_BUILD)/equiv_synth
 
+# Power of the revision by group, by unit and by register class against the compact derivative's,
+# from the instance power of each one's sign-off run (the release runs by default).
+LP_POWER_RUN ?= $(BUILD)/signoff/gwe_lp-release
+COMPACT_POWER_RUN ?= $(BUILD)/signoff/gwe_compact-release
+power_breakdown = python3 scripts/power_breakdown.py --instances $(1) --netlist $(LP_BUILD)/final.v \
+	--units $(UNIT_DIR)/lp.csv --label gwe_lp --reference-label gwe_compact \
+	--reference $(COMPACT_POWER_RUN)/power/instances.tsv $(COMPACT_BUILD)/final.v $(UNIT_DIR)/compact.csv
+
+.PHONY: lp-power-report lp-power-report-fails
+lp-power-report: $(UNIT_DIR)/lp.csv $(UNIT_DIR)/compact.csv scripts/power_breakdown.py
+	$(call power_breakdown,$(LP_POWER_RUN)/power/instances.tsv) > $(LP_BUILD)/power_breakdown.txt; \
+		status=$$?; cat $(LP_BUILD)/power_breakdown.txt; exit $$status
+
+# The breakdown must fail on a copy of the instance power with one instance that the netlist lacks.
+lp-power-report-fails: $(UNIT_DIR)/lp.csv $(UNIT_DIR)/compact.csv scripts/power_breakdown.py
+	awk -F'\t' -v OFS='\t' 'NR == 2 {$$1 = "spare_instance"} {print}' $(LP_POWER_RUN)/power/instances.tsv \
+		> $(LP_BUILD)/broken_instances.tsv
+	! $(call power_breakdown,$(LP_BUILD)/broken_instances.tsv) > $(LP_BUILD)/power_breakdown_broken.txt
+	grep '^FAIL: spare_instance' $(LP_BUILD)/power_breakdown_broken.txt
+	grep '^POWER BREAKDOWN FAIL' $(LP_BUILD)/power_breakdown_broken.txt
+
 # The routed revision with its cells coloured by unit and its clock gates marked.
 $(UNIT_DIR)/lp.csv: $(LP_BUILD)/final.v scripts/unit_cells.py scripts/unit_prefixes.tsv
 	@mkdir -p $(@D)
@@ -631,26 +662,32 @@ power-sources-check-fails: power-sources-check
 	! cmp $(POWER_SOURCES) $(GWE_BUILD)/power_sources_moved.toml
 
 # SIGN-OFF
-# The project's own checks of the four routed layouts, then the whole sign-off command on each
-# configuration with the release bars, under which nothing may stay open. A configuration with rows
-# in signoff/pending (the ECO's) also gets a plain run, which reads them. Four runs go side by side
-# and the fifth starts when one of them ends, with 4, 4, 4, 3 and 3 workers, so that they fill the
-# machine's 15 cores without oversubscribing them. Hold at both clock edges is then read on the
-# release runs' fast extraction of every layout. The target fails if any own check or run fails.
+# The project's own checks of the five routed layouts, then the whole sign-off command on each
+# configuration with the release bars, under which nothing may stay open. The five release runs go
+# side by side with 3 workers each, on the machine's 15 cores. In release 1.2 a release run took 91 to
+# 95 minutes with 4 workers and the derivative's 121 minutes with 3, so each now takes about two
+# hours, and the five end together; the longest go first. The ECO's pending row is then retried by
+# its sdc check with the ECO read at the base budgets, which takes minutes (a plain run of the ECO,
+# 144 minutes in release 1.2, repeated its release run's checks for that alone). Hold at both clock
+# edges and the low-power revision's mean clock arrival are then read on the release runs' own
+# extraction. The target fails if any own check or run fails.
 .PHONY: signoff signoff-runs own-checks eco-own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv for every configuration.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS = gwe-release gwe_eco-release gwe_130-release gwe_compact-release gwe_eco
+SIGNOFF_RUNS = gwe_compact-release gwe_lp-release gwe_130-release gwe_eco-release gwe-release gwe_eco-retry
 SIGNOFF_ARGS_gwe-release = signoff/gwe.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_eco-release = signoff/gwe_eco.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_130-release = signoff/gwe_130.toml --release $(SIGNOFF_FLAGS)
 SIGNOFF_ARGS_gwe_compact-release = signoff/gwe_compact.toml --release $(SIGNOFF_FLAGS)
-SIGNOFF_ARGS_gwe_eco = signoff/gwe_eco.toml
-SIGNOFF_WORKERS_gwe-release = 4
-SIGNOFF_WORKERS_gwe_eco-release = 4
-SIGNOFF_WORKERS_gwe_130-release = 4
+SIGNOFF_ARGS_gwe_lp-release = signoff/gwe_lp.toml --release $(SIGNOFF_FLAGS)
+SIGNOFF_ARGS_gwe_eco-retry = signoff/gwe_eco.toml -D revision=base --only sdc
+SIGNOFF_WORKERS_gwe-release = 3
+SIGNOFF_WORKERS_gwe_eco-release = 3
+SIGNOFF_WORKERS_gwe_130-release = 3
 SIGNOFF_WORKERS_gwe_compact-release = 3
-SIGNOFF_WORKERS_gwe_eco = 3
+SIGNOFF_WORKERS_gwe_lp-release = 3
+SIGNOFF_WORKERS_gwe_eco-retry = 3
+SIGNOFF_PARALLEL = 5
 
 own-checks: $(GDS)
 	$(MAKE) clock-report scan-sim xcheck SCAN_NETLIST=$(ROUTED_NETLIST)
@@ -659,34 +696,42 @@ eco-own-checks: $(ECO_GDS)
 	$(MAKE) eco-check eco-equiv eco-clock-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_BUILD)/scan
 
-# Each run is a target of its own, so that make -j 4 keeps four going and starts the fifth as soon
-# as one ends. A run that fails leaves its status behind and the others go on.
+# Each run is a target of its own, so that make -j 5 keeps five going and starts the retry as soon
+# as one ends. A run that fails leaves its status behind and the others go on. Each run's start and
+# end are logged, for the schedule. The retry ends in SIGNOFF PARTIAL: its verdict line says whether
+# the sdc check still passes the ECO read at the base budgets, which keeps the pending row open.
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)):
+	@echo "$(@:signoff-run-%=%) start $$(date -u +%FT%TZ)" >> $(BUILD)/signoff/schedule.txt
 	signoff run $(SIGNOFF_ARGS_$(@:signoff-run-%=%)) -j $(SIGNOFF_WORKERS_$(@:signoff-run-%=%)) \
 		--out $(BUILD)/signoff/$(@:signoff-run-%=%) > $(BUILD)/signoff/$(@:signoff-run-%=%).log 2>&1; \
 		echo $$? > $(BUILD)/signoff/$(@:signoff-run-%=%).status
+	@echo "$(@:signoff-run-%=%) end $$(date -u +%FT%TZ)" >> $(BUILD)/signoff/schedule.txt
 
 signoff-runs:
 	@mkdir -p $(BUILD)/signoff
-	rm -f $(addprefix $(BUILD)/signoff/,$(addsuffix .status,$(SIGNOFF_RUNS)))
-	$(MAKE) -j 4 $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	rm -f $(addprefix $(BUILD)/signoff/,$(addsuffix .status,$(SIGNOFF_RUNS))) $(BUILD)/signoff/schedule.txt
+	$(MAKE) -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 	@status=0; for run in $(SIGNOFF_RUNS); do \
 		printf '%-20s %s\n' $$run "$$(tail -1 $(BUILD)/signoff/$$run.log)"; \
 		[ "$$(cat $(BUILD)/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
 	done; exit $$status
 
-signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) power-sources
+signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) $(LP_GDS) power-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
+	$(MAKE) synth-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) compact-own-checks || status=1; \
+	$(MAKE) lp-own-checks || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) hold-edges || status=1; \
 	$(MAKE) eco-hold-edges || status=1; \
 	$(GRADE_MAKE) hold-edges || status=1; \
 	$(COMPACT_MAKE) hold-edges || status=1; \
+	$(LP_MAKE) hold-edges || status=1; \
+	$(MAKE) lp-clock-report || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -694,8 +739,8 @@ signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) power-sources
 # I/O ECO's exported layout lies in a build folder of its own, and so does the speed grade's.
 # Under REVISION=gwe_130 the base's paths and GWE_REVISION point at the grade, so the views are
 # made only by a plain make, which names every revision's folder itself.
-VIEWS_TARGETS = views eco-views grade-views compact-views pin-order eco-pin-order compact-pin-order grade-pins \
-	grade-pins-fails compact-pins compact-pins-fails views-check-fails
+VIEWS_TARGETS = views eco-views grade-views compact-views lp-views pin-order eco-pin-order compact-pin-order grade-pins \
+	grade-pins-fails compact-pins compact-pins-fails lp-pins lp-pins-fails views-check-fails
 .PHONY: $(VIEWS_TARGETS)
 ifeq ($(REVISION),base)
 VIEWS_DIR = $(BUILD)/views
@@ -713,16 +758,19 @@ VIEWS_SIGNOFF_base = $(BUILD)/signoff/gwe-release
 VIEWS_SIGNOFF_eco = $(BUILD)/signoff/gwe_eco-release
 VIEWS_SIGNOFF_gwe_130 = $(BUILD)/signoff/gwe_130-release
 VIEWS_SIGNOFF_gwe_compact = $(BUILD)/signoff/gwe_compact-release
+VIEWS_SIGNOFF_gwe_lp = $(BUILD)/signoff/gwe_lp-release
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_TARGET_base = views
 VIEWS_TARGET_eco = eco-views
 VIEWS_TARGET_gwe_130 = grade-views
 VIEWS_TARGET_gwe_compact = compact-views
+VIEWS_TARGET_gwe_lp = lp-views
 VIEWS_PINS_TARGET_base = pin-order
 VIEWS_PINS_TARGET_eco = eco-pin-order
 VIEWS_PINS_TARGET_gwe_130 = grade-views
 VIEWS_PINS_TARGET_gwe_compact = compact-pin-order
+VIEWS_PINS_TARGET_gwe_lp = lp-views
 
 # The views are written without set_driving_cell, because the model writer would add the clock
 # port's driver to every arc.
@@ -734,6 +782,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 include tools/views.mk
 include tools/grade.mk
 include tools/compact.mk
+include tools/lp.mk
 
 $(VIEWS_DIR)/base/gwe.gds: $(GDS)
 	@mkdir -p $(@D)
@@ -751,6 +800,10 @@ $(VIEWS_DIR)/gwe_compact/gwe.gds: $(COMPACT_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/gwe_lp/gwe.gds: $(LP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # SIGN-OFF REPORT
 # Each bundle carries the report of its revision's latest whole sign-off run, which must be of the
 # same routed layout, and a summary of it. The report is copied, because the next run empties its
@@ -759,13 +812,16 @@ VIEWS_LAYOUT_base = $(ROUTED_DEF)
 VIEWS_LAYOUT_eco = $(ECO_DEF)
 VIEWS_LAYOUT_gwe_130 = $(GRADE_BUILD)/final.def
 VIEWS_LAYOUT_gwe_compact = $(COMPACT_DEF)
+VIEWS_LAYOUT_gwe_lp = $(LP_DEF)
 VIEWS_RUN_base = signoff
 VIEWS_RUN_eco = signoff
 VIEWS_RUN_gwe_130 = signoff
 VIEWS_RUN_gwe_compact = signoff
+VIEWS_RUN_gwe_lp = signoff
 
 $(VIEWS_DIR)/gwe_130/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_130)
 $(VIEWS_DIR)/gwe_compact/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_compact)
+$(VIEWS_DIR)/gwe_lp/signoff_summary.txt: $(VIEWS_LAYOUT_gwe_lp)
 
 $(VIEWS_DIR)/%/signoff_summary.txt $(VIEWS_DIR)/%/signoff_report.json: scripts/signoff_summary.py \
 		$(addprefix $(VIEWS_DIR)/%/,$(filter timing_%,$(VIEWS_TIMING))) FORCE
@@ -779,6 +835,10 @@ grade-views: $(addprefix $(VIEWS_DIR)/gwe_130/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs
 	$(VIEWS_DIR)/logs/gwe_130_pins.log
 compact-views: $(addprefix $(VIEWS_DIR)/gwe_compact/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/gwe_compact_check.log \
 	$(VIEWS_DIR)/logs/gwe_compact_pins.log
+# The low-power revision is a drop-in for the compact derivative, so its pins must be exactly those of
+# doc/pins_compact.csv.
+lp-views: $(addprefix $(VIEWS_DIR)/gwe_lp/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/gwe_lp_check.log \
+	$(VIEWS_DIR)/logs/gwe_lp_pins.log
 
 # The pin order for the top is committed for each revision.
 pin-order: $(VIEWS_DIR)/base/gwe_pins.csv
@@ -820,8 +880,15 @@ $(VIEWS_DIR)/logs/gwe_compact_pins.log: $(VIEWS_DIR)/gwe_compact/gwe_pins.csv do
 	@cat $@.new
 	@mv $@.new $@
 
+$(VIEWS_DIR)/logs/gwe_lp_pins.log: $(VIEWS_DIR)/gwe_lp/gwe_pins.csv doc/pins_compact.csv
+	@mkdir -p $(@D)
+	@$(call compare_pins,$<,$@.new,doc/pins_compact.csv,LOW-POWER) || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
 grade-pins: $(VIEWS_DIR)/logs/gwe_130_pins.log
 compact-pins: $(VIEWS_DIR)/logs/gwe_compact_pins.log
+lp-pins: $(VIEWS_DIR)/logs/gwe_lp_pins.log
 
 # The comparison must fail on a copy of the grade's pin order in which bgi_data[0] lies one pitch
 # further north.
@@ -840,6 +907,13 @@ compact-pins-fails: $(VIEWS_DIR)/base/gwe_pins.csv
 	@! ( $(call compare_pins,$<,$(VIEWS_DIR)/broken/gwe_compact_pins.log,doc/pins_compact.csv,COMPACT) )
 	grep -F '> bgi_data[0],input,north' $(VIEWS_DIR)/broken/gwe_compact_pins.log
 	grep '^COMPACT PINS FAIL' $(VIEWS_DIR)/broken/gwe_compact_pins.log
+
+# The low-power revision's comparison must fail on the base's pin order too.
+lp-pins-fails: $(VIEWS_DIR)/base/gwe_pins.csv
+	@mkdir -p $(VIEWS_DIR)/broken
+	@! ( $(call compare_pins,$<,$(VIEWS_DIR)/broken/gwe_lp_pins.log,doc/pins_compact.csv,LOW-POWER) )
+	grep -F '> bgi_data[0],input,north' $(VIEWS_DIR)/broken/gwe_lp_pins.log
+	grep '^LOW-POWER PINS FAIL' $(VIEWS_DIR)/broken/gwe_lp_pins.log
 
 else
 $(VIEWS_TARGETS):

@@ -311,3 +311,97 @@ that signs the derivative off.
        TopMetal2 strap ends, as the base's do.
      - the derivative's IR drop in its sign-off runs, fed at the strap ends
        of ``signoff/gwe_compact_sources.toml`` (release-1.2)
+
+Low-power revision
+------------------
+
+The low-power revision ``gwe_lp`` infers clock gates from register enables,
+so its plan had one independent reading. It took the requirements, the
+specification with its section on the revision as first proposed, its
+locked limits, the released synthesis script, scan step and clock-gate
+RTL, and the instance power and register list of release 1.2's base, and
+traced each enabled register's hold term in the released netlist. Run
+lp-place-1 is the revision's first layout and reading by unit, lp-signoff-1
+its whole sign-off with ``--record``, and release-1.3 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - About 190 of some 260 enable nets load ten registers or fewer, and
+       136 load one (``tip_x`` and the 3- to 11-bit configuration fields
+       among them). Gated, they get clocks that the tree builder may leave
+       without a tree, which the sign-off clocks check fails, and a gate
+       driving nine or ten clock pins breaks the kit's fanout limit of
+       eight on clocks; at about 37 fF its output slew is about 0.16 ns at
+       typical, over the 150 ps limit at clock pins.
+     - serious
+     - Gates only for groups of at least 11 register bits
+       (``-min_bits 11``). Synthesis splits each group into gates of five
+       to eight registers. After the tree every gated clock has a buffer,
+       put in by ``flow/post_cts.tcl`` where the tree builder left none.
+       The estimate is redone without the small groups.
+     - lp-place-1: 414 inferred gates of 5 to 8 registers, 301 bits left
+       in small groups, a buffer behind every one of the 486 gates
+       (``make scan-gates``), largest slew at a gate output 0.138 ns and
+       at a register clock pin 0.103 ns; the electrical and clocks groups
+       of lp-signoff-1 and release-1.3
+   * - L2
+     - The synthesis script puts ``sg13g2_slgcp_1`` under dont-use for
+       every configuration. Named as the gate, synthesis stops with an
+       error; not named, it gates nothing and the netlist stays at about
+       87.3 mW while every other check passes. Freeing the cell in the
+       shared script changes the four released netlists, which the
+       release runs compare byte for byte.
+     - serious
+     - Clock gating is a branch of the synthesis script that only
+       ``gwe_lp`` selects; it frees the cell, names it and writes the
+       hints. ``make synth-check`` holds the four released netlists to
+       the hashes of release-1.2 and the revision to more gates than the
+       RTL's 72, and fails on a changed hash and on the derivative's
+       netlist in the revision's place (``make synth-check-fails``).
+     - lp-place-1: 486 gates, 414 of them inferred; ``make synth-check``
+       in lp-place-1 and release-1.3
+   * - L3
+     - The gates are inferred before scan exists, and the scan step
+       connected ``SCE`` only on the flops that it swaps. A gate left with
+       ``SCE`` low opens in shift only when its functional enable is 1,
+       which for the tracker and registers is hardly ever, so the chains
+       through its registers break. Equivalence and the sign-off command's
+       functional checks hold ``scan_en`` at 0 and cannot see it.
+     - serious
+     - The scan step puts the ``SCE`` of every gate on ``scan_en`` before
+       stitching, so the ``scan_en`` tree includes the gates. ``make
+       scan-gates`` fails on any gate whose ``SCE`` is not on ``scan_en``,
+       and was seen failing on a netlist with one gate's ``SCE`` tied low
+       (``make scan-gates-fails``, also in CI on the placed netlist). The
+       scan shift simulation of the routed netlist proves the chains.
+     - lp-place-1: 486 of 486 gates on ``scan_en`` through 4 to 14
+       buffers and inverters; scan shift through all eight chains of the
+       routed netlist (lp-signoff-1, release-1.3)
+   * - L4
+     - The compact derivative's integration notes have the chip clock its
+       registers that talk to the block at the block's mean register
+       arrival, 1.454 ns at slow and 0.636 ns at fast. A gate adds about
+       0.185 ns at slow in the released tree, and some 3,000 more
+       registers go behind gates. If the mean moves, the block still
+       passes its own sign-off, because its budgets count from its own
+       mean, but the chip loses that much from the output budgets at slow
+       or from hold at fast.
+     - serious
+     - The rebuilt tree holds the mean register arrival within 0.05 ns of
+       those figures, checked by the clock report on sign-off's
+       extraction (``make lp-clock-report``); otherwise the revision is
+       not a drop-in and its integration notes give new figures. The
+       first tree came 0.057 ns early at slow on the flow's extraction,
+       0.065 ns by sign-off's; one buffer at the root of the tree now
+       delays every arrival alike.
+     - the clock report of the routed revision at slow and fast on the
+       release run's extraction (release-1.3), and the clock arrival
+       figures of lp-signoff-1

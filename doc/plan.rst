@@ -1385,3 +1385,196 @@ ideal edge at ``clk``, on the release run's extraction.
 The same activity at the same clock gives about the base's 88 mW. The
 current density rises by about 24% and the square of the strap length
 falls by about 20%, so the static drop stays near the base's 0.63%.
+
+Low-power revision
+------------------
+
+The low-power revision ``gwe_lp`` is GWE for a chip that asks less power
+of the same block. It is the frozen design, synthesized with clock gates
+inferred from register enables and laid out in the compact derivative's
+frozen outline, with its pins, budgets, supply grid and feed points, so
+that it can replace the derivative. It is released as 1.3. The base, the
+I/O ECO, the speed grade and the compact derivative stay as released:
+``make`` still builds all four to their release-1.2 netlists and layouts.
+
+The revision keeps:
+
+* the RTL as frozen, the function, the testbench and the reference model
+* the core clock at 115 MHz (8.695 ns) with the base's uncertainty and
+  derates, and the shift mode at 25 MHz
+* the derivative's outline, 2,084.16 x 1,398.60 um (2,914,906 um2), its
+  keep-out at x = 1,904.16 to 2,084.16 um and y = 1,218.60 to
+  1,398.60 um, its floorplan and macro places, its TopMetal2 straps and
+  the 17 feed points a supply at their ends
+* the I/O ECO's pin sides, order and budgets, with every pin where
+  ``doc/pins_compact.csv`` puts it
+* eight scan chains, and the hold method of the grade and the derivative
+  (delay cells on the scan inputs and port path ends that need them; hold
+  at fast read with ``sg13g2_buf_4`` at ``clk`` and with an ideal edge)
+
+What changes is synthesis, the scan step and the clock tree. Like the
+derivative, the revision has its own sign-off configuration
+(``signoff/gwe_lp.toml``) with the specification's limits for it
+(``signoff/gwe_lp.limits.toml``, at most 77.0 mW on the workload), feed
+points (``signoff/gwe_lp_sources.toml``, the derivative's strap ends), flow
+variant and build folder (``make REVISION=gwe_lp`` builds in
+``build/gwe_lp``), a row of the function-mode constraints' revision table
+with the derivative's values, and a mode of the floorplan check.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative draws 87.26 mW on the workload (three frames, seed
+1) in its release run release-1.2. Its instance power, grouped by
+``scripts/power_breakdown.py`` with the unit of each cell from
+``scripts/unit_cells.py``, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - what
+   * - sequential
+     - 46.32
+     - 10,538 flip-flops
+   * - clock
+     - 15.06
+     - the tree's buffers and the RTL's 72 clock gates
+   * - macro
+     - 20.40
+     - 13 SRAMs
+   * - combinational
+     - 5.49
+     - the logic, the repair and hold buffers and the scan enable tree
+
+A flip-flop whose clock runs draws 3.8 to 5.0 uW at the typical corner
+even when its data never move; behind a closed gate it draws about
+0.01 uW. By what clocks them, the derivative's registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - registers
+     - mW
+   * - gated by the RTL (tracker rows, FIFOs, half-resolution positions)
+     - 2,134
+     - 1.09
+   * - enabled: a multiplexer holds the value, the clock runs
+     - 3,405
+     - 16.04
+   * - plain: a new value every enabled cycle of the pipeline
+     - 4,999
+     - 29.19
+
+The enabled registers by unit (registers, mW): tracker 1,701 and 7.59;
+AXI4-Lite slave and register file 439 and 2.13; frame timer and
+full-resolution store 375 and 1.74; decimator and half-resolution filter
+318 and 1.66; ridge suppression and corridor 282 and 1.27; half-resolution
+steering 120 and 0.67; temporal filter and blend 102 and 0.54;
+full-resolution filter 51 and 0.34; scale alignment 16 and 0.09. The
+tracker's and the register file's hold nearly every cycle, the pixel
+path's 50 to 84% of them. Weighted by the cycles that each holds, gating
+them could save about 13 mW.
+
+Gating rules
+~~~~~~~~~~~~
+
+* The gate is the kit's scan-enabled latch gate ``sg13g2_slgcp_1``, which
+  the RTL's own gates use. The synthesis script bars it for the released
+  configurations, which must synthesize byte for byte as in release 1.2,
+  so gating is a branch of the script that only ``gwe_lp`` selects
+  (``SYNTH_CLOCK_GATING``). The branch frees the cell, names it as the
+  gate and writes the hints that equivalence needs (review L2).
+* The smallest group is 11 register bits with one enable
+  (``-min_bits 11``): a smaller group saves less than its gate draws, and
+  the tree builder may leave a clock of ten registers or fewer with no tree
+  (review L1). Synthesis then splits each group into gates of five to eight
+  registers, the cell's drive within the fanout limit of eight: 414 gates
+  for 3,013 bits. 301 bits in smaller groups keep their multiplexers.
+* Late enables keep their multiplexers: synthesis leaves ungated any enable
+  that is clearly late, has no timing or lies on a path under a timing
+  exception: 138 bits in all. The AXI4-Lite slave's address, write data and
+  read and response skid registers, whose enables lie under the multicycle
+  exception, are among them, so with the register file's fields under 11
+  bits the slave and register file keep 180 enabled registers on the free
+  clock, and 259 of their 439 go behind gates.
+* The gate's enable is timed by the cell's own setup and hold arcs at its
+  clock pin, whose clock comes earlier than its registers'. Every gate's
+  enable has at least +1.5 ns of setup slack at slow after the tree (run
+  lp-place-1).
+* ``SCE``. Synthesis ties an inferred gate's ``SCE`` low, since scan does
+  not exist yet. The scan step (``flow/scan.tcl``) puts the ``SCE`` of
+  every ``sg13g2_slgcp_1`` on ``scan_en`` together with the flops, before
+  the chains are stitched and the ``scan_en`` tree is built, and removes
+  the tie cells left driving nothing (review L3). ``make scan-gates``
+  fails on any gate whose ``SCE`` does not come from ``scan_en`` through
+  that tree's buffers and inverter pairs.
+* After the tree every gated clock drives its registers through at least
+  one buffer; ``flow/post_cts.tcl`` puts one in where the tree left none,
+  so no gate drives more clock pins than the limit and the slew limit
+  holds behind every gate.
+* Mean clock arrival. With fewer leaves behind the gates the tree reaches
+  the registers earlier on average than the derivative's, by 0.057 ns at
+  slow and 0.022 ns at fast on the flow's extraction. The chip clocks its
+  registers that talk to the block at the derivative's mean register
+  arrival, so one ``sg13g2_buf_8`` at the root of the tree
+  (``GWE_CLOCK_ROOT_BUFFERS``) delays every arrival alike, by 0.084 ns at
+  slow and 0.037 ns at fast, and the clock report holds the mean within
+  0.05 ns of the derivative's (review L4).
+
+Synthesis reads no activity: the gates are chosen from the enables alone,
+with no weight on power, so nothing was tuned on a workload. The sign-off
+figure is measured on the workload with seed 1 as for every configuration.
+
+Estimate
+~~~~~~~~
+
+Of the 16.04 mW of the enabled registers, gating leaves about 2.1 mW in
+the 435 registers that keep their multiplexers, and the 3,013 gated
+registers draw about 2.7 mW while their gates are closed most cycles. The
+414 gates draw about 0.8 mW, and the tree loses about 1,000 of its
+buffers, most of them leaves behind closed gates. That gives 74 to 75 mW
+against the goal of at most 77.0 mW, 11.8% below the derivative. The
+first layout, measured by the sign-off command's power check, drew
+73.87 mW (run lp-place-1), so no second attempt was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - plan
+   * - power, workload seed 1
+     - at most 77.0 mW
+     - clock gates inferred from enables of 11 bits and more
+   * - die area
+     - 2,914,906 um2, the compact outline
+     - the derivative's floorplan
+   * - setup at slow, 5% OCV
+     - 8.695 ns
+     - gate enables timed at the gate
+   * - hold at fast, both modes
+     - met with ``sg13g2_buf_4`` at ``clk`` and with an ideal edge there
+     - the derivative's method
+   * - clock insertion and skew
+     - 3.0 and 0.6 ns, gated registers and SRAM clock pins included
+     - the clock report
+   * - mean register arrival
+     - within 0.05 ns of 1.454 ns at slow and 0.636 ns at fast
+     - a buffer at the root; the clock report on sign-off's extraction
+   * - port budgets
+     - ``pix_`` 3.5, ``bgi_`` and ``bgo_`` 4.7, ``dsp_`` 4.3, ``tip_``
+       4.3, AXI4-Lite 8.7 ns
+     - the derivative's pins
+   * - cells
+     - ceiling 64,000
+     - fewer than the derivative's 42,062: the enable multiplexers of
+       some 3,000 registers go
+   * - throughput
+     - at least 110 Mpixel/s
+     - the same cycles per frame
+   * - static IR drop
+     - 3% for the chip and the block together
+     - lower than the derivative's 0.61% with the power

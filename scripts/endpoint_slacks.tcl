@@ -24,13 +24,15 @@ if {$::env(ENDPOINTS_WIRES) eq "placement"} {
 
 set file [open $::env(ENDPOINTS_OUT) w]
 set count 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
+# Endpoints up to 2.0 ns of slack, or up to ENDPOINTS_SLACK_MAX.
+set slack_max [expr {[info exists ::env(ENDPOINTS_SLACK_MAX)] ? $::env(ENDPOINTS_SLACK_MAX) : 2.0}]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max] {
     set pin [get_full_name [$path pin]]
     puts $file [format "%s\t%.4f" $pin [sta::time_sta_ui [$path slack]]]
     incr count
 }
 close $file
 if {!$count} {
-    error "no endpoint found under 2.0 ns of slack"
+    error "no endpoint found under $slack_max ns of slack"
 }
 puts "ENDPOINTS $count"

@@ -27,10 +27,32 @@ def read_units(path):
     return sorted(units, key=lambda entry: -len(entry[0]))
 
 
+def read_gates(path):
+    """The unit of each clock gate, as tests/scan/gate_enables.py writes it (gate, unit, registers)."""
+    gates = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1 and fields[0] == "gate":
+                continue
+            if len(fields) != 3:
+                sys.exit(f"FAIL: {path}:{number}: not a gate, a unit and a count")
+            gates[fields[0]] = fields[1]
+    if not gates:
+        sys.exit(f"FAIL: {path} holds no clock gate")
+    return gates
+
+
+GATES = {}
+
+
 def unit_of(pin, units):
     name = pin.replace("\\", "")
     if "/" not in name:
         return "ports"
+    instance = name.rsplit("/", 1)[0]
+    if instance in GATES:
+        return GATES[instance]
     for prefix, unit in units:
         if name.startswith(prefix):
             return unit
@@ -43,7 +65,10 @@ def main():
     parser.add_argument("--reference", required=True, help="endpoint slacks of the layout that picks the endpoints")
     parser.add_argument("--below", type=float, required=True)
     parser.add_argument("--layout", nargs=2, action="append", metavar=("NAME", "FILE"), required=True)
+    parser.add_argument("--gates", help="unit of each clock gate; adds the gates' enable slacks by unit")
     args = parser.parse_args()
+    if args.gates:
+        GATES.update(read_gates(args.gates))
 
     units = read_units(args.units)
     reference = read_slacks(args.reference)
@@ -65,6 +90,23 @@ def main():
             found = [slacks[pin] for pin in pins if pin in slacks]
             cells.append(f"{min(found):+.2f}" if found else "over 2")
         print(f"| {unit} | {len(pins)} | " + " | ".join(cells) + " |")
+
+    # CLOCK GATE ENABLES
+    # The setup slack at each gate's enable (its GATE pin), by the unit of the registers behind it.
+    if GATES:
+        print()
+        print(f"Clock gate enables ({len(GATES)} gates): gates read in each layout and their worst setup slack, by unit")
+        print("| unit | gates | " + " | ".join(names) + " |")
+        print("| --- | ---: | " + " | ".join("---:" for _ in names) + " |")
+        by_unit = {}
+        for gate, unit in GATES.items():
+            by_unit.setdefault(unit, []).append(gate)
+        for unit in sorted(by_unit):
+            cells = []
+            for name, slacks in layouts:
+                found = [slacks[gate + "/GATE"] for gate in by_unit[unit] if gate + "/GATE" in slacks]
+                cells.append(f"{len(found)}: {min(found):+.2f}" if found else "none")
+            print(f"| {unit} | {len(by_unit[unit])} | " + " | ".join(cells) + " |")
 
     # SRAM READS
     # Each SRAM wrapper captures its read data in rdata, with no logic after the macro's pins.

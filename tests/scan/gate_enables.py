@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--units", required=True, help="unit table, prefix and unit by tab")
     parser.add_argument("--least", type=int, default=1, help="fewest gates that the netlist must have")
     parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--gates-out", help="write each gate, the unit of its registers and their count here")
     parser.add_argument("--buffered", action="store_true",
                         help="fail on a gate that drives register clock pins with no buffer between")
     args = parser.parse_args()
@@ -136,6 +137,7 @@ def main():
         failures.append(f"{len(gates)} clock gates, fewer than {args.least}")
 
     by_unit = defaultdict(lambda: [0, 0])
+    listing = []
     sizes = Counter()
     unbuffered = []
     depths = Counter()
@@ -157,6 +159,7 @@ def main():
         # A gate that synthesis inferred has a name of its own, so it counts in its registers' unit.
         owners = Counter(unit_of(register, prefixes) for register in registers)
         unit = owners.most_common(1)[0][0] if owners else unit_of(name, prefixes)
+        listing.append((name, unit, len(registers)))
         by_unit[unit][0] += 1
         by_unit[unit][1] += len(registers)
         sizes[len(registers)] += 1
@@ -172,6 +175,11 @@ def main():
     print("buffers and inverters between scan_en and SCE: " + ", ".join(f"{depth} x{count}" for depth, count in sorted(depths.items())))
     print(f"gates with no buffer behind them: {len(unbuffered)}"
           + (" (" + ", ".join(f"{name} {count}" for name, count in unbuffered[:5]) + ")" if unbuffered else ""))
+    if args.gates_out:
+        with open(args.gates_out, "w") as handle:
+            handle.write("gate\tunit\tregisters\n")
+            for name, unit, count in listing:
+                handle.write(f"{name}\t{unit}\t{count}\n")
     if args.buffered:
         failures.extend(f"{name}: no buffer behind the gate, which drives {count} registers" for name, count in unbuffered)
     for failure in failures[:50]:
