@@ -234,3 +234,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - lp-place-1
+     - d49a193, e17cd9f
+     - low-power revision gwe_lp: 414 inferred clock gates, placed, tree and routed; power and clock checks of sign-off on layout A (73.87 mW); a root buffer brings the mean clock arrival to the derivative's (layout B)
+     - +1.03
+     - 0.0
+     - +0.11
+     - 0
+     - 0
+     - 1.996
