@@ -1531,14 +1531,19 @@ figure is measured on the workload with seed 1 as for every configuration.
 Estimate
 ~~~~~~~~
 
-Of the 16.04 mW of the enabled registers, gating leaves about 2.1 mW in
-the 435 registers that keep their multiplexers, and the 3,013 gated
-registers draw about 2.7 mW while their gates are closed most cycles. The
-414 gates draw about 0.8 mW, and the tree loses about 1,000 of its
-buffers, most of them leaves behind closed gates. That gives 74 to 75 mW
-against the goal of at most 77.0 mW, 11.8% below the derivative. The
-first layout, measured by the sign-off command's power check, drew
-73.87 mW (run lp-place-1), so no second attempt was needed.
+Of the 16.04 mW of the enabled registers, gating leaves 2.06 mW in the
+435 registers that keep their multiplexers, and the 3,013 gated registers
+draw 2.68 mW, their gates being closed most cycles: 11.3 mW saved. The 414
+inferred gates draw 1.13 mW, and the tree has 1,828 buffers at 12.60 mW
+against the derivative's 2,837 at 14.92 mW, most of those that went being
+leaves now behind gates. The enable multiplexers that went take about
+0.8 mW of logic with them. That gives about 74 mW against the goal of at
+most 77.0 mW, 11.8% below the derivative. The first layout, measured by
+the sign-off command's power check, drew 73.87 mW (run lp-place-1), and
+the layout with the root buffer 73.82 mW (lp-signoff-1), so no second
+attempt at power was needed. These figures are measured, by
+``make lp-power-report``; the plan's estimate before any layout was 75 to
+76 mW.
 
 .. list-table::
    :header-rows: 1

@@ -56,3 +56,17 @@ gwe_eco,setup_slack_ns,0.92208
 gwe_eco,synth_cells,41988
 gwe_eco,timed_endpoints,45277
 gwe_eco,wire_length_um,3.15113e+06
+gwe_lp,bench_mpixels_per_s,111.11
+gwe_lp,cell_area_um2,1.04233e+06
+gwe_lp,core_area_um2,2.8399e+06
+gwe_lp,die_area_um2,2.91491e+06
+gwe_lp,excepted_endpoints,358
+gwe_lp,exceptions,8
+gwe_lp,hold_slack_ns,0.089384
+gwe_lp,multicycles,3
+gwe_lp,period_ns,8.695
+gwe_lp,power_mw,73.8192
+gwe_lp,setup_slack_ns,0.979332
+gwe_lp,synth_cells,36941
+gwe_lp,timed_endpoints,46095
+gwe_lp,wire_length_um,2.75274e+06

@@ -151,7 +151,11 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
 simulation of the placed netlist, the four-state reset check, the early
 sign-off check, the floorplan check, the utilization script's failing case,
-and the placements of the speed grade and the compact derivative.
+the placements of the speed grade, the compact derivative and the
+low-power revision, the check that the four released configurations still
+synthesize to their release-1.2 netlists (with its failing cases), and the
+check that every clock gate of the low-power revision has its test enable
+on `scan_en` (with its failing case, a gate whose `SCE` is tied low).
 
 `make place` stops after placement, `make gds` goes on to the routed layout
 and its GDS, and `make eco-gds` builds the I/O ECO on it (`make eco-check`
@@ -160,19 +164,24 @@ with `make REVISION=gwe_130 gds` (or `make grade-gds`) into `build/gwe_130`,
 and `make grade-place-report` reads its endpoints, SRAM reads and ports at
 placement against the base.
 
-`make signoff` builds all four layouts and runs the project's own checks
-of each: clock report (with each SRAM's clock offset), scan shift of the
-routed netlist and the reset check; the ECO's pin-side and budget check and
-its equivalence with the base; the grade's floorplan check with the ECO's
-pins and the grade's budgets, the equivalence of its routed netlist with
-the RTL and its power feed points; and the same for the compact derivative
-in its own mode, with its utilization and its own feed points. It then runs
-the sign-off command on each configuration with `--release`, and plainly on
-the ECO, whose pending row the plain run reads: four runs side by side and
-the fifth when one ends, with 4, 4, 4, 3 and 3 workers on 15 cores. Hold at
-both clock edges (`make hold-edges`, `make eco-hold-edges`) is then read on
-the release runs' fast extraction of every layout. Logs and reports go to
-`build/signoff/`.
+`make signoff` builds all five layouts, checks that the released
+configurations synthesize to their release-1.2 netlists, and runs the
+project's own checks of each: clock report (with each SRAM's clock
+offset), scan shift of the routed netlist and the reset check; the ECO's
+pin-side and budget check and its equivalence with the base; the grade's
+floorplan check with the ECO's pins and the grade's budgets, the
+equivalence of its routed netlist with the RTL and its power feed points;
+the same for the compact derivative in its own mode, with its utilization
+and its own feed points; and for the low-power revision also its clock
+gates' test enables and the equivalence of its synthesized netlist. It
+then runs the sign-off command on each of the five configurations with
+`--release`, side by side with 3 workers each on 15 cores, longest first,
+and then retries the ECO's pending row by its sdc check with the ECO read
+at the base budgets (`-D revision=base --only sdc`); `build/signoff/schedule.txt`
+logs when each run started and ended. Hold at both clock edges (`make
+hold-edges`, `make eco-hold-edges`) and the low-power revision's mean
+clock arrival (`make lp-clock-report`) are then read on the release runs'
+own extraction of every layout. Logs and reports go to `build/signoff/`.
 
 The compact derivative builds with `make REVISION=gwe_compact gds` (or
 `make compact-gds`) into `build/gwe_compact`. `make compact-trials` repeats
@@ -180,15 +189,26 @@ its floorplan trials at global route in `build/trials`, `make
 compact-place-report` reads its endpoints by unit and its port paths, and
 `make compact-check` holds its outline, keep-out, pins and budgets.
 
-After `make signoff`, `make views`, `make eco-views`, `make grade-views`
-and `make compact-views` write the hand-off bundles into `build/views/`,
+The low-power revision builds with `make REVISION=gwe_lp gds` (or `make
+lp-gds`) into `build/gwe_lp`. `make lp-place-report` reads its endpoints
+and clock gate enables by unit, its port paths and its congestion, `make
+lp-check` holds the derivative's outline, keep-out, pins and budgets, `make
+REVISION=gwe_lp scan-gates` the gates' test enables, `make lp-clock-report`
+its mean register arrival against the derivative's, and `make
+lp-power-report` its power by group, unit and register class against the
+derivative's.
+
+After `make signoff`, `make views`, `make eco-views`, `make grade-views`,
+`make compact-views` and `make lp-views` write the hand-off bundles into
+`build/views/`,
 and `make pin-order`, `make eco-pin-order` and `make compact-pin-order` the
 pin order for the top. The grade's bundle must have the pins of
-`doc/pins_eco.csv`, and the derivative's those of `doc/pins_compact.csv`.
+`doc/pins_eco.csv`, and the derivative's and the low-power revision's those
+of `doc/pins_compact.csv`.
 The GWE integration notes list every file. `make clock-report` measures the
 clock tree, `make unit-cells` counts the synthesized cells by unit, and
-`make picture`, `make route-picture`, `make eco-picture` and `make
-compact-picture` draw the layouts.
+`make picture`, `make route-picture`, `make eco-picture`, `make
+compact-picture` and `make lp-picture` draw the layouts.
 
 The project needs the installed sign-off command `signoff`, the kit in
 `$PDK_ROOT`, the stock flow in `$FLOW_HOME` and KLayout's Python module for
