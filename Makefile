@@ -581,6 +581,21 @@ lp-clock-report: $(LP_DEF)
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(LP_BUILD)/clock_report.log 2>&1; \
 		status=$$?; sed -n '/^Clock latency/,$$p' $(LP_BUILD)/clock_report.log; exit $$status
 
+# The mean arrival must fail on the revision laid out without the buffer at its clock root (layout A
+# of run lp-place-1), whose registers the tree reaches 0.057 ns early at slow on the flow's
+# extraction. That layout is built in a folder of its own.
+LP_NO_ROOT_BUILD = $(BUILD)/lp_no_root_buffer
+.PHONY: lp-clock-report-fails
+lp-clock-report-fails:
+	$(MAKE) --no-print-directory REVISION=gwe_lp route BUILD=$(LP_NO_ROOT_BUILD) GWE_CLOCK_ROOT_BUFFERS=
+	grep 'Clock root: 0 buffers' $(LP_NO_ROOT_BUILD)/gwe_lp/flow/logs/ihp-sg13g2/gwe/gwe_lp/4_1_cts.log
+	! CLOCK_DEF=$(LP_NO_ROOT_BUILD)/gwe_lp/final.def CLOCK_SPEF=$(LP_NO_ROOT_BUILD)/gwe_lp/final.spef CLOCK_SDC=$(FUNC_SDC) \
+		CLOCK_REVISION=gwe_lp GWE_REVISION=gwe_lp \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl > $(LP_NO_ROOT_BUILD)/clock_report.log 2>&1
+	grep -A2 '^Mean register arrival' $(LP_NO_ROOT_BUILD)/clock_report.log
+	grep '^FAIL: slow: mean register arrival' $(LP_NO_ROOT_BUILD)/clock_report.log
+	grep '^CLOCK REPORT FAIL' $(LP_NO_ROOT_BUILD)/clock_report.log
+
 lp-own-checks: $(LP_GDS)
 	$(LP_MAKE) xcheck utilization power-sources-check scan-gates
 	$(MAKE) lp-check

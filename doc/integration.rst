@@ -55,9 +55,11 @@ the instances may be added or moved.
 One constraints file serves both revisions. With ``GWE_REVISION=eco`` in the
 environment it applies the ECO's budgets, and otherwise the base's. The
 speed grade ``gwe_130`` is a third configuration with the ECO's pins and
-budgets at 130 MHz, described under Speed grade, and the compact derivative
+budgets at 130 MHz, described under Speed grade, the compact derivative
 ``gwe_compact`` a fourth, at 115 MHz in a smaller die, described under
-Compact derivative.
+Compact derivative, and the low-power revision ``gwe_lp`` a fifth, a
+drop-in for the derivative at less power, described under Low-power
+revision.
 
 Views
 -----
@@ -1026,6 +1028,198 @@ The worst setup slack of the function mode is +0.978 ns at slow (sign-off),
 on an SRAM read into its capture register as in the base, and +2.93 ns at
 fast.
 
+Low-power revision
+------------------
+
+The low-power revision ``gwe_lp`` replaces the compact derivative where the
+chip asks less power of the block. It is the same RTL synthesized with
+clock gates inferred from register enables (414 gates beside the RTL's 72,
+3,013 more registers behind a gate), laid out in the derivative's die with
+its floorplan, pins, budgets and grid (``make REVISION=gwe_lp gds``, into
+``build/gwe_lp``). Its netlist, cell names, placement, tree and SPEF differ
+from the derivative's, so they must never be mixed; the abstract's outline
+and pins are the same.
+
+.. figure:: images/gwe_lp_routed.png
+   :alt: routed low-power revision with the cells coloured by unit and the clock gates marked
+
+   The routed revision (``make lp-picture``), cells coloured by unit, with
+   the 414 clock gates that synthesis inferred marked. Most lie in the
+   tracker, in band B.
+
+What the chip sees that differs from the compact derivative, from the
+revision's sign-off run lp-signoff-1 against the derivative's release-1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - low-power revision
+   * - die, keep-out, pins, layers, abstract's outline
+     - ``doc/pins_compact.csv``
+     - the same, checked line for line by ``make lp-views``
+   * - port budgets, core clock, uncertainty, derates
+     - the I/O ECO's, 8.695 ns
+     - the same
+   * - power on the workload, typical corner
+     - 87.26 mW
+     - 73.82 mW
+   * - static IR drop fed at the strap ends, ``VDD`` and ``VSS``
+     - 0.588% and 0.607%
+     - 0.532% and 0.549%
+   * - chip's remainder of the 3%, ``VDD`` and ``VSS``
+     - 2.412% and 2.393%
+     - 2.468% and 2.451%
+   * - mean register arrival, sign-off's extraction, slow and fast
+     - 1.454 and 0.636 ns
+     - 1.470 and 0.654 ns (+0.016 and +0.018 ns)
+   * - port registers from that mean, at slow
+     - within 0.158 ns
+     - within 0.049 ns
+   * - hold at fast, both modes, ``sg13g2_buf_4`` and ideal edge at ``clk``
+     - +0.094 ns
+     - +0.089 ns
+   * - worst setup at slow
+     - +0.978 ns
+     - +0.979 ns
+   * - feed points
+     - ``signoff/gwe_compact_sources.toml``
+     - ``signoff/gwe_lp_sources.toml``, the same 34 points
+   * - views
+     - ``make compact-views``, into ``build/views/gwe_compact``
+     - ``make lp-views``, into ``build/views/gwe_lp``
+   * - sign-off configuration
+     - ``signoff/gwe_compact.toml``
+     - ``signoff/gwe_lp.toml``
+
+The revision is a drop-in for the derivative. Its tree reaches the
+registers later by a buffer at its root, so that its mean register arrival
+stays within 0.05 ns of the derivative's at both corners (``make
+lp-clock-report`` on sign-off's extraction); the chip keeps clocking the
+registers that talk to the block at 1.454 ns at slow and 0.636 ns at fast,
+and the 0.016 to 0.018 ns by which the revision's mean lies later comes
+out of the output budgets at slow and adds to hold at fast.
+
+Power
+~~~~~
+
+On the workload at 115 MHz the revision draws 73.82 mW at the typical
+corner, 13.44 mW less than the derivative (``make lp-power-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - compact derivative (mW)
+     - low-power revision (mW)
+   * - sequential
+     - 46.32
+     - 34.87
+   * - clock: tree buffers and clock gates
+     - 15.06
+     - 13.87
+   * - macro
+     - 20.40
+     - 20.38
+   * - combinational
+     - 5.49
+     - 4.70
+   * - total
+     - 87.26
+     - 73.82
+
+The tracker draws 2.06 mW against 8.98 mW, the AXI4-Lite slave and
+register file 1.01 against 2.30 mW, and every other unit a little less.
+The saving depends on how often the gated registers load: a workload in
+which the tracker and the register file load far more often than in the
+bench's three frames would draw more, up to the derivative's figure. The
+grid and its feed points are the derivative's, so the static drop falls
+with the power, to 0.532% on ``VDD`` and 0.549% on ``VSS``, which leaves
+the chip 2.468% and 2.451% of the 3% up to the strap ends.
+
+Clock
+~~~~~
+
+Insertion delay and skew over the 10,551 register and SRAM clock pins,
+gated registers included, on sign-off's extraction (``make
+lp-clock-report``, lp-signoff-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest (ns)
+     - mean register arrival (ns)
+     - latest (ns)
+     - skew (ns)
+   * - slow
+     - 1.109
+     - 1.470
+     - 1.568
+     - 0.459
+   * - fast
+     - 0.507
+     - 0.654
+     - 0.691
+     - 0.184
+
+The earliest pins are two SRAM clock pins, HR0 and NMS1, which are clocked
+0.29 to 0.34 ns ahead of their capture registers at slow; sign-off's
+clocks check reads a clock skew of 0.172 ns. Every gate drives one or
+two buffers of the tree, with at most 0.140 ns of slew at its output and
+0.104 ns at a register clock pin.
+
+Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
+sign-off and with an ideal edge at ``clk`` alike (+0.089 ns with either,
+``make REVISION=gwe_lp hold-edges`` on the sign-off run's fast extraction),
+so the revision, like the derivative, asks nothing of the chip's clock
+driver.
+
+Timing
+~~~~~~
+
+Worst slacks of each interface against the I/O ECO's budgets, from the
+bundle's port tables on sign-off's extraction (``make lp-views`` with the
+report of lp-signoff-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget (ns)
+     - setup at slow (ns)
+     - hold at fast (ns)
+   * - pixel in
+     - 3.5
+     - +3.726
+     - +0.217
+   * - background in and out
+     - 4.7
+     - +1.764 (``bgo_ready``)
+     - +0.116
+   * - display out
+     - 4.3
+     - +3.178
+     - +0.115
+   * - tip result
+     - 4.3
+     - +2.512
+     - +0.173
+   * - AXI4-Lite
+     - 8.7, over two core cycles
+     - +5.648
+     - +0.136
+   * - clock phase, reset and scan
+     - 3.5
+     - +2.141 (``axi_phase``)
+     - +0.146 (``scan_out``)
+
+Scan is unchanged for the tester: eight chains of 1,317 to 1,318 flops, and
+every clock gate's test enable on ``scan_en``, so a shift clocks every
+register (``make REVISION=gwe_lp scan-sim`` on the routed netlist, and
+``make REVISION=gwe_lp scan-gates``).
+
 What was run
 ------------
 
@@ -1069,6 +1263,10 @@ What was run
   antenna figures on 245 pins; the grade's pins equal ``doc/pins_eco.csv``
   and the derivative's ``doc/pins_compact.csv``. The derivative's port
   slacks above read the same in this bundle as in compact-signoff-1's.
+* ``make lp-views`` on the low-power revision's layout with the report and
+  extractions of its plain sign-off run in ``build/signoff/gwe_lp`` (run
+  lp-signoff-1). The check found 249 pins with 492 arcs in each model and
+  antenna figures on 245 pins, and the pins equal ``doc/pins_compact.csv``.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.

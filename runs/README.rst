@@ -243,3 +243,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 1.996
+   * - lp-signoff-1
+     - e17cd9f, 1611cb2
+     - low-power revision routed to GDS; whole sign-off with --record, SIGNOFF PASS, 73.82 mW; own checks of the revision, its mean clock arrival within 0.02 ns of the derivative's
+     - +0.98
+     - 0.0
+     - +0.089
+     - 
+     - 0
+     - 1.996
