@@ -407,6 +407,45 @@ netlist-hashes:
 	mv $(RELEASED_NETLISTS).new $(RELEASED_NETLISTS)
 	cat $(RELEASED_NETLISTS)
 
+# RELEASED LAYOUTS
+# The four released configurations must also route byte for byte to their DEFs of release 1.2, whose
+# hashes are committed. The check reads the routed DEFs that the build folder holds.
+RELEASED_LAYOUTS = runs/release-1.2.layouts.sha256
+
+# $(1): file of hashes, $(2): build folder
+define check_layouts
+	status=0; for config in $(RELEASED_CONFIGS); do \
+		want=$$(awk -v c=$$config '$$2 == c {print $$1}' $(1)); \
+		if [ ! -f $(2)/$$config/final.def ]; then echo "FAIL: $$config: no routed DEF in $(2)/$$config"; status=1; continue; fi; \
+		have=$$(sha256sum < $(2)/$$config/final.def | cut -d ' ' -f 1); \
+		if [ -z "$$want" ]; then echo "FAIL: $(1) has no hash for $$config"; status=1; \
+		elif [ "$$want" = "$$have" ]; then echo "$$config: routed DEF equal to release 1.2 ($$have)"; \
+		else echo "FAIL: $$config: routed DEF $$have, release 1.2 $$want"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "LAYOUT CHECK PASS"; else echo "LAYOUT CHECK FAIL"; fi; exit $$status
+endef
+
+.PHONY: layout-check layout-check-fails layout-hashes
+layout-check: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS)
+	@mkdir -p $(BUILD)/synth_check
+	@( $(call check_layouts,$(RELEASED_LAYOUTS),$(BUILD)) ) > $(BUILD)/synth_check/layouts.txt; \
+		status=$$?; cat $(BUILD)/synth_check/layouts.txt; exit $$status
+
+# The check must fail on a hash file in which the grade's hash is another's.
+layout-check-fails:
+	@mkdir -p $(BUILD)/synth_check
+	awk '$$2 == "gwe_130" {$$1 = "0" substr($$1, 2)} {print}' $(RELEASED_LAYOUTS) > $(BUILD)/synth_check/broken_layouts.sha256
+	@! cmp -s $(RELEASED_LAYOUTS) $(BUILD)/synth_check/broken_layouts.sha256 || { echo "the broken copy is unchanged"; exit 1; }
+	! ( $(call check_layouts,$(BUILD)/synth_check/broken_layouts.sha256,$(BUILD)) ) > $(BUILD)/synth_check/broken_layouts.txt
+	grep '^FAIL: gwe_130: routed DEF' $(BUILD)/synth_check/broken_layouts.txt
+
+layout-hashes:
+	@{ grep '^#' $(RELEASED_LAYOUTS); for config in $(RELEASED_CONFIGS); do \
+		echo "$$(sha256sum < $(RELEASE_BUILD)/$$config/final.def | cut -d ' ' -f 1) $$config"; \
+	done; } > $(RELEASED_LAYOUTS).new
+	mv $(RELEASED_LAYOUTS).new $(RELEASED_LAYOUTS)
+	cat $(RELEASED_LAYOUTS)
+
 # SUPPLY FEED POINTS
 # The ends of the TopMetal2 straps at the die's edges, where the chip joins them, for the IR drop
 # check. The file is committed, so that the sign-off configuration reads without a layout.
@@ -735,6 +774,7 @@ signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) $(LP_GDS) power-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) synth-check || status=1; \
+	$(MAKE) layout-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \

@@ -54,6 +54,29 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
+# Only a netlist with inferred gates, whose SCE a tie cell drives, is changed: the released
+# configurations, whose only gates are the RTL's, keep their netlists byte for byte.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set inferred 0
+foreach gate $gates {
+    if {[tied_low [$gate findITerm SCE]]} {
+        incr inferred
+    }
+}
+if {!$inferred} {
+    set gates {}
+}
 set tied 0
 set unused {}
 foreach gate $gates {
@@ -80,4 +103,4 @@ foreach net [lsort -unique $unused] {
         }
     }
 }
-utl::report "Scan: $tied of [llength $gates] clock gates had their test enable put on scan_en"
+utl::report "Scan: $inferred clock gates with a tied test enable; $tied gates had their test enable put on scan_en"
