@@ -1505,10 +1505,13 @@ Gating rules
   enable has at least +1.5 ns of setup slack at slow after the tree (run
   lp-place-1).
 * ``SCE``. Synthesis ties an inferred gate's ``SCE`` low, since scan does
-  not exist yet. The scan step (``flow/scan.tcl``) puts the ``SCE`` of
-  every ``sg13g2_slgcp_1`` on ``scan_en`` together with the flops, before
-  the chains are stitched and the ``scan_en`` tree is built, and removes
-  the tie cells left driving nothing (review L3). ``make scan-gates``
+  not exist yet. In a netlist with such gates, the scan step
+  (``flow/scan.tcl``) puts the ``SCE`` of every ``sg13g2_slgcp_1`` on
+  ``scan_en`` together with the flops, before the chains are stitched and
+  the ``scan_en`` tree is built, and removes the tie cells left driving
+  nothing (review L3). A netlist whose gates are only the RTL's, as in the
+  released configurations, is left as it is, so that they route byte for
+  byte as in release 1.2 (``make layout-check``). ``make scan-gates``
   fails on any gate whose ``SCE`` does not come from ``scan_en`` through
   that tree's buffers and inverter pairs.
 * After the tree every gated clock drives its registers through at least

@@ -89,7 +89,11 @@ Registers behind a gate: 5 for 13 gates, 6 for 60, 7 for 140, 8 for 201
 (the inferred gates, split by synthesis within the fanout limit of
 eight), and 17 to 48 behind the RTL's 72 gates. Every gate's ``SCE`` comes
 from ``scan_en`` through 4 to 14 buffers and inverters of its tree; the
-scan step put 414 of 486 on it, the RTL's 72 were there already. ``make
+scan step put all 486 on the ``scan_en`` port's net, the inferred gates'
+from a tie cell and the RTL's 72 from a net other than the port's (the
+stage's earlier repair buffers nets). That step then ran in every configuration and so
+also moved the RTL gates of the released ones; commit 5d93a4a limits it to
+a netlist with inferred gates (see release-1.3). ``make
 scan-gates-fails`` failed on a copy with one gate's ``SCE`` tied low.
 
 Placement and tree
