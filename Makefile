@@ -426,7 +426,7 @@ define check_layouts
 endef
 
 .PHONY: layout-check layout-check-fails layout-hashes
-layout-check: $(ROUTED_DEF) $(ECO_DEF) $(GRADE_DEF) $(COMPACT_DEF)
+layout-check: $(ROUTED_DEF) $(ECO_DEF) $(BUILD)/gwe_130/final.def $(COMPACT_BUILD)/final.def
 	@mkdir -p $(BUILD)/synth_check
 	@( $(call check_layouts,$(RELEASED_LAYOUTS),$(BUILD)) ) > $(BUILD)/synth_check/layouts.txt; \
 		status=$$?; cat $(BUILD)/synth_check/layouts.txt; exit $$status
