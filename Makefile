@@ -671,7 +671,7 @@ $(UNIT_DIR)/lp.csv: $(LP_BUILD)/final.v scripts/unit_cells.py scripts/unit_prefi
 .PHONY: lp-picture
 lp-picture: $(LP_DEF) $(UNIT_DIR)/lp.csv
 	$(call unit_picture,$(LP_DEF),$(UNIT_DIR)/lp.csv,doc/images/gwe_lp_routed.png) \
-		--title "GWE low-power revision, routed" --mark-cells '^clockgate' --mark-label "inferred clock gates"
+		--title "GWE low-power revision, routed" --mark-cells '^clockgate|.*gate\.u_cell$$' --mark-label "clock gates"
 
 # UTILIZATION
 # Cell and macro area over the core less the keep-out, of the placed and the routed layout, fill

@@ -1044,8 +1044,8 @@ and pins are the same.
    :alt: routed low-power revision with the cells coloured by unit and the clock gates marked
 
    The routed revision (``make lp-picture``), cells coloured by unit, with
-   the 414 clock gates that synthesis inferred marked. Most lie in the
-   tracker, in band B.
+   its 486 clock gates marked, 414 of them inferred by synthesis. Most lie
+   in the tracker, in band B.
 
 What the chip sees that differs from the compact derivative, from the
 revision's sign-off run lp-signoff-1 against the derivative's release-1.2:
