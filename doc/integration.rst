@@ -1048,7 +1048,9 @@ and pins are the same.
    in the tracker, in band B.
 
 What the chip sees that differs from the compact derivative, from the
-revision's sign-off run lp-signoff-1 against the derivative's release-1.2:
+revision's sign-off run lp-signoff-1 against the derivative's release-1.2;
+the release run release-1.3 gave the same figures for both on the same
+layouts:
 
 .. list-table::
    :header-rows: 1
@@ -1267,6 +1269,13 @@ What was run
   extractions of its plain sign-off run in ``build/signoff/gwe_lp`` (run
   lp-signoff-1). The check found 249 pins with 492 arcs in each model and
   antenna figures on 245 pins, and the pins equal ``doc/pins_compact.csv``.
+* ``make views eco-views grade-views compact-views lp-views`` in
+  release-1.3, on a clean checkout of commit b32d015 after ``make
+  signoff``, with the reports and extractions of its five release runs. All
+  five checks passed with 249 pins, 492 arcs in each model and antenna
+  figures on 245 pins; the low-power revision's port tables read the same
+  as in lp-signoff-1, and ``make lp-pins-fails`` failed on the base's pin
+  order as it must.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.

@@ -252,3 +252,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 1.996
+   * - release-1.3
+     - b32d015
+     - clean checkout rebuilt to the five layouts, the released four byte for byte as in release-1.2; make signoff with the release bars on all five, SIGNOFF PASS, in 2 h 59 min; five bundles
+     - +0.92 / +0.30 / +0.98 / +0.98
+     - 0.0
+     - +0.045 / +0.107 / +0.094 / +0.089
+     - 
+     - 0
+     - 
