@@ -565,6 +565,11 @@ on ``clk``.
 What each reset clears and keeps is given in the GWE specification (Resets).
 No port accepts a transfer while the logic behind it is in reset.
 
+The frame-store DMA must drop every word that it holds for ``bgi_`` while
+``rst_n`` is low. The background tag starts again at 0 after the reset, so
+a flagged word of an older frame with tag 0 would otherwise reach the first
+frame after the reset, and the frame after that would blend against it.
+
 The chip's AXI4-Lite clock runs at half the core rate and is not taken in.
 ``axi_phase`` gives its phase instead. It must be 1 in every second core
 cycle, and the core edge that ends such a cycle must be an AXI clock edge

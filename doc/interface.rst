@@ -213,7 +213,10 @@ be outstanding at a time. ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2).
   address, returns SLVERR and changes nothing; a read returns 0 then.
 * ``wstrb`` selects the bytes written. Registers sit on word addresses and
   the two low address bits are ignored.
-* A read of the candidate window while ``rst_n`` is low returns SLVERR and 0.
+* A read of the candidate window returns SLVERR and 0 if ``rst_n`` is
+  sampled low at either of the two core edges before its handshake edge.
+  If ``rst_n`` is first sampled low at the handshake edge or at the core
+  edge after it, the read returns either SLVERR and 0 or the entry.
 
 Registers
 ---------
@@ -222,7 +225,8 @@ Configuration registers are copied into the pipeline at each display frame
 start (cycle 0 of slot 5 of the frame, 63 cycles before its first display
 pixel), so a value written in mid-frame takes effect from the next display
 frame.
-``ALPHA`` values above 8 act as 8.
+``ALPHA`` values above 8 act as 8. Bits outside the listed fields read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +294,7 @@ frame.
    * - 0x038
      - LINE_PERIOD
      - RO
-     - P of the last frame (10:0); 0
+     - P of the last frame (10:0), 2,047 for a P above 2,047; 0
    * - 0x03C
      - FRAME_COUNT
      - RO
@@ -319,8 +323,9 @@ frame.
 
 ``tip_irq`` and the ``tip_`` outputs are registers. TIP_RESULT, TIP_FRAME,
 FRAME_COUNT, LINE_PERIOD, READOUT_FRAME and FIT_COEF read the core's values
-directly. The error counter, STATUS, IRQ_ENABLE and the configuration are
-cleared by ``s_axi_aresetn``; the core values by ``rst_n``.
+directly. The error counter, STATUS, IRQ_ENABLE, CAND_HIGH and the
+configuration are cleared by ``s_axi_aresetn`` alone; the core values by
+``rst_n``. A window read that ends with SLVERR leaves CAND_HIGH unchanged.
 
 Requests that meet
 ------------------
@@ -352,3 +357,13 @@ Requests that meet
        that start copies the configuration is taken one frame later
    * - ``CONTROL.restart`` written in a display frame
      - the next display frame restarts
+   * - ``s_axi_aresetn`` against the configuration copy of a display frame
+       start
+     - a copy on the first AXI edge that samples ``s_axi_aresetn`` low takes
+       the old configuration; a copy on a later core edge, up to the AXI
+       edge that samples it high again, takes the defaults
+   * - ``s_axi_aresetn`` against a ``STATUS`` bit set by hardware, or an
+       error counted in ``FORMAT_ERRORS``
+     - a bit set or an error counted on any core edge from the first AXI
+       edge that samples ``s_axi_aresetn`` low to the AXI edge that samples
+       it high again, both included, is lost

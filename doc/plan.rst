@@ -54,7 +54,8 @@ An error is detected in the cycle in which the input shows it. Each one sets
      - ``pix_frame_start`` while a frame is active
      - the active frame is aborted and a new frame starts with this pixel
    * - short frame gap
-     - ``pix_frame_start`` with G < 4,096 after the last complete frame
+     - ``pix_frame_start`` with G < 4,096 after the last complete frame (no
+       check before the first complete frame after ``rst_n``)
      - the pixel and the rest of that frame are ignored
    * - line length
      - a cycle without ``pix_valid`` inside a line, ``pix_line_end`` on any
@@ -62,8 +63,8 @@ An error is detected in the cycle in which the input shows it. Each one sets
      - the active frame is aborted
    * - line period
      - row 1 starts at a P outside 1,056 to 1,280, or at a P other than that
-       of the previous complete frame (unless that frame had an error or
-       there was none since reset), or any later row starts at another P
+       of the previous accepted frame, if that frame completed, or any later
+       row starts at another P
      - the active frame is aborted
 
 A frame that is aborted stops at once. No further display or background
@@ -477,9 +478,9 @@ Candidates
 Band b covers rows 4b to 4b + 3. Its candidate is the ridge pixel in the
 corridor with the largest Mc; among equal values the first in raster order
 wins. Its spread is max x - min x over the band's ridge pixels with
-lo(r) - W <= x <= hi(r) + W (W is the corridor half width) in the rows
-whose corridor is not empty (lo(r) <= hi(r)), saturated at 2,047, and 0 for
-a single pixel. Every band writes its entry, valid or not.
+lo(r) - W <= x <= hi(r) + W (W is ``CORRIDOR.half_width`` in either
+corridor) in the rows whose corridor is not empty (lo(r) <= hi(r)),
+saturated at 2,047, and 0 for a single pixel. Every band writes its entry, valid or not.
 
 .. list-table::
    :header-rows: 1
@@ -675,9 +676,9 @@ makes its other updates as usual.
 When the solve and tip search finish, in one cycle: ``tip_valid``, and with
 a valid fit ``tip_x`` and ``tip_y``, and ``tip_frame`` are updated,
 ``FIT_COEF`` takes C (valid fit only), the corridor source for the next
-frame is chosen, the candidate banks swap, ``READOUT_FRAME`` takes the frame
-number, and ``STATUS.tip_done`` is set. An invalid fit leaves ``tip_x`` and
-``tip_y`` unchanged.
+frame is chosen, the candidate banks swap, and ``READOUT_FRAME`` takes the
+frame number. ``STATUS.tip_done`` is set one cycle later. An invalid fit
+leaves ``tip_x`` and ``tip_y`` unchanged.
 
 The deadline is the first display pixel of the next frame, exactly G + 1
 cycles after the last candidate. The solve, tip search and corridor seeding
