@@ -72,8 +72,7 @@ module gwe_back
     logic        restart_pending;
     logic [3:0]  display_tag;
 
-    // The input is never more than a few frames ahead of the display, so four bits of the number tell them apart.
-    assign kill                = abort && abort_frame[3:0] == stage_frame[DISPLAY_STAGE][3:0];
+    assign kill                = abort && abort_frame == stage_frame[DISPLAY_STAGE];
     assign display_start       = stage_start[DISPLAY_STAGE] && stage_row[DISPLAY_STAGE] == 10'd0;
     assign display_frame_start = display_start;
 
