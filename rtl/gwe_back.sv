@@ -71,19 +71,24 @@ module gwe_back
     logic        display_start;
     logic        restart_pending;
     logic [3:0]  display_tag;
+    logic [3:0]  start_tag;
 
     assign kill                = abort && abort_frame == stage_frame[DISPLAY_STAGE];
     assign display_start       = stage_start[DISPLAY_STAGE] && stage_row[DISPLAY_STAGE] == 10'd0;
     assign display_frame_start = display_start;
 
+    // The background tag counts display frame starts, so frames aborted before the display leave
+    // it alone. It resets to 15, which gives the first display frame tag 0.
+    assign start_tag = display_tag + 4'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart_pending <= 1'b1;
-            display_tag     <= 4'd0;
+            display_tag     <= 4'hf;
         end else begin
             restart_pending <= (restart_pending && !display_start) || restart_request || abort || bg_overflow;
             if (display_start) begin
-                display_tag <= stage_frame[DISPLAY_STAGE][3:0];
+                display_tag <= start_tag;
             end
         end
     end
@@ -245,7 +250,7 @@ module gwe_back
         .bgi_data        (bgi_data),
         .display_start   (display_start),
         .restart         (restart_pending),
-        .start_tag       (stage_frame[DISPLAY_STAGE][3:0]),
+        .start_tag       (start_tag),
         .frame_tag       (display_tag),
         .kill            (kill),
         .take            (take),

@@ -12,8 +12,8 @@ module gwe_bg_input (
 
     input  logic        display_start,    // cycle 0 of slot 5
     input  logic        restart,          // the starting display frame is a restart frame
-    input  logic [3:0]  start_tag,        // low bits of the starting frame's number
-    input  logic [3:0]  frame_tag,        // low bits of the current display frame's number
+    input  logic [3:0]  start_tag,        // tag of the starting display frame
+    input  logic [3:0]  frame_tag,        // tag of the display frame, the previous one's at display_start
     input  logic        kill,
 
     input  logic        take,             // stage 48: the word of this pixel is due
@@ -121,7 +121,7 @@ module gwe_bg_input (
                 seek_tag <= frame_tag;
             end else if (display_start) begin
                 state    <= restart ? SEEK : FIRST;
-                seek_tag <= restart ? start_tag : start_tag - 4'd1;
+                seek_tag <= restart ? start_tag : frame_tag;
             end else if (underflow || (take_hit && take_last)) begin
                 state    <= SEEK;
                 seek_tag <= frame_tag;
