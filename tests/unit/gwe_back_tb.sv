@@ -5,7 +5,7 @@ module gwe_back_tb;
     import gwe_pkg::*;
 
     localparam int N          = 8;
-    localparam int FRAMES     = 11;
+    localparam int FRAMES     = 24;
     localparam int ROWS       = 12;
     localparam int PERIOD     = 1056;
     localparam int GAP        = 4096;
@@ -16,17 +16,24 @@ module gwe_back_tb;
     localparam int ROW_NUMBER [ROWS] = '{0, 1, 2, 3, 4, 5, 6, 7, 1020, 1021, 1022, 1023};
 
     // SCENARIO
-    // The last frame follows a reset in mid-frame, so it is frame 0 again.
-    localparam int NUMBER      [FRAMES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0};
-    localparam bit RESTART     [FRAMES] = '{1, 0, 0, 0, 0, 0, 1, 0, 1, 1, 1};
-    localparam int THRESHOLD   [FRAMES] = '{64, 64, 0, 100, 64, 2047, 50, 64, 30, 64, 64};
-    localparam int HALF_WIDTH  [FRAMES] = '{16, 0, 100, 1023, 16, 16, 5, 16, 16, 300, 16};
-    localparam int ALPHA       [FRAMES] = '{2, 8, 11, 0, 5, 2, 1, 15, 3, 7, 2};
-    localparam int GAIN        [FRAMES] = '{4, 15, 0, 7, 4, 4, 1, 8, 2, 15, 4};
-    localparam int READY_MODE  [FRAMES] = '{0, 1, 1, 1, 1, 2, 1, 1, 1, 0, 1};
+    // Frame 10 follows a reset in mid-frame, so it is frame 0 again. Frames 2 to 16 are accepted
+    // and aborted before the display between frames 11 and 12, which are numbered 1 and 17.
+    // Frames 15 to 17 and 18 to 22 each run through one long stall of bgo_ready.
+    localparam int NUMBER      [FRAMES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 0, 1, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28};
+    localparam bit RESTART     [FRAMES] = '{1, 0, 0, 0, 0, 0, 1, 0, 1, 1, 1, 0, 1, 0, 1, 0, 1, 1, 0, 1, 1, 1, 1, 0};
+    localparam int THRESHOLD   [FRAMES] = '{64, 64, 0, 100, 64, 2047, 50, 64, 30, 64, 64, 64, 40, 64, 80, 64, 64, 30, 64, 64, 64, 100, 64, 64};
+    localparam int HALF_WIDTH  [FRAMES] = '{16, 0, 100, 1023, 16, 16, 5, 16, 16, 300, 16, 16, 8, 16, 40, 16, 16, 16, 2, 16, 16, 16, 64, 16};
+    localparam int ALPHA       [FRAMES] = '{2, 8, 11, 0, 5, 2, 1, 15, 3, 7, 2, 3, 2, 6, 2, 4, 2, 2, 5, 2, 2, 2, 1, 7};
+    localparam int GAIN        [FRAMES] = '{4, 15, 0, 7, 4, 4, 1, 8, 2, 15, 4, 4, 6, 3, 4, 2, 4, 4, 9, 4, 4, 4, 4, 5};
+    localparam int READY_MODE  [FRAMES] = '{0, 1, 1, 1, 1, 2, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1};
+    // Filler: 1 from a word inside the frame, 2 from its first word, 3 no word sent.
+    localparam int FILL        [FRAMES] = '{0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 0, 1, 2, 2, 3, 0, 0};
+    // Display row index and slot cycle of an abort of the display frame, or -1.
+    localparam int ABORT_INDEX [FRAMES] = '{-1, -1, -1, -1, -1, -1, -1, 2, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 0, 0, -1, -1, -1};
+    localparam int ABORT_DELAY [FRAMES] = '{0, 0, 0, 0, 0, 0, 0, 300, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 400, 400, 0, 0, 0};
     localparam int UNDERFLOW_3  = 2 * WIDTH + 500;
-    localparam int ABORT_FRAME  = 7;
     localparam int RESET_FRAME  = 9;
+    localparam int SKIPPED      = 15;    // frames aborted before the display ahead of frame 12
     localparam int RESET_CYCLES = 4;
     localparam int CAND_CYCLE   = 1063;  // cand_write after the last row of a band
     localparam int SHORT_STALL  = 16;
@@ -127,10 +134,13 @@ module gwe_back_tb;
     int          lo_of      [FRAMES][ROWS];
     int          hi_of      [FRAMES][ROWS];
     longint      slot_zero  [FRAMES];
-    longint      abort_cycle;
+    longint      abort_cycle [FRAMES];
+    int          tag        [FRAMES];
+    int          abort_event [longint];    // frame number of each abort pulse
+    longint      stall_from [2];
+    longint      stall_to   [2];
     longint      reset_cycle;
     longint      restart_cycle;
-    longint      foreign_abort_cycle;
 
     function automatic longint display_slot(int frame, int index);
         return slot_zero[frame] + longint'(index + 5) * PERIOD;
@@ -179,10 +189,37 @@ module gwe_back_tb;
                 background[frame][pixel] = $urandom_range(1, 65535);
             end
         end
-        abort_cycle         = display_slot(ABORT_FRAME, 2) + 300;
-        reset_cycle         = display_slot(RESET_FRAME, 6) + 500;
-        restart_cycle       = display_slot(8, 1) + 10;
-        foreign_abort_cycle = display_slot(8, 2) + 10;
+        reset_cycle   = display_slot(RESET_FRAME, 6) + 500;
+        restart_cycle = display_slot(8, 1) + 10;
+
+        // The tag counts display frame starts since reset.
+        for (int frame = 0; frame < FRAMES; frame++) begin
+            tag[frame] = (frame == 0 || frame == RESET_FRAME + 1) ? 0 : (tag[frame - 1] + 1) % 16;
+        end
+
+        // aborts of the display frame
+        for (int frame = 0; frame < FRAMES; frame++) begin
+            abort_cycle[frame] = -1;
+            if (ABORT_INDEX[frame] >= 0) begin
+                abort_cycle[frame]              = display_slot(frame, ABORT_INDEX[frame]) + ABORT_DELAY[frame];
+                abort_event[abort_cycle[frame]] = NUMBER[frame];
+            end
+        end
+
+        // Aborts of frames that never reach the display. The last has frame 13's number plus 16
+        // and must not stop frame 13.
+        abort_event[display_slot(8, 2) + 10] = 99;
+        for (int skipped = 0; skipped < SKIPPED; skipped++) begin
+            abort_event[display_slot(11, 10) + 200 + 3 * skipped] = NUMBER[11] + 1 + skipped;
+        end
+        abort_event[display_slot(13, 6) + 10] = NUMBER[13] + 16;
+
+        // The first stall holds frame 16's first word behind frame 15's fillers. The second holds
+        // the flags of frames 19 and 20 until frame 21's first word, which finds no free entry.
+        stall_from[0] = display_slot(15, 10) + 500;
+        stall_to[0]   = display_slot(16, 0) + 200;
+        stall_from[1] = display_slot(18, 10) + 500;
+        stall_to[1]   = display_slot(21, 1);
     endtask
 
     // MODEL
@@ -248,10 +285,10 @@ module gwe_back_tb;
         if (frame == 3 || frame == 4) begin
             expected_late++;
         end
-        if (frame == 5) begin
+        if (FILL[frame] != 0) begin
             expected_overflow++;
         end
-        aborted    = frame == ABORT_FRAME;
+        aborted    = abort_cycle[frame] >= 0;
         reset      = frame == RESET_FRAME;
         best_valid = 0;
         span_valid = 0;
@@ -260,7 +297,7 @@ module gwe_back_tb;
             longint slot;
             row  = ROW_NUMBER[index];
             slot = display_slot(frame, index);
-            if ((aborted && slot > abort_cycle) || (reset && slot >= reset_cycle)) begin
+            if ((aborted && slot > abort_cycle[frame]) || (reset && slot >= reset_cycle)) begin
                 break;
             end
             for (int x = 0; x < WIDTH; x++) begin
@@ -332,11 +369,11 @@ module gwe_back_tb;
                     blended = 0;
                 end
 
-                if ((!aborted || slot + x + DSP_OFFSET <= abort_cycle) && (!reset || slot + x + DSP_OFFSET < reset_cycle)) begin
+                if ((!aborted || slot + x + DSP_OFFSET <= abort_cycle[frame]) && (!reset || slot + x + DSP_OFFSET < reset_cycle)) begin
                     expected_display.push_back('{slot + x + DSP_OFFSET, blended, row == 0 && x == 0, x == WIDTH - 1});
                 end
-                if (!aborted || slot + x + DSP_OFFSET - 1 <= abort_cycle) begin
-                    expected_words.push_back('{slot + x + DSP_OFFSET, filtered, row == 0 && x == 0, (row == 0 && x == 0) ? NUMBER[frame] % 16 : 0, frame});
+                if (FILL[frame] != 3 && (!aborted || slot + x + DSP_OFFSET - 1 <= abort_cycle[frame])) begin
+                    expected_words.push_back('{slot + x + DSP_OFFSET, filtered, row == 0 && x == 0, (row == 0 && x == 0) ? tag[frame] : 0, frame});
                 end
             end
             if (row % 4 == 3 && (!reset || slot + CAND_CYCLE < reset_cycle)) begin
@@ -373,13 +410,24 @@ module gwe_back_tb;
         for (int word = 0; word < 9; word++) begin
             source.push_back('{word == 5, 3, 16'h0bad + word, 0});
         end
-        queue_frame(1, 0, display_slot(0, 0) + 2000, PIXELS, 0);
-        queue_frame(2, 1, display_slot(2, 0) + 20, PIXELS, 0);
-        queue_frame(3, 2, 0, UNDERFLOW_3, display_slot(3, 3) + 600);
-        queue_frame(4, 3, display_slot(4, 0) + 100, PIXELS, 0);
+        queue_frame(1, tag[0], display_slot(0, 0) + 2000, PIXELS, 0);
+        queue_frame(2, tag[1], display_slot(2, 0) + 20, PIXELS, 0);
+        queue_frame(3, tag[2], 0, UNDERFLOW_3, display_slot(3, 3) + 600);
+        queue_frame(4, tag[3], display_slot(4, 0) + 100, PIXELS, 0);
         for (int frame = 5; frame < RESET_FRAME + 1; frame++) begin
-            queue_frame(frame, frame - 1, 0, PIXELS, 0);
+            queue_frame(frame, tag[frame - 1], 0, PIXELS, 0);
         end
+
+        // Frame 11's output waits at the head from the end of frame 11. Restart frame 12 must
+        // drop it, so that frame 13 blends against frame 12's output. Restart frame 14 drops
+        // frame 13's output in the same way.
+        queue_frame(11, tag[10], display_slot(10, 0) + 2000, PIXELS, 0);
+        queue_frame(12, tag[11], display_slot(11, 0) + 2000, PIXELS, 0);
+        queue_frame(13, tag[12], display_slot(12, 0) + 2000, PIXELS, 0);
+        queue_frame(14, tag[13], display_slot(13, 0) + 2000, PIXELS, 0);
+        queue_frame(15, tag[14], display_slot(14, 0) + 2000, PIXELS, 0);
+        queue_frame(18, tag[17], display_slot(17, 0) + 2000, PIXELS, 0);
+        queue_frame(23, tag[22], display_slot(22, 0) + 2000, PIXELS, 0);
     endtask
 
     // CYCLE LOOP
@@ -413,7 +461,7 @@ module gwe_back_tb;
             first = slot_zero[candidate_frame] + longint'(stage) * PERIOD;
             if (cycle >= first && cycle < first + longint'(ROWS) * PERIOD) begin
                 offset = cycle - first;
-                if ((candidate_frame == ABORT_FRAME && cycle > abort_cycle) || (candidate_frame == RESET_FRAME && cycle >= reset_cycle)) begin
+                if ((abort_cycle[candidate_frame] >= 0 && cycle > abort_cycle[candidate_frame]) || (candidate_frame == RESET_FRAME && cycle >= reset_cycle)) begin
                     continue;
                 end
                 frame      = candidate_frame;
@@ -475,8 +523,8 @@ module gwe_back_tb;
             end
         end
 
-        abort           = cycle == abort_cycle || cycle == foreign_abort_cycle;
-        abort_frame     = (cycle == abort_cycle) ? 16'(ABORT_FRAME) : 16'd99;
+        abort           = abort_event.exists(cycle);
+        abort_frame     = abort ? 16'(abort_event[cycle]) : 16'($urandom);
         restart_request = cycle == restart_cycle;
     endtask
 
@@ -486,6 +534,11 @@ module gwe_back_tb;
         longint slot_cycle;
         locate(5, frame, index, slot_cycle);
         bgo_ready = 1'b1;
+        for (int stall = 0; stall < 2; stall++) begin
+            if (cycle >= stall_from[stall] && cycle < stall_to[stall]) begin
+                bgo_ready = 1'b0;
+            end
+        end
         if (frame < 0 || slot_cycle < DSP_OFFSET || slot_cycle >= DSP_OFFSET + WIDTH) begin
             return;
         end
@@ -565,9 +618,13 @@ module gwe_back_tb;
                 if (cycle < want.earliest) begin
                     fail("background word ahead of its display pixel");
                 end
-                if (!overflowed[want.frame] && want.frame == 5 && bgo_data == 16'd0 && flags_ok) begin
+                // Real words are never zero, so the first zero word is the first filler.
+                if (!overflowed[want.frame] && FILL[want.frame] != 0 && bgo_data == 16'd0 && flags_ok) begin
                     overflowed[want.frame] = 1'b1;
                     $display("cycle %0d: zero filler from here in frame %0d", cycle, want.frame);
+                end
+                if (FILL[want.frame] == 2 && want.frame_start && !overflowed[want.frame]) begin
+                    fail($sformatf("frame %0d begins with a real word", want.frame));
                 end
                 if (!flags_ok || (overflowed[want.frame] ? bgo_data != 16'd0 : int'(bgo_data) != want.data)) begin
                     fail($sformatf("background word %0d flag %0d tag %0d, expected %0d flag %0d tag %0d",
@@ -630,7 +687,9 @@ module gwe_back_tb;
         if (expected_candidates.size() != 0) fail($sformatf("%0d candidates missing", expected_candidates.size()));
         if (late_seen != expected_late) fail($sformatf("bg_late %0d times, expected %0d", late_seen, expected_late));
         if (overflow_seen != expected_overflow) fail($sformatf("bg_overflow %0d times, expected %0d", overflow_seen, expected_overflow));
-        if (!overflowed[5]) fail("no zero filler in frame 5");
+        for (int frame = 0; frame < FRAMES; frame++) begin
+            if ((FILL[frame] == 1 || FILL[frame] == 2) && !overflowed[frame]) fail($sformatf("no zero filler in frame %0d", frame));
+        end
         if (starts_seen != FRAMES) fail($sformatf("%0d display frame starts", starts_seen));
 
         $display("checked %0d display pixels, %0d background words, %0d candidates", pixels_seen, words_seen, candidates_seen);
