@@ -119,7 +119,8 @@ Ports
      - out
      - 4
      - north
-     - low bits of the frame number, with the first word
+     - tag of the display frame, with the first word (display frame starts
+       since ``rst_n``, counted from 0, mod 16)
    * - ``bgo_data``
      - out
      - 16

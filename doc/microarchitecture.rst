@@ -229,11 +229,16 @@ The synchronization state machine looks only at the head of the FIFO.
      - popped by each take
      - an empty FIFO at a take, or the take of (1023, 1023): to SEEK (n)
 
-At the display frame start of frame n the machine goes to SEEK (n) if the
-frame is a restart frame, else to FIRST (n - 1). An abort of the display
+Here n is the tag of the display frame. ``display_tag`` holds it in four
+bits. It resets to 15 and takes ``display_tag`` + 1 at each display frame
+start, so a frame aborted before it reaches the display leaves the tag
+alone. At the display frame start of the frame with tag n the machine goes
+to SEEK (n) if the frame is a restart frame, else to FIRST (n - 1), the
+value that ``display_tag`` holds until that start. An abort of the display
 frame sends it to SEEK (n). Takes in SEEK use the raw pixel. ``bg_late``
 pulses once for the take that found no word. After reset the machine is in
-SEEK (15), which frame 0, a restart frame, changes to SEEK (0).
+SEEK (15), which the first display frame, a restart frame, changes to
+SEEK (0).
 
 A restart is pending after reset and after ``restart_request``, any
 ``abort`` and ``bg_overflow``. The display frame start takes the pending
@@ -250,27 +255,41 @@ skid buffer takes a word, the word goes straight into the skid, so
 ``bgo_valid`` rises in cycle x + 63, with the display pixel, and all 16
 entries stay free for stalls. Otherwise the word is pushed. A word finds the
 FIFO full when it holds 16 words and none leaves in that cycle. A stall of
-16 cycles within a line fills the FIFO without loss.
+16 cycles within a line fills the FIFO without loss. A FIFO entry holds the
+flag, the tag and the word (21 bits), so the tag is fixed when the word is
+pushed. Pixel (0, 0) takes ``display_tag`` and every other word tag 0.
 
 From the overflowing word on, the frame's words only count in a 21-bit
-filler counter. A zero filler is sent whenever the counter is not zero and
-there is room, behind the words already queued, so the frame keeps its word
-count. If the overflowing word was pixel (0, 0), the first filler carries the
-flag and the tag. While fillers are still due, a word of the next frame
-overflows too. ``bgo_frame_tag`` is 0 on unflagged words.
+filler counter, one cycle after they are replaced, which keeps the overflow
+test off the counter. A zero filler is sent whenever the counter is not zero
+and there is room, behind the words already queued, so the frame keeps its
+word count. While fillers are still due, a word of the next frame overflows
+too.
+
+A frame whose pixel (0, 0) is replaced needs a flagged filler behind every
+filler due at that time. Two entries record these flags, oldest first, each
+with the number of fillers due ahead of it and the frame's tag. Every filler
+sent counts both entries down, and the filler sent while the oldest is at 0
+carries its flag and tag and frees it. If no filler is due ahead, the first
+filler carries the flag at once. The count holds two frames of fillers, and
+without a killed display frame at most two flags can be due, so the entries
+are exact. Display frames killed during one long stall can bring a third
+frame's pixel (0, 0) while both entries are in use. That frame is dropped.
+None of its words is counted or sent.
 
 Abort and reset
 ~~~~~~~~~~~~~~~
 
-An abort whose frame matches the display stage (the low four bits of
+An abort whose frame matches the display stage (all 16 bits of
 ``abort_frame`` against ``stage_frame[5]``) clears the valid chain and the
 slot start counter at once, and ``dsp_valid`` falls in the next cycle. The
 take and the output side see the abort only through the valid chain, to keep
 the frame compare off their paths, so the word in stage 62 during the abort
 cycle is still sent. The output FIFO keeps what it holds, and the DMA
 receives the words (and fillers) produced up to the abort, a prefix of the
-frame. The core reset clears the FIFOs, the skid buffer, the valid chain
-and the state machines. ``bgi_ready``, ``bgo_valid`` and ``dsp_valid`` are
+frame. The core reset clears the FIFOs, the skid buffer, the valid chain,
+the filler counter and its flag entries, and the state machines, and sets
+``display_tag`` to 15. ``bgi_ready``, ``bgo_valid`` and ``dsp_valid`` are
 low while it is asserted.
 
 Front end

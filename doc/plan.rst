@@ -544,32 +544,42 @@ Background streams
 ~~~~~~~~~~~~~~~~~~
 
 ``bgo_`` sends F for every pixel of every display frame, flagging the first
-word with ``bgo_frame_start`` and the low four bits of the frame number on
-``bgo_frame_tag``. The output FIFO holds 16 words behind a two-entry skid
-buffer, so the frame-store DMA may hold ``bgo_ready`` low for up to 16 cycles
-within a line and longer in blanking. If a word finds the FIFO full, it and
-the rest of that frame's words are replaced by zero filler words, sent once
-the FIFO has drained, so the frame keeps its 1,048,576 words;
-``STATUS.bg_overflow`` is set and the next frame restarts.
+word with ``bgo_frame_start`` and the frame's tag on ``bgo_frame_tag``. The
+tag counts display frame starts. The first display frame after ``rst_n`` has
+tag 0 and each later one the next tag, modulo 16, so a frame aborted before
+its display does not move it.
+
+The output FIFO holds 16 words behind a two-entry skid buffer, so the
+frame-store DMA may hold ``bgo_ready`` low for up to 16 cycles within a line
+and longer in blanking. If a word finds the FIFO full, it and the rest of
+that frame's words are replaced by zero filler words, sent once the FIFO has
+drained, so the frame keeps its 1,048,576 words;
+``STATUS.bg_overflow`` is set and the next frame restarts. Where the first
+word is replaced, the frame's first filler carries the flag and the frame's
+own tag, and it follows every filler still due for earlier frames. If a
+frame's first word is replaced while the flagged fillers of two earlier
+frames are still due, as when display frames are aborted during one long
+stall, that frame sends no background word at all.
 
 ``bgi_`` returns those words one frame later, with the flag and the tag that
 they were sent with. The input FIFO holds 16 words.
 
-* Before display frame n starts, the engine keeps a flagged word whose tag
-  is (n - 1) mod 16 at the head of the FIFO, and discards any other word
-  until such a word arrives.
-* Display frame n takes one word for each pixel, the word for pixel (c, x)
+* Before the display frame with tag n starts, the engine keeps a flagged
+  word whose tag is (n - 1) mod 16 at the head of the FIFO, and discards any
+  other word until such a word arrives.
+* A display frame takes one word for each pixel, the word for pixel (c, x)
   in cycle x + 48 of slot c + 5. If that word is not in the FIFO then, the
   frame has underflowed: it blends against the raw pixel from that pixel
   on, ``STATUS.bg_late`` is set, and its remaining words are discarded as
   they arrive. A frame whose first word is missing underflows at pixel
   (0, 0).
-* A restart frame n takes no background word. It discards every word until
-  a flagged word with tag n (the one meant for frame n + 1) arrives, and
-  keeps that one at the head.
-* The frame number counts accepted frames from 0 after ``rst_n``. The
-  four-bit tag repeats every 16 frames, so a word stalled for a multiple of
-  16 frames would be taken; the DMA never holds a word that long.
+* A restart frame with tag n takes no background word. It discards every
+  word until a flagged word with tag n (the one meant for the next display
+  frame) arrives, and keeps that one at the head.
+* The frame number counts accepted frames from 0 after ``rst_n``, aborted
+  ones included, and is not the tag. The four-bit tag repeats every 16
+  display frames, so a word stalled for a multiple of 16 frames would be
+  taken; the DMA never holds a word that long.
 
 So a stalled, late or early DMA never shifts the stored background by a
 pixel, and a frame's first word arriving after its frame has started is not
