@@ -641,7 +641,8 @@ Tip and validity
 ~~~~~~~~~~~~~~~~
 
 For each band with a valid candidate (x, r, w, spread), e = x - X(r) with X
-clamped as for the corridor. The band is close when \|e\| <= TIP.close.
+clamped as for the corridor. The band is close when \|e\| <= TIP.close and
+near when \|e\| < 64. A band without a valid candidate is neither.
 
 * NCLOSE = number of close bands; RES = sum of w min(\|e\|, 64);
   WSUM = sum of w
@@ -654,12 +655,17 @@ clamped as for the corridor. The band is close when \|e\| <= TIP.close.
 * The tip is (x, r) of the tip band's candidate.
 
 The fit is valid when the system is not singular, NCLOSE >= TIP.min_bands,
-16 RES <= RMAX WSUM, and no close band among the tip band and the seven
-before it on the walk has a spread above SPREAD_MAX.
+16 RES <= RMAX WSUM, no close band among the tip band and the seven before
+it on the walk has a spread above SPREAD_MAX, and the TIP.gap + 1 bands that
+stopped the walk are not all near. A walk that runs out of bands at band 0
+or 255 was not stopped.
 
 The model has a known limit: x as a function of the row cannot follow a wire
-that runs close to horizontal or hooks back. Such a wire gives too few close
-bands, a large residual or a wide spread, and so an invalid tip, not a wrong
+that runs close to horizontal or hooks back. A hook that takes the bands it
+shares with the shaft stops the walk on near bands short of the tip, and one
+that leaves them to the shaft widens their spread. Such a wire gives too few
+close bands, a large residual, a wide spread or a walk stopped on near
+bands, and so an invalid tip, not a wrong
 one. Two wires of equal strength in the acquisition corridor give a large
 residual and an invalid tip; the acquisition registers then narrow the
 corridor to the one to be tracked.

@@ -59,6 +59,7 @@ package gwe_model_pkg;
         int tip_band;                    // -1 without a close band
         bit enters_top;
         bit spread_ok;
+        bit stopped_near;                // walk ended on TIP.gap + 1 near bands
 
         // pins and registers after the last fit or drop
         bit tip_valid_out;
@@ -457,6 +458,7 @@ package gwe_model_pkg;
             longint diagonal;
             int lambda, mu, shift, close_limit, spread_limit, min_bands, rmax;
             bit close_band [BANDS];
+            bit near_band [BANDS];
             int first_close, last_close, run;
 
             lambda       = cfg.lambda & 'h1f;
@@ -566,6 +568,7 @@ package gwe_model_pkg;
             for (int band = 0; band < BANDS; band++) begin
                 int x, r, w, error;
                 close_band[band] = 0;
+                near_band[band]  = 0;
                 if (!candidate[band][47])
                     continue;
                 x     = int'(candidate[band][46:37]);
@@ -574,6 +577,7 @@ package gwe_model_pkg;
                 error = x - curve_x(coef, r);
                 if (error < 0)
                     error = -error;
+                near_band[band] = error < 64;
                 if (error <= close_limit) begin
                     close_band[band] = 1;
                     nclose++;
@@ -588,30 +592,41 @@ package gwe_model_pkg;
             end
 
             // tip walk
-            tip_band   = -1;
-            tip_x      = 0;
-            tip_y      = 0;
-            enters_top = 0;
-            spread_ok  = 0;
+            tip_band     = -1;
+            tip_x        = 0;
+            tip_y        = 0;
+            enters_top   = 0;
+            spread_ok    = 0;
+            stopped_near = 0;
             if (nclose > 0) begin
                 int step, gap;
+                bit stopped;
                 gap        = cfg.gap & 'h7;
                 enters_top = first_close <= 255 - last_close;
                 step       = enters_top ? 1 : -1;
                 tip_band   = enters_top ? first_close : last_close;
                 run        = 0;
+                stopped    = 0;
                 for (int band = tip_band + step; band >= 0 && band < BANDS; band += step) begin
                     if (close_band[band]) begin
                         tip_band = band;
                         run      = 0;
                     end else begin
                         run++;
-                        if (run > gap)
+                        if (run > gap) begin
+                            stopped = 1;
                             break;
+                        end
                     end
                 end
                 tip_x = int'(candidate[tip_band][46:37]);
                 tip_y = int'(candidate[tip_band][36:27]);
+
+                // A walk stopped by bands that still hold the wire beside the curve ends short of the tip.
+                stopped_near = stopped;
+                for (int ahead = 1; ahead <= gap + 1 && stopped; ahead++)
+                    if (!near_band[tip_band + ahead * step])
+                        stopped_near = 0;
 
                 // spread near the tip
                 spread_ok = 1;
@@ -626,7 +641,7 @@ package gwe_model_pkg;
             end
 
             fit_valid = !singular && nclose > 0 && nclose >= min_bands
-                        && 16 * residual <= rmax * weight_sum && spread_ok;
+                        && 16 * residual <= rmax * weight_sum && spread_ok && !stopped_near;
         endfunction
 
         function void finish_fit();
