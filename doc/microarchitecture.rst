@@ -841,7 +841,8 @@ Tip search
 The generator is seeded from the working C and stepped once a cycle through
 rows 0 to 1023. The bank entry of band b is read when row 4b comes up, and
 the curve value of the candidate's row is taken three cycles later, when the
-entry is in place. Each band then yields e, its closeness and min(\|e\|, 64).
+entry is in place. Each band then yields e, whether it is close and near,
+and min(\|e\|, 64).
 The residual product starts three cycles after the band's last row and
 takes four cycles, which keeps pace with the bands.
 
@@ -851,8 +852,12 @@ bottom walk's tip is the first close band after the last such run, which is
 where a walk down from b_last stops. The spread check covers the tip band and
 the seven band positions before it on the walk, which lie on the walk's own
 side of the tip. A seven-bit history gives it for the top walk and a
-seven-band window after the start of a run for the bottom walk. A fit with no
-close band is invalid, whatever ``TIP.min_bands`` is.
+seven-band window after the start of a run for the bottom walk. An eight-bit
+history of near bands gives the near test. The top walk takes it in the band
+that stops it, from that band and the ``TIP.gap`` before it. The bottom walk
+takes it in the close band that starts a cluster after a long run, from the
+``TIP.gap`` + 1 bands before it. Both are counted in the band pass and add no
+cycle. A fit with no close band is invalid, whatever ``TIP.min_bands`` is.
 
 Corridor
 ~~~~~~~~

@@ -170,6 +170,7 @@ module gwe_tracker_tip (
     logic               second_valid;
     logic               second_close;
     logic               second_bad;
+    logic               second_near;
     logic [6:0]         second_clipped;
     logic [10:0]        second_weight;
     logic [9:0]         second_x;
@@ -199,6 +200,7 @@ module gwe_tracker_tip (
         if (first_valid) begin
             second_close   <= first_entry && magnitude <= 12'(close);
             second_bad     <= first_entry && magnitude <= 12'(close) && first_spread > spread_max;
+            second_near    <= first_entry && magnitude < 12'd64;
             second_clipped <= (magnitude > 12'd64) ? 7'd64 : magnitude[6:0];
             second_weight  <= first_entry ? first_weight : 11'd0;
             second_x       <= first_x;
@@ -208,6 +210,7 @@ module gwe_tracker_tip (
 
     // WALKS FROM THE TOP AND FROM THE BOTTOM
     // The bottom walk ends at the first close band after the last run of more than TIP.gap others.
+    // A walk that ends on TIP.gap + 1 near bands stopped beside the wire, not at its end.
     logic [7:0]  band;
     logic [8:0]  close_count;
     logic [18:0] weight_sum;
@@ -226,40 +229,56 @@ module gwe_tracker_tip (
     logic [2:0]  look;
     logic [6:0]  bad_history;
     logic        new_cluster;
+    logic [7:0]  near_history;
+    logic [7:0]  run_mask;       // the last TIP.gap bands
+    logic        top_near;
+    logic        bottom_near;
+    logic        near_before;    // the TIP.gap bands before this one are near
+    logic        near_run;       // so are the TIP.gap + 1 bands before it
 
     assign new_cluster = !seen || run > 4'(gap);
+    assign run_mask    = 8'((9'd1 << gap) - 9'd1);
+    assign near_before = (near_history | ~run_mask) == 8'hff;
+    assign near_run    = near_before && near_history[gap];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            band        <= 8'd0;
-            close_count <= 9'd0;
-            weight_sum  <= 19'd0;
-            seen        <= 1'b0;
-            band_first  <= 8'd0;
-            band_last   <= 8'd0;
-            run         <= 4'd0;
-            top_stopped <= 1'b0;
-            top_x       <= 10'd0;
-            top_r       <= 10'd0;
-            top_bad     <= 1'b0;
-            bottom_x    <= 10'd0;
-            bottom_r    <= 10'd0;
-            bottom_bad  <= 1'b0;
-            look        <= 3'd0;
-            bad_history <= 7'd0;
+            band         <= 8'd0;
+            close_count  <= 9'd0;
+            weight_sum   <= 19'd0;
+            seen         <= 1'b0;
+            band_first   <= 8'd0;
+            band_last    <= 8'd0;
+            run          <= 4'd0;
+            top_stopped  <= 1'b0;
+            top_x        <= 10'd0;
+            top_r        <= 10'd0;
+            top_bad      <= 1'b0;
+            bottom_x     <= 10'd0;
+            bottom_r     <= 10'd0;
+            bottom_bad   <= 1'b0;
+            look         <= 3'd0;
+            bad_history  <= 7'd0;
+            near_history <= 8'd0;
+            top_near     <= 1'b0;
+            bottom_near  <= 1'b0;
         end else if (state == IDLE && start) begin
-            band        <= 8'd0;
-            close_count <= 9'd0;
-            weight_sum  <= 19'd0;
-            seen        <= 1'b0;
-            run         <= 4'd0;
-            top_stopped <= 1'b0;
-            look        <= 3'd0;
-            bad_history <= 7'd0;
+            band         <= 8'd0;
+            close_count  <= 9'd0;
+            weight_sum   <= 19'd0;
+            seen         <= 1'b0;
+            run          <= 4'd0;
+            top_stopped  <= 1'b0;
+            look         <= 3'd0;
+            bad_history  <= 7'd0;
+            near_history <= 8'd0;
+            top_near     <= 1'b0;
+            bottom_near  <= 1'b0;
         end else if (second_valid) begin
-            band        <= band + 8'd1;
-            weight_sum  <= weight_sum + 19'(second_weight);
-            bad_history <= {bad_history[5:0], second_bad};
+            band         <= band + 8'd1;
+            weight_sum   <= weight_sum + 19'(second_weight);
+            bad_history  <= {bad_history[5:0], second_bad};
+            near_history <= {near_history[6:0], second_near};
             if (second_close) begin
                 close_count <= close_count + 9'd1;
                 seen        <= 1'b1;
@@ -274,10 +293,11 @@ module gwe_tracker_tip (
                     top_bad <= second_bad || bad_history != 7'd0;
                 end
                 if (new_cluster) begin
-                    bottom_x   <= second_x;
-                    bottom_r   <= second_r;
-                    bottom_bad <= second_bad;
-                    look       <= 3'd7;
+                    bottom_x    <= second_x;
+                    bottom_r    <= second_r;
+                    bottom_bad  <= second_bad;
+                    bottom_near <= run > 4'(gap) && near_run;
+                    look        <= 3'd7;
                 end else if (look != 3'd0) begin
                     bottom_bad <= bottom_bad || second_bad;
                     look       <= look - 3'd1;
@@ -288,6 +308,9 @@ module gwe_tracker_tip (
                 end
                 if (seen && run >= 4'(gap)) begin
                     top_stopped <= 1'b1;
+                end
+                if (seen && run >= 4'(gap) && !top_stopped) begin
+                    top_near <= second_near && near_before;
                 end
                 if (look != 3'd0) begin
                     look <= look - 3'd1;
@@ -331,9 +354,11 @@ module gwe_tracker_tip (
     logic [26:0] limit;
     logic        from_top;
     logic        spread_bad;
+    logic        stopped_near;
 
-    assign from_top   = band_first <= 8'd255 - band_last;
-    assign spread_bad = from_top ? top_bad : bottom_bad;
+    assign from_top     = band_first <= 8'd255 - band_last;
+    assign spread_bad   = from_top ? top_bad : bottom_bad;
+    assign stopped_near = from_top ? top_near : bottom_near;
 
     always_ff @(posedge clk) begin
         if (limit_phase && product_valid) begin
@@ -350,7 +375,7 @@ module gwe_tracker_tip (
         end else begin
             done <= state == DECIDE;
             if (state == DECIDE) begin
-                valid <= !singular && close_count != 9'd0 && close_count >= 9'(min_bands) && ({residual, 4'd0} <= 29'(limit)) && !spread_bad;
+                valid <= !singular && close_count != 9'd0 && close_count >= 9'(min_bands) && ({residual, 4'd0} <= 29'(limit)) && !spread_bad && !stopped_near;
                 tip_x <= from_top ? top_x : bottom_x;
                 tip_y <= from_top ? top_r : bottom_r;
             end
