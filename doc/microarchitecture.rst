@@ -913,7 +913,10 @@ are a wire over 800 rows with its tip at row 900, a wire from the bottom, a
 noise candidate beyond the tip, a near-horizontal wire, a J-hook with spread,
 two wires, the limits of both walks (runs of exactly ``TIP.gap`` and one
 more, spread exactly seven bands back), every band filled, random entries,
-the largest and smallest penalties, a wire leaving the frame, a drop in the
+the largest and smallest penalties, a wire leaving the frame, J-tips with
+the hook on either side and from the bottom, the near test at its limits (an
+empty band or one 64 columns off in the stopping run, ``TIP.gap`` of 0 and
+7, a run that reaches band 255), a drop in the
 accumulated frame and in the next one, a readout on the edge of the swap and
 a core reset in mid-frame. It passes in the simulator and in Verilator, also
 from a random start state.

@@ -110,7 +110,7 @@ different structure. It filters by whole-array shifts with edge padding and
 solves with Python integers of unlimited width, wrapping only the named
 quantities. It prints the expected values, and the unit test
 ``tests/unit/gwe_model_tb.sv`` types them in and checks the model against
-them. The test passes with 371 checks in the simulator and in Verilator.
+them. The test passes with 402 checks in the simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,9 @@ them. The test passes with 371 checks in the simulator and in Verilator.
    * - synthetic wire frame, restart, acquisition corridor
      - aligned, combined, display and background words of eight pixels,
        seven candidates, weighted sums of every word and entry, and the
-       fit, tip pins and ``FIT_COEF``
+       fit, made invalid by the near test, tip pins and ``FIT_COEF``
    * - same frame, stored background, underflow at (500, 17), fitted corridor
+       loaded from frame 0's curve
      - pixels either side of the underflow, candidates, sums, seven
        corridor rows, and a fit made invalid by the spread test
    * - synthetic candidate set
@@ -140,6 +141,11 @@ them. The test passes with 371 checks in the simulator and in Verilator.
    * - flat frame, acquisition corridor from 900 to 100, restart sequence
      - hand-worked corridor rows and blend values, frame numbers, restart
        flags, abort and reset state
+   * - J-tip frames after reset: a hook 35 columns left of its shaft, the
+       same from the bottom, and 24 random hooks on either side (U 24 to 40
+       wide, hooks 48 to 80 rows)
+     - an invalid fit or a tip within three pixels of the real one, checked
+       in the test itself, and the example's walk stopped on near bands
 
 We also ran the test on hand-made faults in the model (tie rules, ridge
 comparisons, sector formula, half-row offset, spread window, shift, curve

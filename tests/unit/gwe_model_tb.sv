@@ -109,6 +109,80 @@ module gwe_model_tb;
         cfg.spread_max = lcg_next(24);
     endfunction
 
+    // J-TIP SCENE
+
+    function automatic real absolute(real value);
+        return (value < 0.0) ? -value : value;
+    endfunction
+
+    function automatic real segment_distance(real x, real r, real x0, real r0, real x1, real r1);
+        real t;
+        t = ((x - x0) * (x1 - x0) + (r - r0) * (r1 - r0)) / ((x1 - x0) * (x1 - x0) + (r1 - r0) * (r1 - r0));
+        if (t < 0.0) t = 0.0;
+        if (t > 1.0) t = 1.0;
+        return $sqrt((x - x0 - t * (x1 - x0)) ** 2 + (r - r0 - t * (r1 - r0)) ** 2);
+    endfunction
+
+    // Background 30,000 with noise of +-40 and Gaussian dips of sigma 1.5: a shaft of depth 9,000 down
+    // the given column to the turn row, a U below it and a hook of depth 6,000 back up the other limb.
+    // The U's depth goes from the shaft's to the hook's. From the bottom, the rows are mirrored.
+    function automatic void j_tip_frame(gwe_model model, int shaft, int turn, int width, int hook_rows,
+                                        bit hook_left, bit from_bottom, int seed, output int tip_x, output int tip_y);
+        int  hook;
+        real centre;
+        int  noise;
+        hook   = hook_left ? shaft - width : shaft + width;
+        centre = (shaft + hook) / 2.0;
+        noise  = seed * 7919 + 13;
+        tip_x  = hook;
+        tip_y  = from_bottom ? 1023 - (turn - hook_rows) : turn - hook_rows;
+        for (int r = 0; r < 1024; r++) begin
+            for (int x = 0; x < 1024; x++) begin
+                real dark;
+                real distance;
+                dark = 0.0;
+                if (x > shaft - 9 && x < shaft + 9 && r <= turn + 8) begin
+                    distance = segment_distance(x, r, shaft, -8, shaft, turn);
+                    dark     = 9000.0 * $exp(-distance * distance / 4.5);
+                end
+                if (x > hook - 9 && x < hook + 9 && r >= turn - hook_rows - 8 && r <= turn + 8) begin
+                    distance = segment_distance(x, r, hook, turn - hook_rows, hook, turn);
+                    if (6000.0 * $exp(-distance * distance / 4.5) > dark)
+                        dark = 6000.0 * $exp(-distance * distance / 4.5);
+                end
+                if (r >= turn && r < turn + width / 2 + 9 && absolute(x - centre) < width / 2.0 + 9) begin
+                    real share;
+                    distance = absolute($sqrt((x - centre) ** 2 + real'(r - turn) ** 2) - width / 2.0);
+                    share    = (x - shaft) / real'(hook - shaft);
+                    share    = (share < 0.0) ? 0.0 : (share > 1.0) ? 1.0 : share;
+                    if ((9000.0 - 3000.0 * share) * $exp(-distance * distance / 4.5) > dark)
+                        dark = (9000.0 - 3000.0 * share) * $exp(-distance * distance / 4.5);
+                end
+                noise = noise * 1103515245 + 12345;
+                model.pixel[from_bottom ? 1023 - r : r][x] = 16'(30000 - int'(dark) + int'((noise >>> 8) & 'hffff) % 81 - 40);
+            end
+        end
+    endfunction
+
+    // A J-tip fit passes when it is invalid or puts the tip within three pixels of the real one.
+    function automatic void check_j_tip(gwe_model model, string name, int shaft, int turn, int width, int hook_rows,
+                                        bit hook_left, bit from_bottom, int seed);
+        gwe_config cfg;
+        int tip_x, tip_y;
+        string side;
+        cfg  = new;
+        side = hook_left ? "left" : "right";
+        if (from_bottom)
+            side = {side, " from the bottom"};
+        model.reset();
+        j_tip_frame(model, shaft, turn, width, hook_rows, hook_left, from_bottom, seed, tip_x, tip_y);
+        model.run_frame(cfg);
+        $display("%s: shaft %0d turn %0d U %0d hook %0d %s: tip_valid %0d, walk tip (%0d, %0d), real tip (%0d, %0d)",
+                 name, shaft, turn, width, hook_rows, side, model.tip_valid_out, model.tip_x, model.tip_y, tip_x, tip_y);
+        check({name, " invalid or at the tip"}, !model.tip_valid_out
+              || (absolute(model.tip_x_out - tip_x) <= 3.0 && absolute(model.tip_y_out - tip_y) <= 3.0), 1);
+    endfunction
+
     // SUMS
 
     function automatic longint weighted(gwe_model model, int which);
@@ -226,19 +300,24 @@ module gwe_model_tb;
                                        64'd34748361175256});
         check_corridor(model, "frame 0", 0, 0, 1023);
         check_corridor(model, "frame 0", 700, 0, 1023);
-        check_fit(model, "frame 0", 1, 169, 307593, 166947, 168, 520, 673,
+        check_fit(model, "frame 0", 0, 169, 307593, 166947, 168, 520, 673,
                   '{12373, 12662, 13416, 18197, 23097, 57157, 23820});
-        check("frame 0 tip_valid", model.tip_valid_out, 1);
-        check("frame 0 tip_x", model.tip_x_out, 520);
-        check("frame 0 tip_y", model.tip_y_out, 673);
+        check("frame 0 stopped near", model.stopped_near, 1);
+        check("frame 0 tip_valid", model.tip_valid_out, 0);
+        check("frame 0 tip_x", model.tip_x_out, 0);
+        check("frame 0 tip_y", model.tip_y_out, 0);
         check("frame 0 tip_frame", model.tip_frame_out, 0);
-        check("frame 0 FIT_COEF5", model.fit_coef_reg[5], 57157);
+        check("frame 0 FIT_COEF5", model.fit_coef_reg[5], 0);
         check("frame 0 READOUT_FRAME", model.readout_frame, 0);
         check("frame 0 readout holds", model.readout_holds, 1);
         check("frame 0 readout 175", model.readout_candidate[175], 48'hc375e2896809);
         first_coef = model.fit_coef_reg;
 
         // WIRE FRAME, STORED BACKGROUND, UNDERFLOW, FITTED CORRIDOR
+        // The wire runs on 30 rows past the curve's end, so frame 0's walk stops on near bands and its
+        // fit is invalid. Its curve is loaded as the corridor, so that frame 1 still runs in a fitted one.
+        model.corridor_from_fit = 1;
+        model.corridor_coef     = model.coef;
         for (int r = 0; r < 1024; r++)
             for (int x = 0; x < 1024; x++)
                 model.background[r][x] = model.background_out[r][x] ^ 16'h0155;
@@ -270,8 +349,8 @@ module gwe_model_tb;
                   '{12077, 12731, 13366, 18262, 23001, 55745, 38765});
         check("frame 1 spread", model.spread_ok, 0);
         check("frame 1 tip_valid", model.tip_valid_out, 0);
-        check("frame 1 tip_x kept", model.tip_x_out, 520);
-        check("frame 1 tip_y kept", model.tip_y_out, 673);
+        check("frame 1 tip_x kept", model.tip_x_out, 0);
+        check("frame 1 tip_y kept", model.tip_y_out, 0);
         check("frame 1 tip_frame", model.tip_frame_out, 1);
         check("frame 1 READOUT_FRAME", model.readout_frame, 1);
         check("frame 1 readout 200", model.readout_candidate[200], 48'hd8f9182c403e);
@@ -406,6 +485,24 @@ module gwe_model_tb;
         model.run_frame(cfg);
         check("reset frame number", model.frame_number, 0);
         check("reset restart", model.restart, 1);
+
+        // J-TIP AFTER RESET, HOOK ON THE LEFT AND THE RIGHT
+        // The left hook takes the bands it shares with the shaft, and the walk stops on them above it.
+        check_j_tip(model, "j-tip example", 332, 746, 35, 75, 1, 0, 1);
+        check("j-tip example walk tip x", model.tip_x, 330);
+        check("j-tip example walk tip y", model.tip_y, 640);
+        check("j-tip example stopped near", model.stopped_near, 1);
+        check("j-tip example spread", model.spread_ok, 1);
+        check_j_tip(model, "j-tip example from the bottom", 332, 746, 35, 75, 1, 1, 2);
+        lcg_state = 4242;
+        for (int i = 0; i < 24; i++) begin
+            int width, hook_rows, shaft, turn;
+            width     = 24 + lcg_next(17);
+            hook_rows = 48 + lcg_next(33);
+            shaft     = 60 + width + lcg_next(900 - 2 * width);
+            turn      = 150 + lcg_next(800);
+            check_j_tip(model, $sformatf("j-tip %0d", i), shaft, turn, width, hook_rows, i % 2 == 0, i % 4 >= 2, i + 3);
+        end
 
         if (errors == 0)
             $display("gwe_model_tb: PASS (%0d checks)", checks);

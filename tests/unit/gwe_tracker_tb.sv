@@ -120,6 +120,9 @@ module gwe_tracker_tb;
         int     length;
         int     sh;
         bit     close [256];
+        bit     near [256];
+        bit     stopped;
+        bit     stopped_near;
         int     nclose;
         longint residual;
         longint weight_sum;
@@ -231,10 +234,12 @@ module gwe_tracker_tb;
         for (int band = 0; band < 256; band++) begin
             int error;
             close[band] = 0;
+            near[band]  = 0;
             if (!entries[band][47]) continue;
             error = int'(entries[band][46:37]) - curve(fit.coef, int'(entries[band][36:27]));
             if (error < 0) error = -error;
             close[band] = error <= cfg.close;
+            near[band]  = error < 64;
             if (close[band]) begin
                 nclose++;
                 if (first < 0) first = band;
@@ -245,20 +250,29 @@ module gwe_tracker_tb;
         end
         fit.tip_x = 0;
         fit.tip_y = 0;
-        spread_bad = 0;
+        spread_bad   = 0;
+        stopped_near = 0;
         if (nclose > 0) begin
             top       = first <= 255 - last;
             direction = top ? 1 : -1;
             tip       = top ? first : last;
             run       = 0;
+            stopped   = 0;
             for (int band = tip + direction; band >= 0 && band < 256; band += direction) begin
                 if (close[band]) begin
                     tip = band;
                     run = 0;
                 end else begin
                     run++;
-                    if (run > cfg.gap) break;
+                    if (run > cfg.gap) begin
+                        stopped = 1;
+                        break;
+                    end
                 end
+            end
+            stopped_near = stopped;
+            for (int ahead = 1; ahead <= cfg.gap + 1; ahead++) begin
+                if (stopped && !near[tip + ahead * direction]) stopped_near = 0;
             end
             for (int back = 0; back < 8; back++) begin
                 int band;
@@ -270,7 +284,7 @@ module gwe_tracker_tb;
             fit.tip_y = int'(entries[tip][36:27]);
         end
         fit.valid = !fit.singular && nclose > 0 && nclose >= cfg.min_bands
-                    && 16 * residual <= longint'(cfg.rmax) * weight_sum && !spread_bad;
+                    && 16 * residual <= longint'(cfg.rmax) * weight_sum && !spread_bad && !stopped_near;
         return fit;
     endfunction
 
@@ -521,6 +535,63 @@ module gwe_tracker_tb;
         end
     endfunction
 
+    // J-tip as the candidate selection leaves it: a shaft down column 330 to row 746, a U 35 columns
+    // wide and a hook back up to row 671. Both limbs reach the largest weight, so the left one takes
+    // each band they share, and a hook on the right leaves only the wide spread of those bands.
+    function automatic void add_j_tip(bit hook_left, bit from_bottom);
+        int turn_x [5] = '{298, 298, 303, 306, 316};
+        int turn_w [5] = '{2047, 2047, 2047, 214, 203};
+        for (int band = 0; band < 193; band++) begin
+            int x;
+            int w;
+            int r;
+            w = 2047;
+            if (band < 169) begin
+                x = 330;
+            end else if (band < 188) begin
+                x = hook_left ? 296 : 330;
+            end else begin
+                x = hook_left ? turn_x[band - 188] : 660 - turn_x[band - 188];
+                w = turn_w[band - 188];
+            end
+            r = 4 * band + ((band >= 190) ? 2 * (band - 189) : 0);
+            if (from_bottom) begin
+                entries[255 - band] = entry(x, 1023 - r, w, (band >= 166) ? 34 : 0);
+            end else begin
+                entries[band] = entry(x, r, w, (band >= 166) ? 34 : 0);
+            end
+        end
+    endfunction
+
+    // Candidates of weight 1 in the given bands, offset from the wire of add_wire(x0, slope) by the
+    // given columns, where the walk on that wire stops.
+    function automatic void add_offset(int first_band, int last_band, int x0, int slope, int offset);
+        for (int band = first_band; band <= last_band; band++) begin
+            int r;
+            r = 4 * band + (band % 4);
+            entries[band] = entry(x0 + (slope * r) / 1024 + offset, r, 1, 0);
+        end
+    endfunction
+
+    // Moves a band's candidate along its row until the reference fit puts it exactly the given
+    // distance from the curve; returns 0 when no column within 8 of the start does.
+    function automatic bit place_at_error(int band, int distance);
+        bit [47:0] start;
+        start = entries[band];
+        for (int shift = 0; shift <= 16; shift++) begin
+            fit_t   fit;
+            int     x;
+            int     error;
+            x = int'(start[46:37]) + ((shift % 2) ? -(shift + 1) / 2 : shift / 2);
+            entries[band][46:37] = 10'(x);
+            fit = reference_fit(entries, cfg);
+            error = x - curve(fit.coef, int'(start[36:27]));
+            if (error == distance || error == -distance) return 1;
+        end
+        entries[band] = start;
+        return 0;
+    endfunction
+
     task automatic read_back(int count);
         for (int n = 0; n < count; n++) begin
             int band;
@@ -692,7 +763,11 @@ module gwe_tracker_tb;
         default_config();
         clear_entries();
         add_wire(0, 255, 100, 800, 60, 2047, 0);
+        for (int band = 0; band < 256; band++) begin
+            if (entries[band][46:37] == 10'd1023) entries[band] = '0;
+        end
         run_frame(entries, 19, -1, "steep");
+        check(tip_valid && tip_x >= 1010, "steep: tip at the right edge");
 
         // The next frame dropped at the input while this one's fit runs: the drop is kept
         run_frame(entries, 20, -1, "steep", 1000);
@@ -704,6 +779,71 @@ module gwe_tracker_tb;
         swap_stage  = 1;
         run_frame(entries, 21, -1, "swap");
         check(swap_stage == 0, "read on the swap edge was not made");
+
+        // J-tip: a hook on the left ends the walk on near bands above it, one on the right widens the spread
+        clear_entries();
+        add_j_tip(1, 0);
+        run_frame(entries, 22, -1, "j-tip left");
+        check(!tip_valid, "j-tip left: invalid");
+        clear_entries();
+        add_j_tip(0, 0);
+        run_frame(entries, 23, -1, "j-tip right");
+        check(!tip_valid, "j-tip right: invalid");
+        clear_entries();
+        add_j_tip(1, 1);
+        run_frame(entries, 24, -1, "j-tip left from the bottom");
+        check(!tip_valid, "j-tip left from the bottom: invalid");
+
+        // Near bands where the walk stops: all TIP.gap + 1 near, one empty, one at 64 and at 63 columns
+        clear_entries();
+        add_wire(20, 150, 400, 100, 0, 500, 0);
+        add_offset(151, 154, 400, 100, 40);
+        run_frame(entries, 25, -1, "near top");
+        check(!tip_valid, "near top: four near bands");
+        entries[154] = '0;
+        run_frame(entries, 26, -1, "near top");
+        check(tip_valid && tip_y >= 600 && tip_y < 604, "near top: three near bands and an empty one");
+        add_offset(154, 154, 400, 100, 64);
+        check(place_at_error(154, 64), "near top: no column 64 from the curve");
+        run_frame(entries, 27, -1, "near top");
+        check(tip_valid && tip_y >= 600 && tip_y < 604, "near top: fourth band 64 columns off");
+        check(place_at_error(154, 63), "near top: no column 63 from the curve");
+        run_frame(entries, 28, -1, "near top");
+        check(!tip_valid, "near top: fourth band 63 columns off");
+        clear_entries();
+        add_wire(100, 240, 600, -100, 0, 500, 0);
+        add_offset(96, 99, 600, -100, -30);
+        run_frame(entries, 29, -1, "near bottom");
+        check(!tip_valid, "near bottom: four near bands");
+        entries[96] = '0;
+        run_frame(entries, 30, -1, "near bottom");
+        check(tip_valid && tip_y >= 400 && tip_y < 404, "near bottom: three near bands and an empty one");
+        add_offset(96, 96, 600, -100, -30);
+        entries[97] = '0;
+        run_frame(entries, 31, -1, "near bottom");
+        check(tip_valid && tip_y >= 400 && tip_y < 404, "near bottom: an empty band inside the run");
+
+        // Largest and smallest TIP.gap, and a walk that reaches the frame's edge on near bands
+        cfg.gap = 7;
+        clear_entries();
+        add_wire(20, 150, 400, 100, 0, 500, 0);
+        add_offset(151, 158, 400, 100, 20);
+        run_frame(entries, 32, -1, "near gap 7");
+        check(!tip_valid, "near gap 7: eight near bands");
+        entries[158] = '0;
+        run_frame(entries, 33, -1, "near gap 7");
+        check(tip_valid, "near gap 7: seven near bands and an empty one");
+        cfg.gap = 0;
+        entries[152] = '0;
+        run_frame(entries, 34, -1, "near gap 0");
+        check(!tip_valid, "near gap 0: one near band");
+        cfg.gap = 3;
+        clear_entries();
+        add_wire(0, 252, 400, 100, 0, 500, 0);
+        add_offset(253, 255, 400, 100, 30);
+        run_frame(entries, 35, -1, "near edge");
+        check(tip_valid && tip_y >= 1008 && tip_y < 1012, "near edge: three near bands up to band 255");
+        default_config();
 
         // Reset in mid-frame: acquisition corridor and cleared results after it
         for (int row = 0; row < 30; row++) begin
