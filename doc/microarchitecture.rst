@@ -860,7 +860,8 @@ Tip search
 The generator is seeded from the working C and stepped once a cycle through
 rows 0 to 1023. The bank entry of band b is read when row 4b comes up, and
 the curve value of the candidate's row is taken three cycles later, when the
-entry is in place. Each band then yields e, its closeness and min(\|e\|, 64).
+entry is in place. Each band then yields e, whether it is close and near,
+and min(\|e\|, 64).
 The residual product starts three cycles after the band's last row and
 takes four cycles, which keeps pace with the bands.
 
@@ -870,8 +871,12 @@ bottom walk's tip is the first close band after the last such run, which is
 where a walk down from b_last stops. The spread check covers the tip band and
 the seven band positions before it on the walk, which lie on the walk's own
 side of the tip. A seven-bit history gives it for the top walk and a
-seven-band window after the start of a run for the bottom walk. A fit with no
-close band is invalid, whatever ``TIP.min_bands`` is.
+seven-band window after the start of a run for the bottom walk. An eight-bit
+history of near bands gives the near test. The top walk takes it in the band
+that stops it, from that band and the ``TIP.gap`` before it. The bottom walk
+takes it in the close band that starts a cluster after a long run, from the
+``TIP.gap`` + 1 bands before it. Both are counted in the band pass and add no
+cycle. A fit with no close band is invalid, whatever ``TIP.min_bands`` is.
 
 Corridor
 ~~~~~~~~
@@ -927,7 +932,10 @@ are a wire over 800 rows with its tip at row 900, a wire from the bottom, a
 noise candidate beyond the tip, a near-horizontal wire, a J-hook with spread,
 two wires, the limits of both walks (runs of exactly ``TIP.gap`` and one
 more, spread exactly seven bands back), every band filled, random entries,
-the largest and smallest penalties, a wire leaving the frame, a drop in the
+the largest and smallest penalties, a wire leaving the frame, J-tips with
+the hook on either side and from the bottom, the near test at its limits (an
+empty band or one 64 columns off in the stopping run, ``TIP.gap`` of 0 and
+7, a run that reaches band 255), a drop in the
 accumulated frame and in the next one, a readout on the edge of the swap and
 a core reset in mid-frame. It passes in the simulator and in Verilator, also
 from a random start state.
