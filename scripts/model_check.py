@@ -286,6 +286,7 @@ def fit(cand, cfg):
             coef[k] = min(max(tdiv(num, u[k][k]), -2 ** 25), 2 ** 25 - 1)
 
     close = {}
+    near = {}
     res = wsum = 0
     for b, c in enumerate(cand):
         if not c >> 47:
@@ -293,6 +294,7 @@ def fit(cand, cfg):
         x, r, w = (c >> 37) & 1023, (c >> 27) & 1023, (c >> 16) & 2047
         e = abs(x - curve(coef, r))
         close[b] = e <= cfg['close']
+        near[b] = e < 64
         res += w * min(e, 64)
         wsum += w
     closes = [b for b in close if close[b]]
@@ -305,6 +307,7 @@ def fit(cand, cfg):
     step = 1 if top else -1
     tip = first if top else last
     run = 0
+    stopped = False
     b = tip + step
     while 0 <= b < BANDS:
         if close.get(b, False):
@@ -312,8 +315,10 @@ def fit(cand, cfg):
         else:
             run += 1
             if run > cfg['gap']:
+                stopped = True
                 break
         b += step
+    stopped_near = stopped and all(near.get(tip + k * step, False) for k in range(1, cfg['gap'] + 2))
     spread_ok = True
     for k in range(8):
         b = tip - k * step
@@ -322,7 +327,7 @@ def fit(cand, cfg):
         if close.get(b, False) and (cand[b] & 2047) > cfg['spread_max']:
             spread_ok = False
     valid = (not singular and len(closes) >= cfg['min_bands']
-             and 16 * res <= cfg['rmax'] * wsum and spread_ok)
+             and 16 * res <= cfg['rmax'] * wsum and spread_ok and not stopped_near)
     result.update(tip_band=tip, tip=((cand[tip] >> 37) & 1023, (cand[tip] >> 27) & 1023),
                   valid=valid, top=top)
     return result
@@ -391,7 +396,8 @@ def main():
     report('wire frame 0, restart, acquisition corridor', out1, fit1, rows, pixels)
 
     cfg2 = config(threshold=40, alpha=3, gain=7)
-    coef = fit1['coef'] if fit1['valid'] else None
+    # Frame 0's walk stops on near bands, so its curve is given to frame 1 as a fitted corridor.
+    coef = fit1['coef']
     out2 = frame(p, out1['bgo'] ^ 0x0155, False, 500 * SIZE + 17, cfg2, coef, n)
     fit2 = fit(out2['cand'], cfg2)
     report('wire frame 1, background of frame 0 xor 0x155, underflow at (500, 17)', out2, fit2, rows,
