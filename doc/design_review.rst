@@ -143,12 +143,17 @@ normal use.
        next frame restarts.
      - bench: overflow with every word counted
    * - S2
-     - A J-tip with the shaft stronger than the hook gives a valid tip about
-       60 rows off, since each band keeps one candidate.
+     - A J-tip gives a valid tip 30 to 60 rows off. With the shaft stronger
+       than the hook, each band keeps the shaft's candidate. With both limbs
+       at the largest Mc and the hook on the left, the hook takes the bands
+       they share and stops the walk above itself.
      - serious for that geometry
      - each candidate carries the spread of the band's ridge pixels near
-       the corridor; a wide band near the tip makes the fit invalid.
-     - bench: hooked wire, invalid tip expected
+       the corridor, and a wide band near the tip makes the fit invalid; a
+       walk stopped on TIP.gap + 1 bands that all lie within 64 columns of
+       the curve makes the fit invalid.
+     - bench: hooked wire and J-tip hooked to the left, invalid tip
+       expected
    * - S3
      - After the ECO a background output has 3.735 ns from clock pin to
        port; an insertion delay of 3.0 ns passes the base budget and leaves
@@ -161,8 +166,8 @@ normal use.
      - A first background word arriving after its frame started was taken
        for the next frame, leaving the background one frame behind.
      - serious
-     - four-bit frame tag with each flag, returned by the DMA; a flagged
-       word is kept only for its own frame.
+     - four-bit tag with each flag, counting display frame starts and
+       returned by the DMA; a flagged word is kept only for its own frame.
      - bench: late first background word
    * - S5
      - Two wires of equal strength in the acquisition corridor make every
