@@ -655,8 +655,8 @@ For each band with a valid candidate (x, r, w, spread), e = x - X(r) with X
 clamped as for the corridor. The band is close when \|e\| <= TIP.close and
 near when \|e\| < 64. A band without a valid candidate is neither.
 
-* NCLOSE = number of close bands; RES = sum of w min(\|e\|, 64);
-  WSUM = sum of w
+* NCLOSE = number of close bands; RES = sum of w min(\|e\|, 64) and
+  WSUM = sum of w, both over every band with a valid candidate
 * b_first and b_last are the first and last close bands. The wire enters at
   the top if b_first <= 255 - b_last, else at the bottom.
 * From the top: the tip band starts at b_first; walking b = b_first + 1
@@ -671,15 +671,27 @@ it on the walk has a spread above SPREAD_MAX, and the TIP.gap + 1 bands that
 stopped the walk are not all near. A walk that runs out of bands at band 0
 or 255 was not stopped.
 
+A valid tip does not promise that the wire ends there. It promises only
+that one of the TIP.gap + 1 bands past it on the walk holds no candidate
+within 64 columns of the curve. Where the wire runs on outside the corridor
+(a wire that has moved out of the corridor fitted in the frame before), or
+its ridge gives no candidate in one of those bands, a valid tip can lie
+inside the wire, by up to hundreds of pixels.
+
 The model has a known limit: x as a function of the row cannot follow a wire
 that runs close to horizontal or hooks back. A hook that takes the bands it
 shares with the shaft stops the walk on near bands short of the tip, and one
 that leaves them to the shaft widens their spread. Such a wire gives too few
 close bands, a large residual, a wide spread or a walk stopped on near
-bands, and so an invalid tip, not a wrong
-one. Two wires of equal strength in the acquisition corridor give a large
-residual and an invalid tip; the acquisition registers then narrow the
-corridor to the one to be tracked.
+bands, and so an invalid tip, not a wrong one.
+
+Two wires of equal strength in the acquisition corridor give a large
+residual and an invalid tip while their candidates alternate between them.
+Strong wires that both reach the largest Mc (2,047) tie in every band they
+share, and the left one, first in raster order, takes them all, so the fit
+follows the left wire. The acquisition registers choose the wire to be
+tracked. They must be set before acquisition, because they act only while
+there is no valid fit.
 
 Results
 ~~~~~~~
