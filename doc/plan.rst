@@ -674,9 +674,10 @@ or 255 was not stopped.
 A valid tip does not promise that the wire ends there. It promises only
 that one of the TIP.gap + 1 bands past it on the walk holds no candidate
 within 64 columns of the curve. Where the wire runs on outside the corridor
-(a wire that has moved out of the corridor fitted in the frame before), or
-its ridge gives no candidate in one of those bands, a valid tip can lie
-inside the wire, by up to hundreds of pixels.
+(a wire that has moved out of the corridor fitted in the frame before),
+turns more than 64 columns off the curve, or gives no candidate in one of
+those bands, a valid tip can lie inside the wire, by up to hundreds of
+pixels.
 
 The model has a known limit: x as a function of the row cannot follow a wire
 that runs close to horizontal or hooks back. A hook that takes the bands it
