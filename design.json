@@ -81,7 +81,8 @@
       "+test=dma_late",
       "+test=timing",
       "+test=resets",
-      "+test=readout"
+      "+test=readout",
+      "+test=aborts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -148,6 +148,21 @@ module gwe_tb;
         $finish;
     endfunction
 
+    // The run goes on, so that later checks still show what the engine makes of the fault.
+    function void fail_later(string message);
+        failures++;
+        if (failures <= 8)
+            $display("BENCH FAIL: %s", message);
+    endfunction
+
+    function void pass_run();
+        if (failures == 0)
+            $display("BENCH PASS");
+        else
+            fail($sformatf("%0d checks failed", failures));
+        $finish;
+    endfunction
+
     function void note(string message);
         $display("[%0d] %s", edge_count, message);
     endfunction
@@ -160,6 +175,8 @@ module gwe_tb;
         string text;
         text = $sformatf("%s of frame %0d (%s), %s: expected %0d, got %0d at edge %0d",
                          what, frame.number, frame.name, place(k), expected, got, edge_count);
+        if (what == "display" && frame.mismatches == 0)
+            text = {text, blend_source(frame, k, got)};
         frame.mismatches++;
         if (frame.mismatches == 1)
             frame.first_mismatch = text;
@@ -293,6 +310,7 @@ module gwe_tb;
     gwe_frame sending;
     gwe_frame bgo_pending [$];
     int       next_number = 0;
+    int       display_starts = 0;
     int       epoch = 0;
     longint   displayed_total = 0;
     longint   bgo_total = 0;
@@ -333,6 +351,7 @@ module gwe_tb;
     function void core_reset();
         epoch++;
         next_number = 0;
+        display_starts = 0;
         foreach (frames[i]) begin
             if (!frames[i].shown_done && frames[i].end_edge < 0)
                 frames[i].end_edge = edge_count;
@@ -450,19 +469,36 @@ module gwe_tb;
     gwe_stored returning [$];
     gwe_stored receiving;
 
-    function gwe_stored stored_of(int frame_epoch, int number);
+    function gwe_stored stored_of(int frame_epoch, int display_index);
         for (int i = stored.size() - 1; i >= 0; i--)
-            if (stored[i].complete && stored[i].source.epoch == frame_epoch && stored[i].source.number == number)
+            if (stored[i].complete && stored[i].source.epoch == frame_epoch
+                && stored[i].source.display_index == display_index)
                 return stored[i];
         return null;
     endfunction
 
     function void link_consumer(gwe_frame frame);
         gwe_stored source;
-        source = stored_of(frame.epoch, frame.number - 1);
+        source = stored_of(frame.epoch, display_starts - 1);
         if (source != null)
             if (source.consumer == null)
                 source.consumer = frame;
+    endfunction
+
+    // A planned bgo_ready hold that began before this display start has filled the FIFO, though the
+    // frame's fillers may leave only later, so its overflow is passed to the model now.
+    function void note_planned_overflows(gwe_frame next);
+        foreach (frames[i]) begin
+            gwe_frame frame;
+            frame = frames[i];
+            if (frame == next || frame.overflow_noted || frame.cut || frame.display_index < 0 || frame.epoch != epoch)
+                continue;
+            if (frame.bgo_filler_first
+                || (frame.bgo_hold_word >= 0 && frame.display_edge(frame.bgo_hold_word) < edge_count)) begin
+                frame.overflow_noted = 1;
+                model.note_overflow();
+            end
+        end
     endfunction
 
     function void start_display(gwe_frame frame);
@@ -476,6 +512,9 @@ module gwe_tb;
         longint saved_coef [7];
 
         settings = snapshot();
+        frame.display_index = display_starts++;
+        frame.alpha = settings.alpha > 8 ? 8 : settings.alpha;
+        note_planned_overflows(frame);
         frame.tip_valid = model.tip_valid_out;
         frame.tip_x     = model.tip_x_out;
         frame.tip_y     = model.tip_y_out;
@@ -488,7 +527,7 @@ module gwe_tb;
 
         model.underflow_from = -1;
         if (!frame.restart) begin
-            source = stored_of(frame.epoch, frame.number - 1);
+            source = stored_of(frame.epoch, frame.display_index - 1);
             if (source == null) begin
                 fail($sformatf("no stored background for frame %0d", frame.number));
                 return;
@@ -668,6 +707,28 @@ module gwe_tb;
 
     // DISPLAY CHECK
 
+    // Names the stored background that a wrong display word was blended against, where the pixel has no
+    // enhancement and so shows the blend alone.
+    function string blend_source(gwe_frame frame, int k, int got);
+        int p, blend;
+        if (frame.expect_display[k] != frame.expect_background[k])
+            return "";
+        p = int'(frame.pixel[k / SIZE][k % SIZE]);
+        if (!frame.restart && got == p)
+            return ", the blend against its raw pixel";
+        foreach (stored[i]) begin
+            int b;
+            if (!stored[i].complete || stored[i].source == frame)
+                continue;
+            b = int'(stored[i].word[k]);
+            blend = b + (((p - b) * frame.alpha) >>> 3);
+            if (got == blend && blend != int'(frame.expect_background[k]))
+                return $sformatf(", the blend against the background of frame %0d (tag %0d)",
+                                 stored[i].source.number, stored[i].tag);
+        end
+        return "";
+    endfunction
+
     longint first_display [$];
 
     function void check_tip(string when, int valid, int x, int y, int number);
@@ -757,6 +818,7 @@ module gwe_tb;
     bit     bgi_hold_unlinked = 0;          // the first word of a frame waits for its consumer
     longint bgo_stalls = 0;
     longint bgi_stalls = 0;
+    longint bgo_moved_edge = 0;             // last edge with a word taken or bgo_ready low
 
     function void close_receiving();
         gwe_frame source;
@@ -766,7 +828,8 @@ module gwe_tb;
             return;
         source = receiving.source;
         if (!source.cut && !source.aborted)
-            fail($sformatf("background frame %0d ended after %0d words", source.number, receiving.count));
+            fail($sformatf("background frame %0d has %0d words before the next flag, not 1,048,576%s", source.number,
+                           receiving.count, source.filler_from >= 0 ? $sformatf(" (filler from %s)", place(source.filler_from)) : ""));
         note($sformatf("frame %0d: %0d background words before it was dropped", source.number, receiving.count));
     endfunction
 
@@ -783,8 +846,11 @@ module gwe_tb;
                 return;
             end
             source = bgo_pending.pop_front();
-            if (bgo_frame_tag !== 4'(source.number))
-                fail($sformatf("bgo_frame_tag %0d for frame %0d", bgo_frame_tag, source.number));
+
+            // The DMA returns the tag as it was sent, so a wrong one is carried on.
+            if (bgo_frame_tag !== 4'(source.display_index))
+                fail_later($sformatf("bgo_frame_tag %0d for frame %0d, expected %0d (display frame starts since rst_n)",
+                                     bgo_frame_tag, source.number, source.display_index % 16));
             receiving = new(source, int'(bgo_frame_tag));
             stored.push_back(receiving);
             if (stored.size() > 4)
@@ -812,10 +878,13 @@ module gwe_tb;
             if (bgo_data !== 16'd0)
                 mismatch(source, "filler", k, 0, int'(bgo_data));
         end else if (bgo_data !== source.expect_background[k]) begin
-            if (source.bgo_hold_word >= 0 && bgo_data === 16'd0 && k > source.bgo_hold_word
-                && k <= source.bgo_hold_word + source.bgo_hold_cycles) begin
+            if (bgo_data === 16'd0
+                && ((source.bgo_hold_word >= 0 && k > source.bgo_hold_word && k <= source.bgo_hold_word + source.bgo_hold_cycles)
+                    || (source.bgo_filler_first && k == 0))) begin
                 source.filler_from = k;
-                model.note_overflow();
+                if (!source.overflow_noted)
+                    model.note_overflow();
+                source.overflow_noted = 1;
                 note($sformatf("frame %0d: filler words from %s", source.number, place(k)));
             end else begin
                 mismatch(source, "background", k, int'(source.expect_background[k]), int'(bgo_data));
@@ -832,25 +901,29 @@ module gwe_tb;
             if (source.bgo_hold_word >= 0 && source.filler_from < 0)
                 fail($sformatf("frame %0d: bgo_ready held low for %0d cycles without filler words",
                                source.number, source.bgo_hold_cycles));
+            if (source.bgo_filler_first && source.filler_from != 0)
+                fail($sformatf("frame %0d: its first background word found the FIFO full, but fillers start at word %0d",
+                               source.number, source.filler_from));
             returning.push_back(receiving);
             if (source.epoch == epoch)
                 receiving.consumer = frame_numbered(source.number + 1);
         end
     endfunction
 
+    // A planned hold runs on by edge count, past the end of its own frame's display.
     function void drive_bgo_ready();
         bit ready;
-        gwe_frame frame;
         ready = 1;
         if (bgo_mode == 1 && displayed_total - bgo_total < 8 && draw.percent(40))
             ready = 0;
         bgo_stalls += !ready;
-        frame = displaying();
-        if (frame != null)
-            if (frame.bgo_hold_word >= 0 && frame.first_edge >= 0
-                && edge_count + 1 >= frame.display_edge(frame.bgo_hold_word)
-                && edge_count + 1 < frame.display_edge(frame.bgo_hold_word) + frame.bgo_hold_cycles)
+        foreach (frames[i])
+            if (frames[i].bgo_hold_word >= 0 && frames[i].first_edge >= 0 && !frames[i].cut
+                && edge_count + 1 >= frames[i].display_edge(frames[i].bgo_hold_word)
+                && edge_count + 1 < frames[i].display_edge(frames[i].bgo_hold_word) + frames[i].bgo_hold_cycles)
                 ready = 0;
+        if (!ready || (bgo_valid === 1'b1 && bgo_ready))
+            bgo_moved_edge = edge_count;
         bgo_ready <= ready;
     endfunction
 
@@ -1287,10 +1360,27 @@ module gwe_tb;
             wait_edges(256);
     endtask
 
+    function int background_count(gwe_frame frame);
+        if (receiving != null)
+            if (receiving.source == frame)
+                return receiving.count;
+        return 0;
+    endfunction
+
+    // A frame whose display has ended must send the rest of its background words, fillers included.
+    function void check_drained();
+        foreach (frames[i])
+            if (frames[i].shown_done && frames[i].shown > 0 && !(frames[i].bgo_done || frames[i].cut || frames[i].aborted)
+                && edge_count - bgo_moved_edge > 20000)
+                fail($sformatf("frame %0d: the background stream stopped after %0d of 1,048,576 words",
+                               frames[i].number, background_count(frames[i])));
+    endfunction
+
     task automatic wait_quiet();
         bit busy;
         do begin
             wait_edges(256);
+            check_drained();
             busy = sending != null || source_queue.size() > 0;
             foreach (frames[i])
                 if (!frames[i].shown_done || !(frames[i].bgo_done || frames[i].cut || frames[i].aborted
@@ -1309,11 +1399,8 @@ module gwe_tb;
         wait_quiet();
         wait_edges(FIT_WAIT);
         check_tip("end of run", model.tip_valid_out, model.tip_x_out, model.tip_y_out, model.tip_frame_out);
-        if (failures == 0) begin
-            note($sformatf("%s done, %0d frames shown", test_name, first_display.size()));
-            $display("BENCH PASS");
-        end
-        $finish;
+        note($sformatf("%s done, %0d frames shown", test_name, first_display.size()));
+        pass_run();
     endtask
 
     // Guards the scene itself: a wire that the model does not find would leave its case untested.
@@ -1464,18 +1551,26 @@ module gwe_tb;
         finish_run();
     endtask
 
+    // Frame 2 overflows about 2,200 words before its end, and bgo_ready stays low until row 1 of frame 3
+    // is displayed, so the first word of frame 3 finds the FIFO full while fillers of frame 2 are still due.
     task automatic run_stalls();
         gwe_scene scene;
-        gwe_frame frame [3];
+        gwe_frame frame [4];
         scene = new(seed);
-        for (int f = 0; f < 3; f++) begin
-            frame[f] = new_frame($sformatf("stalls %0d", f), 256, 4096 + f);
+        for (int f = 0; f < 4; f++) begin
+            frame[f] = new_frame($sformatf("stalls %0d", f), 256, f == 3 ? 4096 : 4096 + f);
             scene.wires.delete();
             scene.wires.push_back(wire_from_bottom(f));
             scene.spot_row.delete();
             scene.spot_col.delete();
             scene.add_spot(scene.wires[0].tip_row() - 36, scene.wires[0].tip_col() - 3);
             scene.render(frame[f], f);
+        end
+        frame[2].bgo_hold_word = WORDS - 2200;
+        frame[2].bgo_hold_cycles = 9000;
+        frame[3].bgo_filler_first = 1;
+
+        for (int f = 0; f < 4; f++) begin
             queue_frame(frame[f]);
             if (f == 1) begin
                 wait_shown(frame[0]);
@@ -1483,8 +1578,14 @@ module gwe_tb;
                 bgi_mode = 1;
             end
         end
+        wait_started(frame[2]);
+        wait_until(frame[2].display_edge(frame[2].bgo_hold_word));
+        bgo_mode = 0;
+        wait_started(frame[3]);
+        if (frame[2].display_edge(frame[2].bgo_hold_word) + frame[2].bgo_hold_cycles <= frame[3].display_edge(SIZE))
+            fail("stalls: bgo_ready rises before row 1 of frame 3 is displayed");
         wait_quiet();
-        for (int f = 0; f < 3; f++)
+        for (int f = 0; f < 4; f++)
             expect_tip_near(frame[f], wire_from_bottom(f));
         note($sformatf("bgo_ready low in %0d cycles, bgi held back in %0d cycles", bgo_stalls, bgi_stalls));
         finish_run();
@@ -1674,9 +1775,23 @@ module gwe_tb;
         scene.render(frame[0], 0);
         queue_frame(frame[0]);
 
+        // Frames 1 to 15 are single pixels dropped before their display, after the fit of frame 0. The
+        // first word of frame 0 waits at the head of the background FIFO meanwhile. Frame 16 restarts,
+        // and frame 17 must blend against frame 16, which sends tag 1.
+        wait_started(frame[0]);
+        wait_until(last_pixel_edge(frame[0]) + 4097 + 5 * frame[0].period() + 64);
+        check_tip("after the fit of frame 0", model.tip_valid_out, model.tip_x_out, model.tip_y_out, model.tip_frame_out);
+        for (int f = 1; f < 16; f++) begin
+            gwe_frame single;
+            single = new_frame($sformatf("one pixel %0d", f), 32, f % 3);
+            single.hole_row = 0;
+            single.hole_col = 1;
+            source_queue.push_back(single);
+        end
+
         scene.clutter.delete();
         scene.wires[0] = curve(304.0, 100.0, 420.0, 350.0, 380.0, 650.0, 524.0, 900.0);
-        frame[1] = new_frame("long wire");
+        frame[1] = new_frame("long wire", 32, 64);
         scene.render(frame[1], 1);
         queue_frame(frame[1]);
 
@@ -1687,6 +1802,8 @@ module gwe_tb;
         wait_quiet();
         if (!frame[1].fit_valid || frame[1].fit_y < 890 || frame[2].fit_valid)
             fail("tracking: the model's verdicts are not the intended valid tip near row 900, then invalid");
+        if (frame[1].number != 16 || !frame[1].restart || frame[2].restart || frame[2].display_index != 2)
+            fail("tracking: frames 16 and 17 are not the restart frame and the frame after it");
         finish_run();
     endtask
 
@@ -1762,10 +1879,15 @@ module gwe_tb;
         finish_run();
     endtask
 
+    // Frame 2, the first after rst_n, holds a J-tip wire: a shaft down column 332 turns in a U below row
+    // 746 and a weaker hook runs back up column 297 to its tip at row 671. Both limbs saturate Mc, and
+    // the hook on the left wins the bands that it shares with the shaft.
     task automatic run_dma_reset();
         longint rise;
         gwe_scene scene;
+        gwe_scene hooked;
         gwe_frame frame [4];
+        int shaft, hook;
         scene = new(seed);
         scene.wires.push_back(wire_from_top(0));
         for (int f = 0; f < 4; f++) begin
@@ -1775,12 +1897,44 @@ module gwe_tb;
         end
         frame[3].underflow_word = 300 * SIZE + 200;
 
+        hooked = new(seed);
+        hooked.make_flat(30000);
+        hooked.noise = 40;
+        hooked.traces.push_back(j_wire(332.0, 746.0, 35.0, 671.0, 9000, 6000));
+        frame[2].name = "J-tip";
+        hooked.render(frame[2], 2);
+
         queue_frame(frame[0]);
         queue_frame(frame[1]);
         wait_started(frame[1]);
         wait_until(frame[1].slot_edge(500) + 300);
         pulse_core_reset(4, rise, frame[2]);
         queue_frame(frame[3]);
+
+        // the tip pins at the first display pixel of frame 3
+        wait_started(frame[3]);
+        wait_until(frame[3].display_edge(0));
+        shaft = 0;
+        hook = 0;
+        for (int b = 0; b < 256; b++) begin
+            bit [47:0] entry;
+            entry = frame[2].candidate[b];
+            if (entry[47] && entry[26:16] == 11'd2047 && entry[36:27] < 10'd600 && entry[46:37] >= 10'd329 && entry[46:37] <= 10'd335)
+                shaft++;
+            if (entry[47] && entry[26:16] == 11'd2047 && entry[36:27] > 10'd671 && entry[46:37] >= 10'd294 && entry[46:37] <= 10'd300)
+                hook++;
+        end
+        if (shaft < 140 || hook < 12)
+            fail($sformatf("J-tip: the model finds %0d shaft bands and %0d hook bands at Mc 2,047", shaft, hook));
+        if (tip_frame !== 16'd0)
+            fail($sformatf("J-tip: tip_frame %0d after the fit of the first frame after rst_n", tip_frame));
+        if (tip_valid === 1'b1 && (tip_x < 10'd293 || tip_x > 10'd301 || tip_y < 10'd663 || tip_y > 10'd679))
+            fail($sformatf("J-tip: valid tip at (%0d, %0d), not within 4 columns and 8 rows of the real tip (297, 671)",
+                           tip_x, tip_y));
+        if (tip_valid !== 1'b0 && tip_valid !== 1'b1)
+            fail("J-tip: tip_valid unknown");
+        note($sformatf("J-tip: tip_valid %b at (%0d, %0d), the model's (%0d, %0d) %s", tip_valid, tip_x, tip_y,
+                       frame[2].fit_x, frame[2].fit_y, frame[2].fit_valid ? "valid" : "invalid"));
         wait_quiet();
         wait_edges(FIT_WAIT);
         check_status(4'h5, "after a one-word underflow");
@@ -1817,8 +1971,7 @@ module gwe_tb;
             fail("the frame after an overflow is not a restart frame");
         for (int f = 0; f < 3; f++)
             expect_tip_near(frame[f], short_wire_from_top(f));
-        $display("BENCH PASS");
-        $finish;
+        pass_run();
     endtask
 
     task automatic run_timing();
@@ -1908,8 +2061,55 @@ module gwe_tb;
         read_expect(THRESHOLD, 32'd64);
         wait_edges(FIT_WAIT);
         check_tip("after both resets", 0, 0, 0, 0);
-        $display("BENCH PASS");
-        $finish;
+        pass_run();
+    endtask
+
+    // Sixteen single pixels, each dropped by the missing pixel after it, start 4,097 edges after the last
+    // pixel of frame 0, 2 to 4 edges apart, while its last rows are displayed. Frame 16 has the low four
+    // bits of frame 0's number.
+    task automatic run_aborts();
+        gwe_scene scene;
+        gwe_frame frame;
+        gwe_frame single [16];
+        logic [31:0] low;
+        logic [31:0] high;
+
+        scene = new(seed);
+        scene.wires.push_back(wire_from_top(1));
+        frame = new_frame("tail");
+        scene.render(frame, 0);
+        queue_frame(frame);
+        for (int f = 0; f < 16; f++) begin
+            single[f] = new_frame($sformatf("one pixel %0d", f + 1), 32, f == 0 ? 4096 : f % 3);
+            single[f].hole_row = 0;
+            single[f].hole_col = 1;
+            source_queue.push_back(single[f]);
+        end
+
+        wait_started(single[15]);
+        if (single[0].first_edge != last_pixel_edge(frame) + 4097 || single[15].first_edge > frame.display_edge(WORDS - SIZE))
+            fail("aborts: the single pixels do not fall in the last rows of the display of frame 0");
+        wait_shown(frame);
+        wait_until(frame.display_edge(WORDS - 1) + 2000);
+        if (!frame.bgo_done)
+            fail($sformatf("frame 0: %0d of 1,048,576 background words sent after frames 1 to 16 were dropped",
+                           background_count(frame)));
+        wait_quiet();
+        wait_edges(FIT_WAIT);
+        expect_tip_near(frame, wire_from_top(1));
+
+        // the fit of the whole frame, older than the drops
+        check_status(4'h3, "after sixteen dropped frames");
+        read_expect(FORMAT_ERRORS, 16);
+        check_core_registers(single[15]);
+        read_expect(READOUT_FRAME, 32'h8000_0000 | frame.number);
+        for (int b = 240; b < 256; b++) begin
+            read_value(CANDIDATE0 + 12'(4 * b), low);
+            read_value(CAND_HIGH, high);
+            if ({high[15:0], low} !== frame.candidate[b])
+                fail($sformatf("candidate %0d of frame 0: %h, expected %h", b, {high[15:0], low}, frame.candidate[b]));
+        end
+        finish_run();
     endtask
 
     task automatic run_readout();
@@ -1989,7 +2189,7 @@ module gwe_tb;
         reset_shadow();
         case (test_name)
             "workload":  watchdog_edges = 3_600_000;
-            "stalls":    watchdog_edges = 4_400_000;
+            "stalls":    watchdog_edges = 6_000_000;
             "axi":       watchdog_edges = 200_000;
             "tracking":  watchdog_edges = 3_600_000;
             "geometry":  watchdog_edges = 3_600_000;
@@ -1999,6 +2199,7 @@ module gwe_tb;
             "timing":    watchdog_edges = 4_400_000;
             "resets":    watchdog_edges = 3_600_000;
             "readout":   watchdog_edges = 2_600_000;
+            "aborts":    watchdog_edges = 1_400_000;
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         note($sformatf("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns));
@@ -2015,6 +2216,7 @@ module gwe_tb;
             "timing":    run_timing();
             "resets":    run_resets();
             "readout":   run_readout();
+            "aborts":    run_aborts();
             default:     ;
         endcase
     end

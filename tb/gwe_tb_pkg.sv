@@ -91,6 +91,53 @@ package gwe_tb_pkg;
         endfunction
     endclass
 
+    // TRACE
+
+    // A dark line of Gaussian profile along a polyline, with a depth at each point.
+    class gwe_trace;
+        real col [$];
+        real row [$];
+        real depth [$];
+        real sigma;
+
+        function new(real sigma = 1.5);
+            this.sigma = sigma;
+        endfunction
+
+        function void point(real c, real r, real point_depth);
+            col.push_back(c);
+            row.push_back(r);
+            depth.push_back(point_depth);
+        endfunction
+
+        function int tip_col();
+            return int'(col[col.size() - 1]);
+        endfunction
+
+        function int tip_row();
+            return int'(row[row.size() - 1]);
+        endfunction
+    endclass
+
+    // Shaft down one column, a U below it and a weaker hook back up to the tip.
+    function automatic gwe_trace j_wire(real shaft_col, real bottom_row, real width, real tip_row,
+                                        int shaft_depth, int hook_depth, real sigma = 1.5);
+        gwe_trace line;
+        real centre, radius;
+        line = new(sigma);
+        centre = shaft_col - width / 2.0;
+        radius = width / 2.0;
+        line.point(shaft_col, -10.0, shaft_depth);
+        for (int i = 0; i <= 24; i++) begin
+            real angle;
+            angle = 3.14159265 * i / 24.0;
+            line.point(centre + radius * $cos(angle), bottom_row + radius * $sin(angle),
+                       shaft_depth + (hook_depth - shaft_depth) * i / 24.0);
+        end
+        line.point(shaft_col - width, tip_row, hook_depth);
+        return line;
+    endfunction
+
     // FRAME
 
     // One input frame: its pixels, how the source sends it, and what the engine must make of it.
@@ -113,10 +160,13 @@ package gwe_tb_pkg;
         int late_first      = 0;       // cycles by which the first background word misses its take time
         int bgo_hold_word   = -1;      // bgo_ready low from the display of this word
         int bgo_hold_cycles = 0;
+        bit bgo_filler_first = 0;      // the first word finds the FIFO full
 
         // filled in while it runs
         int     number         = 0;
         int     epoch          = 0;
+        int     display_index  = -1;    // display frame starts before this one since rst_n
+        int     alpha          = 0;
         longint first_edge     = -1;
         longint end_edge       = -1;    // abort or reset seen by the engine
         bit     aborted        = 0;     // format error, planned
@@ -127,6 +177,7 @@ package gwe_tb_pkg;
         int     shown          = 0;
         int     mismatches     = 0;
         int     filler_from    = -1;
+        bit     overflow_noted = 0;
         int     underflow_from = -1;
         bit     bgo_done       = 0;
         string  first_mismatch;
@@ -202,6 +253,8 @@ package gwe_tb_pkg;
         int spot_row [$];
         int spot_col [$];
         int spot_depth = 1400;
+        gwe_trace traces [$];
+        bit shaded_blob = 1;
         local shortint unsigned shade [SIZE][SIZE];
         local int row_term [SIZE];
         local int col_term [SIZE];
@@ -233,6 +286,17 @@ package gwe_tb_pkg;
                               c + length * $cos(angle), r + length * $sin(angle),
                               draw.range(15, 35) / 10.0, draw.range(depth_low, depth_high));
                 clutter.push_back(segment);
+            end
+        endfunction
+
+        // Level background without relief or the dark blob.
+        function void make_flat(int flat_level);
+            level = flat_level;
+            relief = 0;
+            shaded_blob = 0;
+            for (int i = 0; i < SIZE; i++) begin
+                row_term[i] = 0;
+                col_term[i] = 0;
             end
         endfunction
 
@@ -271,6 +335,40 @@ package gwe_tb_pkg;
             end
         endfunction
 
+        // The darkest trace segment sets each pixel within six sigma.
+        local function void gaussian(gwe_trace line);
+            int reach;
+            reach = int'($ceil(6.0 * line.sigma));
+            for (int i = 0; i + 1 < line.col.size(); i++) begin
+                real c0, r0, c1, r1, length2;
+                c0 = line.col[i];
+                r0 = line.row[i];
+                c1 = line.col[i + 1];
+                r1 = line.row[i + 1];
+                length2 = (c1 - c0) * (c1 - c0) + (r1 - r0) * (r1 - r0);
+                for (int y = int'($floor((r0 < r1 ? r0 : r1))) - reach; y <= int'($ceil((r0 > r1 ? r0 : r1))) + reach; y++) begin
+                    for (int x = int'($floor((c0 < c1 ? c0 : c1))) - reach; x <= int'($ceil((c0 > c1 ? c0 : c1))) + reach; x++) begin
+                        real t, dc, dr, distance2, along;
+                        int dark;
+                        if (y < 0 || y >= SIZE || x < 0 || x >= SIZE)
+                            continue;
+                        t = length2 > 0.0 ? ((x - c0) * (c1 - c0) + (y - r0) * (r1 - r0)) / length2 : 0.0;
+                        if (t < 0.0)
+                            t = 0.0;
+                        if (t > 1.0)
+                            t = 1.0;
+                        dc = x - (c0 + t * (c1 - c0));
+                        dr = y - (r0 + t * (r1 - r0));
+                        distance2 = dc * dc + dr * dr;
+                        along = line.depth[i] + t * (line.depth[i + 1] - line.depth[i]);
+                        dark = int'(along * $exp(-distance2 / (2.0 * line.sigma * line.sigma)));
+                        if (dark > int'(shade[y][x]))
+                            shade[y][x] = 16'(dark);
+                    end
+                end
+            end
+        endfunction
+
         function void render(gwe_frame frame, int index);
             int unsigned salt;
             for (int r = 0; r < SIZE; r++)
@@ -282,6 +380,8 @@ package gwe_tb_pkg;
                 stroke(wires[i]);
             foreach (spot_row[i])
                 disc(spot_col[i], spot_row[i], 1.6, spot_depth);
+            foreach (traces[i])
+                gaussian(traces[i]);
 
             salt = hash(seed, 32'h7000 + index);
             for (int r = 0; r < SIZE; r++) begin
@@ -290,7 +390,7 @@ package gwe_tb_pkg;
                     dy = r - 600;
                     dx = x - 300;
                     blob = 40000 - (dy * dy + dx * dx);
-                    blob = blob > 0 ? (blob / 20) : 0;
+                    blob = blob > 0 && shaded_blob ? (blob / 20) : 0;
                     value = level + row_term[r] + col_term[x] - blob - int'(shade[r][x])
                             + int'(hash(salt, r * SIZE + x) % (2 * noise + 1)) - noise;
                     if (value < 0)
