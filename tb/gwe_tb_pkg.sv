@@ -109,14 +109,6 @@ package gwe_tb_pkg;
             row.push_back(r);
             depth.push_back(point_depth);
         endfunction
-
-        function int tip_col();
-            return int'(col[col.size() - 1]);
-        endfunction
-
-        function int tip_row();
-            return int'(row[row.size() - 1]);
-        endfunction
     endclass
 
     // Shaft down one column, a U below it and a weaker hook back up to the tip.
