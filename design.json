@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 180,
+    "seconds": 195,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -185,9 +185,13 @@ time on the RTL, with the bench built as the sign-off command builds it.
    * - stalls
      - wire entering from the bottom with a spot beyond its tip, 256
        cycles of blanking, gaps of 4,097 and 4,098; ``bgo_ready`` high for
-       one frame, then random within the FIFO, with random ``bgi_`` stalls
-     - 3
-     - 22
+       one frame, then random within the FIFO, with random ``bgi_`` stalls;
+       ``bgo_ready`` low from 2,200 words before the end of frame 2 for
+       9,000 cycles, past the start of row 1 of frame 3 (gap 4,096). Frame
+       2 must have 1,048,576 words before the flag of frame 3, and frame 3
+       must be filler from its flagged first word, with tag 3
+     - 4
+     - 31
    * - axi
      - every register read and written whole and by byte, with RREADY and
        BREADY held high and toggled; SLVERR cases; a write and a read of
@@ -201,8 +205,11 @@ time on the RTL, with the bench built as the sign-off command builds it.
    * - tracking
      - first frame with clutter all over the acquisition corridor and two
        deep straight segments across orientation 1 (full-resolution M12
-       of 2,048 to 4,094); a wire from row 100 to its tip at row 900; a
-       near-horizontal wire (invalid)
+       of 2,048 to 4,094); fifteen single pixels dropped before their
+       display, after the fit of frame 0; a wire from row 100 to its tip
+       at row 900 (frame 16, restart, tag 1); a near-horizontal wire
+       (invalid) at a gap of 4,096, which must blend against frame 16 and
+       not against frame 0, whose first word waits in the FIFO
      - 3
      - 19
    * - geometry
@@ -224,8 +231,12 @@ time on the RTL, with the bench built as the sign-off command builds it.
      - 16
    * - dma_reset
      - ``rst_n`` alone at row 500 against a frame store that is not reset,
-       with the next frame in the first cycle after it; a one-word
-       background underflow at (300, 200)
+       with the next frame in the first cycle after it; that frame, with
+       every register at reset, holds a J-tip wire on a level background
+       (shaft down column 332, U 35 pixels wide below row 746, hook back up
+       column 297 to its tip at row 671, both limbs at Mc 2,047), and the
+       tip must be invalid or within 4 columns and 8 rows of (297, 671); a
+       one-word background underflow at (300, 200)
      - 3.5
      - 21
    * - dma_late
@@ -257,8 +268,17 @@ time on the RTL, with the bench built as the sign-off command builds it.
        swap, each entry whole, ``READOUT_FRAME`` before and after
      - 2
      - 12
+   * - aborts
+     - sixteen single pixels with ``pix_frame_start``, 2 to 4 cycles
+       apart from 4,097 cycles after the last pixel of frame 0, each
+       dropped by the missing pixel after it; frame 16 has the low four
+       bits of frame 0. Frame 0 must be displayed, sent and fitted whole:
+       ``FIT_COEF``, ``TIP_RESULT``, ``READOUT_FRAME`` and the last 16
+       candidates
+     - 1
+     - 5
 
-The eleven runs take about 180 s together, well above the 40 s that the
+The twelve runs take about 195 s together, well above the 40 s that the
 sign-off command aims at, because each needs whole frames of about 1.09
 million cycles. The bench also runs in the simulator, where the format run
 takes 107 s.
@@ -269,13 +289,16 @@ How the checks work
 * Each frame is drawn whole before it is sent: a smooth background with
   noise from a fixed hash, dark wires 2 to 3 pixels wide along cubic Bezier
   curves, and in some runs clutter segments or a dark spot beyond the tip.
+  The J-tip wire is drawn instead with a Gaussian profile (sigma 1.5
+  pixels) along a polyline, on a level background of 30,000 with noise
+  of +-40.
   The pixel source sends it with its blanking and gap. It can drop
   ``pix_valid`` inside a line or stop after the first pixel of row 1, and
   it sends nothing more of a frame that the engine drops.
 * At each display frame start (cycle 0 of slot 5) the bench runs the model
   on the frame's pixels, the background words that the frame-store model
-  received for the previous frame, the configuration that the register
-  shadow holds at that edge and the planned underflow point. A restart
+  received for the previous display frame, the configuration that the
+  register shadow holds at that edge and the planned underflow point. A restart
   write, an overflow, an abort or ``rst_n`` is passed to the model first.
   A frame that a format error will drop is run for its prefix, and the
   model state is then put back and the frame dropped.
@@ -285,14 +308,24 @@ How the checks work
   After a drop or a reset no word of that frame may follow.
 * The frame-store model takes every ``bgo_`` word, compares it with the
   model, checks the flag, the tag and that the word does not leave before
-  its display word, and counts 1,048,576 words a frame. After a planned
-  overflow the rest of the frame must be zero filler.
+  its display word, and counts 1,048,576 words a frame before the next
+  flag. The tag counts display frame starts since ``rst_n``, modulo 16. A
+  wrong tag is reported and the run goes on with it, as a DMA would
+  return it. After a planned overflow the rest of the frame must be zero
+  filler. A planned hold runs by cycle count past the end of its frame,
+  and its overflow is passed to the model at the next display frame
+  start. A frame whose first word meets a full FIFO must be filler from
+  that word. Once a frame's display has ended, 20,000 cycles without a
+  ``bgo_`` word while words are still due fail the run.
 * It returns each frame that it received whole one frame later, with its
-  flag and tag. Every word that the engine needs must be taken by the edge
-  that ends cycle x + 47 of slot c + 5. Random stalls keep 12 cycles of
+  flag and tag, and it pairs each display frame with the background of
+  the display frame before it. Every word that the engine needs must be
+  taken by the edge that ends cycle x + 47 of slot c + 5. Random stalls keep 12 cycles of
   margin and a planned late word is held 24 cycles past that edge, so the
   result does not depend on the engine's internal latency. The bench also
-  checks that the planned words really were late.
+  checks that the planned words really were late. Where a display word
+  differs from the model on a pixel without enhancement, the failure names
+  the stored frame or the raw pixel that it matches as a blend.
 * At the first display pixel of each frame, ``tip_valid``, ``tip_x``,
   ``tip_y`` and ``tip_frame`` must hold the model's values after the
   previous frame's fit or drop. Each run checks them again after its last
@@ -309,7 +342,7 @@ How the checks work
 * ``bgi_ready``, ``bgo_valid`` and ``dsp_valid`` must be low once ``rst_n``
   has been sampled low at two edges.
 * Runs whose case rests on the model's verdict (workload, stalls, tracking,
-  geometry, dma_late, timing) fail when the model does not give the
+  geometry, dma_late, timing, aborts) fail when the model does not give the
   intended verdict or tip, so a changed scene cannot drop its case
   silently.
 
@@ -356,8 +389,12 @@ Not covered
   rows 2 and 8.
 * A candidate read on the exact edge of a swap. Reads within a few edges of
   it accept either bank.
-* Tags that repeat after 16 frames, orientation counts other than 6, and
-  scan shift.
+* Tags that repeat after 16 display frames, orientation counts other than
+  6, and scan shift.
+* A frame whose first word is replaced while the flagged fillers of two
+  earlier frames are still due, which sends no background word.
+* An underflow of the frame after a restart frame. The tracking run returns
+  the background of the restart frame in time, so it must be taken.
 * RTL runs start from zeroed registers. Random starts come from the
   gate-level runs of the sign-off command. We ran the axi, resets and
   format runs by hand from random and all-ones starts with the RTL
