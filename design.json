@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 180,
+    "seconds": 195,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -81,7 +81,8 @@
       "+test=dma_late",
       "+test=timing",
       "+test=resets",
-      "+test=readout"
+      "+test=readout",
+      "+test=aborts"
     ]
   },
   "spec": "doc/plan.rst",
