@@ -830,6 +830,20 @@ module gwe_tb;
         if (!source.cut && !source.aborted)
             fail($sformatf("background frame %0d has %0d words before the next flag, not 1,048,576%s", source.number,
                            receiving.count, source.filler_from >= 0 ? $sformatf(" (filler from %s)", place(source.filler_from)) : ""));
+
+        // dropped frame sent as filler alone
+        if (source.aborted && source.bgo_filler_first) begin
+            if (source.filler_from != 0)
+                fail($sformatf("frame %0d: its first background word found the FIFO full, but its flagged word is not a filler",
+                               source.number));
+            if (source.mismatches > 0)
+                fail($sformatf("frame %0d: its fillers differ, first: %s", source.number, source.first_mismatch));
+
+            // The display word and the background word of a pixel may be cut a cycle apart, as for real words.
+            if (receiving.count < source.shown || receiving.count > source.shown + 1)
+                fail($sformatf("frame %0d: %0d filler words for the %0d display words it produced before its drop",
+                               source.number, receiving.count, source.shown));
+        end
         note($sformatf("frame %0d: %0d background words before it was dropped", source.number, receiving.count));
     endfunction
 
@@ -846,6 +860,17 @@ module gwe_tb;
                 return;
             end
             source = bgo_pending.pop_front();
+            while (source.bgo_none) begin
+                if (bgo_frame_tag === 4'(source.display_index))
+                    fail($sformatf("frame %0d sent a flagged word with its tag %0d, though its first word met the flagged fillers of two earlier frames",
+                                   source.number, source.display_index % 16));
+                if (bgo_pending.size() == 0) begin
+                    fail($sformatf("flagged background word at edge %0d with no display frame after frame %0d", edge_count,
+                                   source.number));
+                    return;
+                end
+                source = bgo_pending.pop_front();
+            end
 
             // The DMA returns the tag as it was sent, so a wrong one is carried on.
             if (bgo_frame_tag !== 4'(source.display_index))
@@ -2071,6 +2096,10 @@ module gwe_tb;
         gwe_scene scene;
         gwe_frame frame;
         gwe_frame single [16];
+        gwe_frame stalled [3];
+        gwe_frame after;
+        gwe_stored received;
+        longint hold_start;
         logic [31:0] low;
         logic [31:0] high;
 
@@ -2078,6 +2107,8 @@ module gwe_tb;
         scene.wires.push_back(wire_from_top(1));
         frame = new_frame("tail");
         scene.render(frame, 0);
+        frame.bgo_hold_word = WORDS - 512;
+        frame.bgo_hold_cycles = 1_000_000;
         queue_frame(frame);
         for (int f = 0; f < 16; f++) begin
             single[f] = new_frame($sformatf("one pixel %0d", f + 1), 32, f == 0 ? 4096 : f % 3);
@@ -2086,22 +2117,60 @@ module gwe_tb;
             source_queue.push_back(single[f]);
         end
 
+        // three frames dropped at row 7 under one bgo_ready hold
+        for (int f = 0; f < 3; f++) begin
+            stalled[f] = new_frame($sformatf("stalled %0d", f), 32, 40);
+            scene.render(stalled[f], 17 + f);
+            stalled[f].hole_row = 7;
+            stalled[f].hole_col = 300 + f;
+            source_queue.push_back(stalled[f]);
+        end
+        stalled[0].bgo_filler_first = 1;
+        stalled[1].bgo_filler_first = 1;
+        stalled[2].bgo_none = 1;
+        after = new_frame("after the stall");
+        scene.render(after, 20);
+        after.hole_row = 7;
+        after.hole_col = 500;
+        source_queue.push_back(after);
+
         wait_started(single[15]);
         if (single[0].first_edge != last_pixel_edge(frame) + 4097 || single[15].first_edge > frame.display_edge(WORDS - SIZE))
             fail("aborts: the single pixels do not fall in the last rows of the display of frame 0");
-        wait_shown(frame);
-        wait_until(frame.display_edge(WORDS - 1) + 2000);
+        hold_start = frame.display_edge(frame.bgo_hold_word);
+        if (single[15].end_edge < 0 || single[15].end_edge >= hold_start)
+            fail("aborts: bgo_ready falls before frame 16 is dropped");
+
+        // D's display starts while the flagged fillers of B and C are due
+        wait_started(stalled[2]);
+        wait_until(stalled[2].display_edge(0) + 64);
+        if (bgo_ready !== 1'b0 || receiving == null || receiving.source != frame)
+            fail($sformatf("aborts: the display of frame %0d starts after a flagged word left or bgo_ready rose", stalled[2].number));
+        while (!stalled[2].aborted)
+            wait_edges(64);
+        frame.bgo_hold_cycles = int'(edge_count + 64 - hold_start);
+        note($sformatf("bgo_ready low from edge %0d for %0d cycles", hold_start, frame.bgo_hold_cycles));
+
+        wait_quiet();
+        wait_edges(FIT_WAIT);
         if (!frame.bgo_done)
             fail($sformatf("frame 0: %0d of 1,048,576 background words sent after frames 1 to 16 were dropped",
                            background_count(frame)));
-        wait_quiet();
-        wait_edges(FIT_WAIT);
+        for (int f = 0; f < 2; f++)
+            if (stalled[f].filler_from != 0)
+                fail($sformatf("frame %0d: no flagged filler after the stall", stalled[f].number));
+        received = null;
+        foreach (stored[i])
+            if (stored[i].source == after)
+                received = stored[i];
+        if (received == null)
+            fail($sformatf("frame %0d: no flagged background word after the stall", after.number));
         expect_tip_near(frame, wire_from_top(1));
 
         // the fit of the whole frame, older than the drops
-        check_status(4'h3, "after sixteen dropped frames");
-        read_expect(FORMAT_ERRORS, 16);
-        check_core_registers(single[15]);
+        check_status(4'hB, "after twenty dropped frames and an overflow");
+        read_expect(FORMAT_ERRORS, 20);
+        check_core_registers(after);
         read_expect(READOUT_FRAME, 32'h8000_0000 | frame.number);
         for (int b = 240; b < 256; b++) begin
             read_value(CANDIDATE0 + 12'(4 * b), low);

@@ -153,6 +153,7 @@ package gwe_tb_pkg;
         int bgo_hold_word   = -1;      // bgo_ready low from the display of this word
         int bgo_hold_cycles = 0;
         bit bgo_filler_first = 0;      // the first word finds the FIFO full
+        bit bgo_none = 0;              // the first word meets two flagged fillers still due
 
         // filled in while it runs
         int     number         = 0;
