@@ -280,9 +280,15 @@ time on the RTL, with the bench built as the sign-off command builds it.
        dropped by the missing pixel after it; frame 16 has the low four
        bits of frame 0. Frame 0 must be displayed, sent and fitted whole:
        ``FIT_COEF``, ``TIP_RESULT``, ``READOUT_FRAME`` and the last 16
-       candidates
-     - 1
-     - 5
+       candidates. ``bgo_ready`` is then held low from word 1,048,064 of
+       frame 0 (after frame 16 is dropped) until frames 17, 18 and 19 have
+       each been dropped by a line-length error at row 7, after their
+       display started. Frame 0 must be completed by its fillers, frames 17
+       and 18 must each send a flagged filler with tags 1 and 2 and as
+       many fillers as display words, frame 19 must send nothing, and frame
+       20 (restart, dropped at row 7) must carry tag 4
+     - 1.03
+     - 6
 
 The twelve runs take about 195 s together, well above the 40 s that the
 sign-off command aims at, because each needs whole frames of about 1.09
@@ -321,8 +327,11 @@ How the checks work
   filler. A planned hold runs by cycle count past the end of its frame,
   and its overflow is passed to the model at the next display frame
   start. A frame whose first word meets a full FIFO must be filler from
-  that word. Once a frame's display has ended, 20,000 cycles without a
-  ``bgo_`` word while words are still due fail the run.
+  that word. A frame dropped while all its words are fillers must send one
+  filler for each display word it produced. A frame planned to meet two
+  pending flagged fillers must send no word, so the next flag belongs to
+  the display frame after it. Once a frame's display has ended, 20,000
+  cycles without a ``bgo_`` word while words are still due fail the run.
 * It returns each frame that it received whole one frame later, with its
   flag and tag, and it pairs each display frame with the background of
   the display frame before it. Every word that the engine needs must be
@@ -360,6 +369,11 @@ Choices where the specification is open
   sampled low may return OKAY with any data, or SLVERR and 0.
 * A frame may start at once after a dropped frame, because the frame gap
   is measured from the last complete frame.
+* A frame that is dropped while all its words are fillers may send one
+  filler more than it sent display words. The specification does not say
+  in which cycle a drop cuts the background stream against the display,
+  and the bench allows the same extra word for a dropped frame's real
+  words.
 * The first cycle after a reset ends is the cycle whose inputs are sampled
   at the first edge that samples the reset high. Pixel (0, 0) of a frame is
   sent in that cycle. An AXI access is offered in the AXI cycle that ends
@@ -397,8 +411,6 @@ Not covered
   it accept either bank.
 * Tags that repeat after 16 display frames, orientation counts other than
   6, and scan shift.
-* A frame whose first word is replaced while the flagged fillers of two
-  earlier frames are still due, which sends no background word.
 * An underflow of the frame after a restart frame. The tracking run returns
   the background of the restart frame in time, so it must be taken.
 * RTL runs start from zeroed registers. Random starts come from the
