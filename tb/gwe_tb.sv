@@ -2141,7 +2141,7 @@ module gwe_tb;
         if (single[15].end_edge < 0 || single[15].end_edge >= hold_start)
             fail("aborts: bgo_ready falls before frame 16 is dropped");
 
-        // D's display starts while the flagged fillers of B and C are due
+        // the third display starts while both flagged fillers are due
         wait_started(stalled[2]);
         wait_until(stalled[2].display_edge(0) + 64);
         if (bgo_ready !== 1'b0 || receiving == null || receiving.source != frame)
