@@ -156,9 +156,9 @@ utl::report "Gated clocks: $gated_added buffers put behind clock gates that the 
 
 # CLOCK ROOT DELAY
 # The chip clocks the registers that talk to the low-power revision at the compact derivative's mean
-# register arrival. Its tree, with fewer leaves behind the gates, reaches the registers earlier on
-# average, so buffers at the root delay every arrival alike (GWE_CLOCK_ROOT_BUFFERS, from the port
-# inwards).
+# register arrival. Where a revision's tree reaches the registers earlier on average, buffers at the
+# root delay every arrival alike (GWE_CLOCK_ROOT_BUFFERS, from the port inwards). No configuration
+# sets them now.
 if {[info exists ::env(GWE_CLOCK_ROOT_BUFFERS)]} {
     foreach cell [lreverse $::env(GWE_CLOCK_ROOT_BUFFERS)] {
         insert_buffer -buffer_cell $cell -net [$clock_root getName] \

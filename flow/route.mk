@@ -10,12 +10,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GWE_FLOW)/post_cts.tcl
 export GWE_SDC_FILE = $(SDC_FILE)
 
-# The low-power revision's tree is delayed at its root to the compact derivative's mean register
-# arrival (post_cts.tcl).
-ifneq ($(filter gwe_lp,$(GWE_REVISION)),)
-export GWE_CLOCK_ROOT_BUFFERS = sg13g2_buf_8
-endif
-
 # TIMING REPAIR
 # The SRAM inputs need hold buffering, and their Liberty figures leave no room below 0.1 ns.
 export HOLD_SLACK_MARGIN = 0.1

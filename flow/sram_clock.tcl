@@ -5,8 +5,11 @@
 # tree net whose arrival, plus the leaf's own delay, puts the pin about 0.2 ns ahead of the mean
 # arrival of the registers that capture its outputs, at the slow corner. The SRAM inputs have
 # several ns to spare and absorb the offset. Each offset must end between 0.1 and 0.3 ns.
+# Routing moves the offsets by -0.01 to +0.03 ns from their estimate here, so they are settled
+# inside 0.12 to 0.27 ns.
 set sram_aim 0.2
 set sram_window {0.1 0.3}
+set sram_settle {0.12 0.27}
 set sram_corner slow
 
 # Mean of the early and late clock arrival at a pin, in ns, at one corner.
@@ -214,7 +217,7 @@ estimate_parasitics -placement
 set settled [dict create kept 0 moved 0 failed 0]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        dict incr settled [settle_sram_clock $block $clock_root $inst $sram_corner $sram_aim 300.0 $sram_window 8]
+        dict incr settled [settle_sram_clock $block $clock_root $inst $sram_corner $sram_aim 300.0 $sram_settle 8]
     }
 }
 utl::report "SRAM clocks: [dict get $settled kept] kept, [dict get $settled moved] moved, [dict get $settled failed] not settled"
