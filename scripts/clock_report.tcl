@@ -13,15 +13,10 @@ if {$clock_revision ni {base eco gwe_130 gwe_compact gwe_lp}} {
     exit 1
 }
 set offset_window {0.1 0.3}
-# The low-power revision replaces the compact derivative, to whose mean register arrival at sign-off
-# (release 1.2) the chip clocks the registers that talk to the block. Its own mean must stay within
-# 0.05 ns of it for the revision to be a drop-in. The derivative's figures are those of its release
-# run's own extraction, and those of this report on the flow's extraction of the same layout, so
-# that each extraction is held to its own.
-set arrival_references {
-    signoff {slow 1.454 fast 0.636}
-    flow {slow 1.361 fast 0.596}
-}
+# The low-power revision replaces the compact derivative of the same release, to whose mean register
+# arrival the chip clocks the registers that talk to the block. Its own mean must stay within
+# 0.05 ns of it for the revision to be a drop-in. CLOCK_REFERENCE gives the derivative's means
+# ("slow NS fast NS"), measured by this report on the derivative's layout with the same extraction.
 set arrival_window 0.05
 
 # LIBRARIES AND DESIGN
@@ -59,16 +54,28 @@ if {[dict size $signoff_spef] == 2} {
         read_spef -corner $corner $path
     }
     set wires "extracted by the sign-off run in $::env(CLOCK_SIGNOFF)"
-    set arrival_reference [dict get $arrival_references signoff]
+    set extracted 1
 } elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef -corner slow $::env(CLOCK_SPEF)
     read_spef -corner fast $::env(CLOCK_SPEF)
     set wires "extracted"
-    set arrival_reference [dict get $arrival_references flow]
+    set extracted 1
 } else {
     estimate_parasitics -placement
     set wires "estimated from the placement"
-    set arrival_reference {}
+    set extracted 0
+}
+set arrival_reference {}
+if {$clock_revision eq "gwe_lp" && $extracted} {
+    set given [expr {[info exists ::env(CLOCK_REFERENCE)] ? $::env(CLOCK_REFERENCE) : ""}]
+    if {[llength $given] != 4 || ![dict exists $given slow] || ![dict exists $given fast]
+            || ![string is double -strict [dict get $given slow]]
+            || ![string is double -strict [dict get $given fast]]} {
+        puts "FAIL: CLOCK_REFERENCE does not give the compact derivative's mean arrival as slow NS fast NS"
+        puts "CLOCK REPORT FAIL"
+        exit 1
+    }
+    set arrival_reference $given
 }
 
 # SINKS
