@@ -393,7 +393,7 @@ its whole sign-off with ``--record``, and release-1.3 the release run.
    * - L4
      - The compact derivative's integration notes have the chip clock its
        registers that talk to the block at the block's mean register
-       arrival, 1.454 ns at slow and 0.636 ns at fast. A gate adds about
+       arrival. A gate adds about
        0.185 ns at slow in the released tree, and some 3,000 more
        registers go behind gates. If the mean moves, the block still
        passes its own sign-off, because its budgets count from its own
@@ -401,12 +401,11 @@ its whole sign-off with ``--record``, and release-1.3 the release run.
        or from hold at fast.
      - serious
      - The rebuilt tree holds the mean register arrival within 0.05 ns of
-       those figures, checked by the clock report on sign-off's
-       extraction (``make lp-clock-report``); otherwise the revision is
-       not a drop-in and its integration notes give new figures. The
-       first tree came 0.057 ns early at slow on the flow's extraction,
-       0.065 ns by sign-off's; one buffer at the root of the tree now
-       delays every arrival alike.
-     - the clock report of the routed revision at slow and fast on the
-       release run's extraction (release-1.3), and the clock arrival
-       figures of lp-signoff-1
+       the derivative's of the same release, checked by the clock report
+       on sign-off's extraction of both (``make lp-clock-report``);
+       otherwise the revision is not a drop-in and its integration notes
+       give new figures. Buffers at the root of the tree
+       (``GWE_CLOCK_ROOT_BUFFERS``) can delay every arrival alike; with the
+       RTL of release 1.4 none is needed.
+     - the clock report of the routed revision and of the derivative at
+       slow and fast on the release run's extraction (release-1.4)

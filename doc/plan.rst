@@ -1548,14 +1548,15 @@ Gating rules
   one buffer; ``flow/post_cts.tcl`` puts one in where the tree left none,
   so no gate drives more clock pins than the limit and the slew limit
   holds behind every gate.
-* Mean clock arrival. With fewer leaves behind the gates the tree reaches
-  the registers earlier on average than the derivative's, by 0.057 ns at
-  slow and 0.022 ns at fast on the flow's extraction. The chip clocks its
-  registers that talk to the block at the derivative's mean register
-  arrival, so one ``sg13g2_buf_8`` at the root of the tree
-  (``GWE_CLOCK_ROOT_BUFFERS``) delays every arrival alike, by 0.084 ns at
-  slow and 0.037 ns at fast, and the clock report holds the mean within
-  0.05 ns of the derivative's (review L4).
+* Mean clock arrival. The chip clocks its registers that talk to the
+  block at the derivative's mean register arrival, so the clock report
+  holds the revision's mean within 0.05 ns of the derivative's of the same
+  release, both read on the same extraction (review L4). With the RTL of
+  release 1.4 the derivative's tree has fewer, fuller leaves and arrives
+  later than before, and the revision's tree lies 0.014 ns later at slow
+  and 0.009 ns at fast on the flow's extraction (run faults-1) with no
+  buffer at its root. The root buffers (``GWE_CLOCK_ROOT_BUFFERS``) that
+  release 1.3 needed stay in the flow, unused.
 
 Synthesis reads no activity: the gates are chosen from the enables alone,
 with no weight on power, so nothing was tuned on a workload. The sign-off
@@ -1600,8 +1601,8 @@ attempt at power was needed. These figures are measured, by
      - 3.0 and 0.6 ns, gated registers and SRAM clock pins included
      - the clock report
    * - mean register arrival
-     - within 0.05 ns of 1.454 ns at slow and 0.636 ns at fast
-     - a buffer at the root; the clock report on sign-off's extraction
+     - within 0.05 ns of the derivative's at slow and at fast
+     - the clock report on sign-off's extraction of both
    * - port budgets
      - ``pix_`` 3.5, ``bgi_`` and ``bgo_`` 4.7, ``dsp_`` 4.3, ``tip_``
        4.3, AXI4-Lite 8.7 ns
