@@ -316,12 +316,12 @@ Planned size
 ~~~~~~~~~~~~
 
 The first estimate of about 32,000 cells was made unit by unit at N = 8.
-The synthesis of sign-off run signoff-2 (N = 6) has 41,988 cells, and
-``make unit-cells`` (``scripts/unit_cells.py``) gives each of them a unit.
-Registers, clock gates and macros go by their instance path. Every other
-cell goes to the unit of the nearest register, macro or output port that it
-feeds, which places 31,368 cells, 76 of them with nearest loads in two
-units. The tracker's count lies within 1% of the unit's own trial
+The synthesis of release 1.4 (N = 6) has 42,727 cells beside the 13 SRAMs,
+and ``make unit-cells`` (``scripts/unit_cells.py``) gives each of them a
+unit. Registers, clock gates and macros go by their instance path. Every
+other cell goes to the unit of the nearest register, macro or output port
+that it feeds, which places 31,979 cells, 62 of them with nearest loads in
+two units. The tracker's count lies within 1% of the unit's own trial
 synthesis.
 
 .. list-table::
@@ -333,44 +333,44 @@ synthesis.
      - difference
    * - frame timer and full-resolution store
      - 2,000
-     - 5,011
-     - +3,011
+     - 5,041
+     - +3,041
    * - full-resolution filter
      - 4,500
-     - 4,984
-     - +484
+     - 5,005
+     - +505
    * - full-resolution steering
      - 4,500
-     - 1,443
-     - -3,057
+     - 1,436
+     - -3,064
    * - decimator and half-resolution filter
      - 3,000
      - 4,594
      - +1,594
    * - half-resolution steering
      - 2,500
-     - 1,612
-     - -888
+     - 1,626
+     - -874
    * - scale alignment
      - 800
-     - 464
-     - -336
+     - 465
+     - -335
    * - ridge suppression and corridor
      - 3,000
-     - 2,048
-     - -952
+     - 2,066
+     - -934
    * - tracker
      - 6,000
-     - 16,004
-     - +10,004
+     - 16,173
+     - +10,173
    * - temporal filter and blend
      - 2,500
-     - 3,395
-     - +895
+     - 3,892
+     - +1,392
    * - AXI slave and registers
      - 2,000
-     - 2,345
-     - +345
+     - 2,341
+     - +341
    * - clock gates and resets
      - 200
      - 78
@@ -381,8 +381,8 @@ synthesis.
      - -1,490
    * - total
      - 32,500
-     - 41,988
-     - +9,488
+     - 42,727
+     - +10,227
 
 Four units lie more than 30% above their estimates:
 
