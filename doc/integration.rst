@@ -3,7 +3,7 @@ GWE integration notes
 
 GWE is one flat block in IHP SG13G2, the level ``gwe`` with top module
 ``gwe``. Its die is 2,322.24 x 1,557.36 um and holds 13 single-port SRAMs
-and about 42,000 cells. It runs on one clock at 115 MHz and needs one supply
+and about 43,000 cells. It runs on one clock at 115 MHz and needs one supply
 pair. These notes tell the chip team how to place, supply, clock and time it.
 The ports and registers are specified in the GWE interface specification, and
 the floorplan and budgets are derived in the GWE specification (Floorplan,
@@ -43,7 +43,7 @@ the instances may be added or moved.
      - as listed below
      - unchanged
    * - clock tree
-     - run route-3
+     - release-1.4
      - the base tree, frozen
    * - views
      - ``make views``, into ``build/views/base``
@@ -406,8 +406,9 @@ the trunk runs north up the channel, so no clock wire crosses a macro row.
 There is no other clock and no generated clock. The AXI4-Lite clock is not
 taken in (see Resets, phase and scan).
 
-Insertion delay and skew over the 10,551 register and SRAM clock pins, from
-run route-3 with extracted parasitics:
+Insertion delay and skew over the 10,679 register and SRAM clock pins of
+the release-1.4 layout, from ``make clock-report`` with the flow's
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -418,31 +419,31 @@ run route-3 with extracted parasitics:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.331
-     - 1.435
-     - 1.509
-     - 0.178
+     - 1.291
+     - 1.425
+     - 1.513
+     - 0.222
    * - fast
-     - 0.597
-     - 0.637
-     - 0.670
-     - 0.073
+     - 0.580
+     - 0.638
+     - 0.664
+     - 0.084
 
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew. The ECO leaves
 the tree as it is. The port budgets count from the mean arrival, so the
 chip's registers that talk to GWE should be clocked together with GWE's mean
-register, 1.435 ns after its ``clk`` pin at slow and 0.637 ns at fast. Any
+register, 1.425 ns after its ``clk`` pin at slow and 0.638 ns at fast. Any
 difference comes out of the budgets.
 
 The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. The
 worst hold slack at the fast corner, on sign-off's extraction, is
-+0.045 ns with that driver and +0.047 ns with an ideal edge at the pin
-(``make hold-edges``), because the port delays count from the mean clock
++0.052 ns with that driver and +0.054 ns with an ideal edge at the pin
+(``make hold-edges``, release-1.4), because the port delays count from the mean clock
 arrival and launch and capture move together. The chip's clock driver is
 therefore free. An earlier estimate of +0.01 ns with an ideal edge, which
 asked for a driver no sharper than ``sg13g2_buf_4``, is withdrawn.
-The I/O ECO reads the same, +0.045 ns with the driver and +0.047 ns with
-an ideal edge in both modes (``make eco-hold-edges``, release-1.2).
+The I/O ECO reads +0.053 ns with the driver and +0.054 ns with an ideal
+edge in both modes (``make eco-hold-edges``, release-1.4).
 
 Port budgets
 ------------
@@ -529,9 +530,9 @@ supply pins.
 
 The chip must join every strap at its ends on the west and east edges, and
 the cut straps at their west end. With the supply fed only there, the static
-IR drop was 0.63% on ``VDD`` and 0.60% on ``VSS`` (run ir-edge, at the
-workload's 87.6 mW). The drops of the chip's grid and ours add. We count the
-3% limit for their sum, which leaves the chip 2.37% on ``VDD`` and 2.40% on
+IR drop is 0.61% on ``VDD`` and 0.59% on ``VSS`` (release-1.4, at the
+workload's 87.9 mW). The drops of the chip's grid and ours add. We count the
+3% limit for their sum, which leaves the chip 2.39% on ``VDD`` and 2.41% on
 ``VSS`` up to the ends of the straps.
 
 Keep-out
@@ -577,7 +578,7 @@ cycle, and the core edge that ends such a cycle must be an AXI clock edge
 on ``clk`` in step with its AXI clock divider.
 
 There are eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, of
-1,317 or 1,318 flops each (GWE verification, Scan shift). The SRAMs are not
+1,333 or 1,334 flops each (GWE verification, Scan shift). The SRAMs are not
 in the chains. Shift runs on ``clk`` at up to 25 MHz with ``scan_en`` at 1
 and both resets held at 1. In function mode ``scan_en`` must be 0. The clock
 gates take ``scan_en`` as their test enable.
@@ -672,9 +673,9 @@ release-1.1):
 Timing
 ~~~~~~
 
-The grade's figures below are from its release sign-off run in
-release-1.1 on the layout in ``build/gwe_130``, and from ``make
-grade-views`` with that run's extraction.
+The grade's figures below are from its sign-off run in release-1.4 on the
+layout in ``build/gwe_130``, and from ``make grade-views`` with that run's
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -683,26 +684,26 @@ grade-views`` with that run's extraction.
      - sign-off (ns)
      - bundle (ns)
    * - func, slow, setup
-     - +0.2985
-     - +0.2890
+     - +0.3125
+     - +0.3066
    * - func, slow, hold
-     - +0.3547
-     - +0.3543
+     - +0.3767
+     - +0.3400
    * - func, fast, setup
-     - +1.8913
-     - +1.8913
+     - +1.9370
+     - +1.9370
    * - func, fast, hold
-     - +0.1071
-     - +0.1071
+     - +0.1108
+     - +0.1108
    * - shift, slow, setup
-     - +26.7922
-     - +26.7918
+     - +26.9133
+     - +26.9134
    * - shift, fast, hold
-     - +0.1071
-     - +0.1071
+     - +0.1108
+     - +0.1108
 
-The worst setup path at slow is a 512x32 read, from ``A_DOUT[4]`` of
-``u_back.u_suppress.u_suppress_line[0].u_macro`` into its capture register,
+The worst setup path at slow is a 512x32 read, from ``A_DOUT[15]`` of
+``u_front.u_line_store.u_line[4].u_macro`` into its capture register,
 as the GWE specification (Speed grade) expects. The bundle reads it
 0.010 ns worse than sign-off, against 0.002 ns in the other two bundles.
 
@@ -752,7 +753,7 @@ sign-off's, see Timing reports).
 
 Hold at fast is met with the ``sg13g2_buf_4`` of the sign-off and with an
 ideal edge at ``clk`` alike, in both modes, so the grade asks nothing of the
-chip's clock driver. The margin comes from 888 delay cells on the scan
+chip's clock driver. The margin comes from 1,152 delay cells on the scan
 inputs and the ends of port paths (GWE specification, Speed grade, and run
 grade-hold-1). ``make signoff`` reads both edges on the release run's fast
 extraction with ``make REVISION=gwe_130 hold-edges`` (release-1.1).
@@ -765,7 +766,7 @@ The tree is the grade's own. Each SRAM's clock pin is fed from earlier in
 the tree than its capture registers, so that the 512x32 read closes at
 7.692 ns. The GWE specification (Speed grade) puts every SRAM clock 0.1 to
 0.3 ns ahead of the mean arrival at its capture registers at slow, and the
-clock report of the routed layout gives each macro's offset (release-1.1,
+clock report of the routed layout gives each macro's offset (release-1.4,
 extracted wires):
 
 .. list-table::
@@ -775,21 +776,21 @@ extracted wires):
      - ahead at slow (ns)
      - ahead at fast (ns)
    * - suppress_line[0], suppress_line[1]
-     - 0.174, 0.172
-     - 0.078, 0.073
+     - 0.185, 0.147
+     - 0.081, 0.061
    * - line[0] to line[5]
-     - 0.172, 0.170, 0.249, 0.218, 0.167, 0.170
-     - 0.074, 0.075, 0.116, 0.091, 0.061, 0.057
+     - 0.196, 0.186, 0.156, 0.172, 0.189, 0.172
+     - 0.081, 0.081, 0.074, 0.075, 0.078, 0.072
    * - half[0], half[1], align
-     - 0.232, 0.183, 0.188
-     - 0.103, 0.077, 0.075
+     - 0.124, 0.172, 0.161
+     - 0.052, 0.076, 0.066
    * - bank[0], bank[1]
-     - 0.164, 0.192
-     - 0.077, 0.085
+     - 0.181, 0.245
+     - 0.080, 0.097
 
-Insertion delay and skew over the 10,551 register and SRAM clock pins, from
-``make REVISION=gwe_130 clock-report`` in release-1.1 with the flow's
-extraction:
+Insertion delay and skew over the 10,679 register and SRAM clock pins, from
+``make REVISION=gwe_130 clock-report`` on the release-1.4 layout with the
+flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -800,31 +801,31 @@ extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.181
-     - 1.450
-     - 1.530
-     - 0.349
+     - 1.177
+     - 1.419
+     - 1.484
+     - 0.306
    * - fast
-     - 0.523
-     - 0.636
-     - 0.664
-     - 0.141
+     - 0.525
+     - 0.624
+     - 0.661
+     - 0.136
 
 The earliest pins at both corners are SRAM clock pins, so the early SRAM
 clocks set the skew, within the 0.6 ns limit. Sign-off, with its own
 extraction (maximum RC at slow), puts the mean register arrival at
-1.544 ns at slow and 0.672 ns at fast, and the port registers within
-0.067 ns of that mean (g130-full2). The chip's registers that talk to the
+1.522 ns at slow and 0.668 ns at fast, and the port registers within
+0.040 ns of that mean (release-1.4). The chip's registers that talk to the
 grade should be clocked with that mean arrival, as for the other revisions.
 
 Power
 ~~~~~
 
 The grade keeps the supply straps, feed points and grid of the other
-revisions. On the workload at 130 MHz it draws 99.14 mW at the typical
+revisions. On the workload at 130 MHz it draws 99.66 mW at the typical
 corner, and the static IR drop with the supply fed at the strap ends is
-0.696% on ``VDD`` and 0.670% on ``VSS`` (release-1.1). That leaves the chip
-2.304% on ``VDD`` and 2.330% on ``VSS`` of the 3% limit. The workload runs
+0.689% on ``VDD`` and 0.664% on ``VSS`` (release-1.4). That leaves the chip
+2.311% on ``VDD`` and 2.336% on ``VSS`` of the 3% limit. The workload runs
 at 125.59 Mpixel/s, above the grade's goal of 125 Mpixel/s.
 
 Compact derivative
@@ -937,20 +938,20 @@ west end only. ``signoff/gwe_compact_sources.toml`` lists the 34 feed
 points, and the derivative's own checks fail if the routed layout's strap
 ends differ from them.
 
-On the workload at 115 MHz the derivative draws 87.26 mW at the typical
-corner, against 87.6 mW in the base. With the supply fed only at the strap
-ends, the static IR drop is 0.588% on ``VDD`` and 0.607% on ``VSS``. The
-chip's drop and ours add up to the 3% limit, so the chip has 2.412% on
-``VDD`` and 2.393% on ``VSS`` up to the strap ends.
+On the workload at 115 MHz the derivative draws 87.34 mW at the typical
+corner, against 87.90 mW in the base. With the supply fed only at the strap
+ends, the static IR drop is 0.596% on ``VDD`` and 0.600% on ``VSS``. The
+chip's drop and ours add up to the 3% limit, so the chip has 2.404% on
+``VDD`` and 2.400% on ``VSS`` up to the strap ends.
 
 Clock
 ~~~~~
 
 ``clk`` enters at x = 1,309.44 um on the south edge, below the 60 um
 channel between the third and fourth macro slots, and the trunk runs north
-up the channel as in the base. Insertion delay and skew over the 10,551
+up the channel as in the base. Insertion delay and skew over the 10,679
 register and SRAM clock pins, from ``make REVISION=gwe_compact
-clock-report`` with the flow's extraction:
+clock-report`` on the release-1.4 layout with the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -961,25 +962,32 @@ clock-report`` with the flow's extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.288
-     - 1.361
-     - 1.498
-     - 0.210
+     - 1.354
+     - 1.471
+     - 1.674
+     - 0.320
    * - fast
-     - 0.563
-     - 0.596
-     - 0.659
-     - 0.095
+     - 0.590
+     - 0.637
+     - 0.717
+     - 0.127
 
 The chip's registers that talk to the derivative should be clocked with its
 mean register arrival. Sign-off, with its own extraction (maximum RC at
-slow), puts it at 1.454 ns at slow and 0.636 ns at fast, with every port
-register within 0.158 ns of it at slow.
+slow), puts it at 1.573 ns at slow and 0.674 ns at fast, with every port
+register within 0.094 ns of it at slow (release-1.4).
+
+This mean lies 0.119 ns later at slow and 0.038 ns later at fast than in
+releases 1.2 and 1.3, which had 1.454 and 0.636 ns. The design now has 128
+more clock sinks, and for them the tree builder made 1,440 leaf buffers
+where it had made 2,394. A chip that clocks the registers that talk to the derivative at 1.454 and 0.636 ns
+must move them to 1.573 and 0.674 ns, or the difference comes out of the
+port budgets.
 
 Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
-sign-off and with an ideal edge at ``clk`` alike (+0.094 ns with either,
-``make REVISION=gwe_compact hold-edges`` on the sign-off run's fast
-extraction), so the derivative asks nothing of the chip's clock driver. The
+sign-off and with an ideal edge at ``clk`` alike (+0.092 ns with the
+driver and +0.094 ns with the ideal edge, ``make REVISION=gwe_compact
+hold-edges`` on the sign-off run's fast extraction), so the derivative asks nothing of the chip's clock driver. The
 margin comes from delay cells on the scan inputs and the port path ends
 that needed them, as in the grade.
 
@@ -1029,17 +1037,16 @@ bundle's port tables on sign-off's extraction (output rows up to about
      - +1.884 (``axi_phase``)
      - +0.134 (``scan_in``)
 
-The worst setup slack of the function mode is +0.978 ns at slow (sign-off),
-on an SRAM read into its capture register as in the base, and +2.93 ns at
-fast.
+The worst setup slack of the function mode is +1.004 ns at slow (sign-off),
+on an SRAM read into its capture register, and +2.88 ns at fast.
 
 Low-power revision
 ------------------
 
 The low-power revision ``gwe_lp`` replaces the compact derivative where the
 chip asks less power of the block. It is the same RTL synthesized with
-clock gates inferred from register enables (414 gates beside the RTL's 72,
-3,013 more registers behind a gate), laid out in the derivative's die with
+clock gates inferred from register enables (422 gates beside the RTL's 72,
+3,064 more registers behind a gate), laid out in the derivative's die with
 its floorplan, pins, budgets and grid (``make REVISION=gwe_lp gds``, into
 ``build/gwe_lp``). Its netlist, cell names, placement, tree and SPEF differ
 from the derivative's, so they must never be mixed; the abstract's outline
@@ -1049,13 +1056,11 @@ and pins are the same.
    :alt: routed low-power revision with the cells coloured by unit and the clock gates marked
 
    The routed revision (``make lp-picture``), cells coloured by unit, with
-   its 486 clock gates marked, 414 of them inferred by synthesis. Most lie
+   its 494 clock gates marked, 422 of them inferred by synthesis. Most lie
    in the tracker, in band B.
 
 What the chip sees that differs from the compact derivative, from the
-revision's sign-off run lp-signoff-1 against the derivative's release-1.2;
-the release run release-1.3 gave the same figures for both on the same
-layouts:
+sign-off runs of both in release-1.4:
 
 .. list-table::
    :header-rows: 1
@@ -1070,26 +1075,26 @@ layouts:
      - the I/O ECO's, 8.695 ns
      - the same
    * - power on the workload, typical corner
-     - 87.26 mW
-     - 73.82 mW
+     - 87.34 mW
+     - 74.09 mW
    * - static IR drop fed at the strap ends, ``VDD`` and ``VSS``
-     - 0.588% and 0.607%
-     - 0.532% and 0.549%
+     - 0.596% and 0.600%
+     - 0.552% and 0.563%
    * - chip's remainder of the 3%, ``VDD`` and ``VSS``
-     - 2.412% and 2.393%
-     - 2.468% and 2.451%
+     - 2.404% and 2.400%
+     - 2.448% and 2.437%
    * - mean register arrival, sign-off's extraction, slow and fast
-     - 1.454 and 0.636 ns
-     - 1.470 and 0.654 ns (+0.016 and +0.018 ns)
+     - 1.573 and 0.674 ns
+     - 1.583 and 0.681 ns (+0.010 and +0.007 ns)
    * - port registers from that mean, at slow
-     - within 0.158 ns
-     - within 0.049 ns
+     - within 0.094 ns
+     - within 0.073 ns
    * - hold at fast, both modes, ``sg13g2_buf_4`` and ideal edge at ``clk``
-     - +0.094 ns
-     - +0.089 ns
+     - +0.092 and +0.094 ns
+     - +0.087 ns with either
    * - worst setup at slow
-     - +0.978 ns
-     - +0.979 ns
+     - +1.004 ns
+     - +1.035 ns
    * - feed points
      - ``signoff/gwe_compact_sources.toml``
      - ``signoff/gwe_lp_sources.toml``, the same 34 points
@@ -1100,13 +1105,14 @@ layouts:
      - ``signoff/gwe_compact.toml``
      - ``signoff/gwe_lp.toml``
 
-The revision is a drop-in for the derivative. Its tree reaches the
-registers later by a buffer at its root, so that its mean register arrival
-stays within 0.05 ns of the derivative's at both corners (``make
-lp-clock-report`` on sign-off's extraction); the chip keeps clocking the
-registers that talk to the block at 1.454 ns at slow and 0.636 ns at fast,
-and the 0.016 to 0.018 ns by which the revision's mean lies later comes
-out of the output budgets at slow and adds to hold at fast.
+The revision is a drop-in for the derivative. Its tree has no buffer at
+its root, and its mean register arrival lies within 0.05 ns of the
+derivative's of the same release at both corners, 0.010 ns later at slow
+and 0.007 ns later at fast (``make lp-clock-report`` on sign-off's
+extraction). The chip keeps clocking the registers that talk to the block
+at the derivative's 1.573 ns at slow and 0.674 ns at fast, and the 0.007
+to 0.010 ns by which the revision's mean lies later comes out of the output
+budgets at slow and adds to hold at fast.
 
 Power
 ~~~~~
@@ -1148,9 +1154,9 @@ the chip 2.468% and 2.451% of the 3% up to the strap ends.
 Clock
 ~~~~~
 
-Insertion delay and skew over the 10,551 register and SRAM clock pins,
+Insertion delay and skew over the 10,679 register and SRAM clock pins,
 gated registers included, on sign-off's extraction (``make
-lp-clock-report``, lp-signoff-1):
+lp-clock-report``, release-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -1161,24 +1167,24 @@ lp-clock-report``, lp-signoff-1):
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.109
-     - 1.470
-     - 1.568
-     - 0.459
+     - 1.296
+     - 1.583
+     - 1.702
+     - 0.406
    * - fast
-     - 0.507
-     - 0.654
-     - 0.691
-     - 0.184
+     - 0.557
+     - 0.681
+     - 0.728
+     - 0.171
 
-The earliest pins are two SRAM clock pins, HR0 and NMS1, which are clocked
-0.29 to 0.34 ns ahead of their capture registers at slow; sign-off's
-clocks check reads a clock skew of 0.172 ns. Every gate drives one or
-two buffers of the tree, with at most 0.140 ns of slew at its output and
-0.104 ns at a register clock pin.
+The earliest pins are two SRAM clock pins, CAND1 and NMS1, which are
+clocked 0.28 to 0.33 ns ahead of their capture registers at slow; sign-off's
+clocks check reads a clock skew of 0.202 ns. Every gate drives one buffer
+of the tree, with at most 0.155 ns of slew at its output and 0.099 ns at a
+register clock pin.
 
 Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
-sign-off and with an ideal edge at ``clk`` alike (+0.089 ns with either,
+sign-off and with an ideal edge at ``clk`` alike (+0.087 ns with either,
 ``make REVISION=gwe_lp hold-edges`` on the sign-off run's fast extraction),
 so the revision, like the derivative, asks nothing of the chip's clock
 driver.
@@ -1222,7 +1228,7 @@ report of lp-signoff-1):
      - +2.141 (``axi_phase``)
      - +0.146 (``scan_out``)
 
-Scan is unchanged for the tester: eight chains of 1,317 to 1,318 flops, and
+Scan is unchanged for the tester: eight chains of 1,333 to 1,334 flops, and
 every clock gate's test enable on ``scan_en``, so a shift clocks every
 register (``make REVISION=gwe_lp scan-sim`` on the routed netlist, and
 ``make REVISION=gwe_lp scan-gates``).
