@@ -153,8 +153,7 @@ is. The models are written one corner a session, because with several
 corners loaded the fast model takes the slow corner's clock-to-output and
 hides hold misses at the top.
 
-Base views, from ``make views`` on the route-3 layout (rebuilt at commit
-27880a6):
+Base views, from ``make views`` on the release-1.4 layout:
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +211,8 @@ are read from the cell library's LEF, through the routed database, and are
 given on the pin's own layer. The abstract also keeps the writer's partial
 metal areas and antenna ratios of the wiring inside the block.
 
-Every port has a buffer directly behind it, so the figures are few:
+Every port but ``scan_en`` has a buffer directly behind it, so the figures
+are few:
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +220,19 @@ Every port has a buffer directly behind it, so the figures are few:
    * - pins
      - cell behind the pin
      - figure (um2)
-   * - most inputs (112 in the base, 89 in the ECO)
+   * - most inputs (110 in the base, 87 in the ECO)
      - ``sg13g2_buf_1``
      - gate 0.1807
-   * - ``clk``, ``scan_en`` (and ``bgo_ready`` in the ECO)
+   * - ``clk`` (and ``bgo_ready`` in the ECO)
      - ``sg13g2_buf_16``
      - gate 1.4508
-   * - ``bgi_*`` inputs in the ECO (22)
+   * - ``scan_en``
+     - ``sg13g2_or2_2``, two inverters and ``sg13g2_buf_1``
+     - gate 2.7794
+   * - ``axi_phase`` (and the 22 ``bgi_*`` inputs in the ECO)
      - ``sg13g2_buf_4``
      - gate 0.3146
-   * - ``axi_phase``
-     - ``sg13g2_buf_2``
-     - gate 0.2132
-   * - ``scan_in[1]``
+   * - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[5]``
      - ``sg13g2_buf_1`` and an antenna diode
      - gate 0.1807, diffusion 2.0154
    * - most outputs (129 in the base, 106 in the ECO)
@@ -257,7 +257,7 @@ at fast). Where the run has left none, they fall back on the flow's single
 extraction, and each report's header says which was read.
 
 The worst slacks agree with sign-off's to 0.002 ns. Sign-off figures are
-from run signoff-4, the bundle's from ``make views`` and ``make eco-views``
+from release-1.4, the bundle's from ``make views`` and ``make eco-views``
 on the same layouts with that run's extraction.
 
 .. list-table::
@@ -269,45 +269,45 @@ on the same layouts with that run's extraction.
      - ECO, sign-off (ns)
      - ECO, bundle (ns)
    * - func, slow, setup
-     - +0.9221
-     - +0.9202
-     - +0.9221
-     - +0.9202
+     - +0.8667
+     - +0.8663
+     - +0.8588
+     - +0.8585
    * - func, slow, hold
-     - +0.2121
-     - +0.2120
-     - +0.2125
-     - +0.2124
+     - +0.2622
+     - +0.2618
+     - +0.2631
+     - +0.2627
    * - func, fast, setup
-     - +3.4832
-     - +3.4832
-     - +2.6247
-     - +2.6247
+     - +3.4226
+     - +3.4226
+     - +2.5572
+     - +2.5572
    * - func, fast, hold
-     - +0.0451
-     - +0.0452
-     - +0.0452
-     - +0.0454
+     - +0.0522
+     - +0.0522
+     - +0.0525
+     - +0.0526
    * - shift, slow, setup
-     - +26.4439
-     - +26.4438
-     - +26.4435
-     - +26.4433
+     - +26.7654
+     - +26.7651
+     - +26.7648
+     - +26.7645
    * - shift, slow, hold
-     - +0.2121
-     - +0.2120
-     - +0.2125
-     - +0.2124
+     - +0.2622
+     - +0.2618
+     - +0.2631
+     - +0.2627
    * - shift, fast, setup
-     - +28.4462
-     - +28.4463
-     - +28.4460
-     - +28.4461
+     - +28.5798
+     - +28.5799
+     - +28.5622
+     - +28.5622
    * - shift, fast, hold
-     - +0.0451
-     - +0.0452
-     - +0.0452
-     - +0.0454
+     - +0.0522
+     - +0.0522
+     - +0.0525
+     - +0.0526
 
 The port reports give, for each interface, the worst setup slack at slow
 and hold slack at fast as follows (ns).
@@ -321,43 +321,43 @@ and hold slack at fast as follows (ns).
      - ECO, setup at slow
      - ECO, hold at fast
    * - pixel in
-     - +4.041
-     - +0.111
-     - +4.041
-     - +0.111
+     - +3.974
+     - +0.114
+     - +3.973
+     - +0.115
    * - background in and out
-     - +1.942 (``bgo_ready``)
-     - +0.104
-     - +1.015 (``bgo_ready``)
-     - +0.201
+     - +1.807 (``bgo_ready``)
+     - +0.112
+     - +0.859 (``bgo_ready``)
+     - +0.194
    * - display out
-     - +4.051
-     - +0.120
-     - +3.251
-     - +0.129
+     - +4.170
+     - +0.141
+     - +3.370
+     - +0.118
    * - tip result
-     - +2.317
-     - +0.180
-     - +2.318
-     - +0.188
+     - +2.433
+     - +0.156
+     - +2.433
+     - +0.145
    * - AXI4-Lite
-     - +5.866
-     - +0.095
-     - +5.866
-     - +0.095
+     - +6.342
+     - +0.104
+     - +6.341
+     - +0.104
    * - clock phase, reset and scan
-     - +1.639 (``axi_phase``)
-     - +0.045 (``scan_in``)
-     - +1.638 (``axi_phase``)
-     - +0.045 (``scan_in``)
+     - +1.960 (``axi_phase``)
+     - +0.052 (``scan_in``)
+     - +1.960 (``axi_phase``)
+     - +0.053 (``scan_in``)
 
 Note that the output rows are more pessimistic than sign-off's own port
 figures, by up to 0.12 ns at slow. The reports' timer derates the clock of
 the register that an output delay refers to (early for setup, late for
 hold) and credits the part of the tree that it shares with the launching
 register, whereas sign-off takes that register's arrival as it is. For
-``tip_frame[14]`` in the base, sign-off gives 2.435 ns of setup slack at
-slow and the port report 2.317 ns. Input rows agree with sign-off.
+``tip_frame`` in the base, sign-off gives 2.531 ns of setup slack at slow
+and the port report 2.433 ns. Input rows agree with sign-off.
 
 Pins
 ----
@@ -438,12 +438,12 @@ difference comes out of the budgets.
 The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. The
 worst hold slack at the fast corner, on sign-off's extraction, is
 +0.052 ns with that driver and +0.054 ns with an ideal edge at the pin
-(``make hold-edges``, release-1.4), because the port delays count from the mean clock
-arrival and launch and capture move together. The chip's clock driver is
-therefore free. An earlier estimate of +0.01 ns with an ideal edge, which
-asked for a driver no sharper than ``sg13g2_buf_4``, is withdrawn.
-The I/O ECO reads +0.053 ns with the driver and +0.054 ns with an ideal
-edge in both modes (``make eco-hold-edges``, release-1.4).
+(``make hold-edges``, release-1.4), because the port delays count from the
+mean clock arrival and launch and capture move together. The chip's clock
+driver is therefore free. An earlier estimate of +0.01 ns with an ideal
+edge, which asked for a driver no sharper than ``sg13g2_buf_4``, is
+withdrawn. The I/O ECO reads +0.053 ns with the driver and +0.054 ns with
+an ideal edge in both modes (``make eco-hold-edges``, release-1.4).
 
 Port budgets
 ------------
@@ -494,9 +494,8 @@ and 20 fF loads, 0.26 ns of setup and 50 ps of hold uncertainty, and 5% OCV.
 In shift mode (40 ns) every port has 10.0 ns. Note that ``s_axi_aresetn``
 is an AXI input and takes the AXI budget. ``bgo_ready`` drives the load
 enable of the background output's skid buffer, so under the ECO budget its
-wire from the east edge is the tightest port path (1.15 ns of slack at the
-slow corner with the base pins, run eco-outputs, and 1.02 ns on the ECO
-layout, run views-bundle).
+wire from the east edge is the tightest port path (0.86 ns of slack at the
+slow corner on the ECO layout, release-1.4).
 
 Power
 -----
@@ -588,7 +587,7 @@ Speed grade
 
 The speed grade ``gwe_130`` is GWE at 130 MHz (7.692 ns) for the chip's
 faster bin. It has the pins and port budgets of the I/O ECO, but it is not
-an ECO. Its layout is built again from the RTL of release 1.0
+an ECO. Its layout is built again from the RTL of release 1.4
 (``make REVISION=gwe_130 gds``, into ``build/gwe_130``), so its cell and
 net names, its placement and its clock tree differ from those of the ECO.
 A netlist, SPEF or model of one must never be used with the views of the
@@ -650,23 +649,23 @@ grade-pins-fails`` shows the comparison failing on a copy in which
 committed, since the chip reads ``doc/pins_eco.csv`` for both.
 
 The antenna figures follow the grade's own cells behind the pins (bundle of
-release-1.1):
+release-1.4):
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - figure (um2)
-   * - other inputs (109), the background inputs included
+   * - other inputs (110), the background inputs but ``bgo_ready`` included
      - gate 0.1807 (``sg13g2_buf_1``)
-   * - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[6]``, ``s_axi_aresetn``
+   * - ``scan_in[0]``, ``scan_in[6]``
      - gate 0.1807, diffusion 2.0154 (antenna diode)
-   * - ``clk``
+   * - ``clk``, ``axi_phase``
      - gate 0.7254
+   * - ``bgo_ready``
+     - gate 0.2132
    * - ``scan_en``
-     - gate 0.9061
-   * - ``axi_phase``
-     - gate 0.3146
+     - gate 1.8733
    * - outputs (129), the background outputs included
      - diffusion 0.7086 (``sg13g2_buf_1``)
 
@@ -705,7 +704,10 @@ extraction.
 The worst setup path at slow is a 512x32 read, from ``A_DOUT[15]`` of
 ``u_front.u_line_store.u_line[4].u_macro`` into its capture register,
 as the GWE specification (Speed grade) expects. The bundle reads it
-0.010 ns worse than sign-off, against 0.002 ns in the other two bundles.
+0.006 ns worse than sign-off, against less than 0.001 ns in the other two
+bundles. The bundle's worst hold at slow is the output ``dsp_data[0]``,
+which it reads 0.118 ns lower than sign-off for the reason given under
+Timing reports.
 
 The port budgets are those of the I/O ECO. At 7.692 ns they leave the
 following time inside the block, and the port reports give the worst
@@ -723,32 +725,32 @@ sign-off's, see Timing reports).
    * - pixel in
      - 3.5
      - 3.93
-     - +2.739
-     - +0.185
+     - +2.743
+     - +0.167
    * - background in and out
      - 4.7
      - 2.73
-     - +0.637 (``bgo_ready``)
-     - +0.133
+     - +0.736 (``bgo_ready``)
+     - +0.116
    * - display out
      - 4.3
      - 3.13
-     - +2.286
-     - +0.125
+     - +2.352
+     - +0.118
    * - tip result
      - 4.3
      - 3.13
-     - +1.468
-     - +0.183
+     - +1.397
+     - +0.195
    * - AXI4-Lite
      - 8.7, over two core cycles
      - 6.42
-     - +4.244
-     - +0.143
+     - +3.988
+     - +0.150
    * - clock phase, reset and scan
      - 3.5
      - 3.93
-     - +0.984 (``axi_phase``)
+     - +1.105 (``axi_phase``)
      - +0.140 (``scan_in``)
 
 Hold at fast is met with the ``sg13g2_buf_4`` of the sign-off and with an
@@ -756,7 +758,8 @@ ideal edge at ``clk`` alike, in both modes, so the grade asks nothing of the
 chip's clock driver. The margin comes from 1,152 delay cells on the scan
 inputs and the ends of port paths (GWE specification, Speed grade, and run
 grade-hold-1). ``make signoff`` reads both edges on the release run's fast
-extraction with ``make REVISION=gwe_130 hold-edges`` (release-1.1).
+extraction with ``make REVISION=gwe_130 hold-edges`` (+0.111 ns with either
+in release-1.4).
 
 Clock
 ~~~~~
@@ -834,7 +837,7 @@ Compact derivative
 The compact derivative ``gwe_compact`` is GWE for the chip's derivative,
 which gives the block a smaller slot. It runs at 115 MHz with the pin
 sides, pin order and budgets of the I/O ECO, and it is laid out again from
-the RTL of release 1.0 in a die of its own (``make REVISION=gwe_compact
+the RTL of release 1.4 in a die of its own (``make REVISION=gwe_compact
 gds``, into ``build/gwe_compact``). Its cell and net names, placement and
 clock tree differ from those of every other revision, so its netlist, SPEF
 and models must never be mixed with theirs.
@@ -980,23 +983,23 @@ register within 0.094 ns of it at slow (release-1.4).
 This mean lies 0.119 ns later at slow and 0.038 ns later at fast than in
 releases 1.2 and 1.3, which had 1.454 and 0.636 ns. The design now has 128
 more clock sinks, and for them the tree builder made 1,440 leaf buffers
-where it had made 2,394. A chip that clocks the registers that talk to the derivative at 1.454 and 0.636 ns
-must move them to 1.573 and 0.674 ns, or the difference comes out of the
-port budgets.
+where it had made 2,394. A chip that clocks the registers that talk to the
+derivative at 1.454 and 0.636 ns must move them to 1.573 and 0.674 ns, or
+the difference comes out of the port budgets.
 
 Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
 sign-off and with an ideal edge at ``clk`` alike (+0.092 ns with the
 driver and +0.094 ns with the ideal edge, ``make REVISION=gwe_compact
-hold-edges`` on the sign-off run's fast extraction), so the derivative asks nothing of the chip's clock driver. The
-margin comes from delay cells on the scan inputs and the port path ends
-that needed them, as in the grade.
+hold-edges`` on the sign-off run's fast extraction), so the derivative asks
+nothing of the chip's clock driver. The margin comes from delay cells on
+the scan inputs and the port path ends that needed them, as in the grade.
 
 Timing
 ~~~~~~
 
 Worst slacks of each interface against the I/O ECO's budgets, from the
-bundle's port tables on sign-off's extraction (output rows up to about
-0.12 ns more pessimistic than sign-off's, see Timing reports):
+bundle's port tables on sign-off's extraction in release-1.4 (output rows
+up to about 0.12 ns more pessimistic than sign-off's, see Timing reports):
 
 .. list-table::
    :header-rows: 1
@@ -1009,33 +1012,33 @@ bundle's port tables on sign-off's extraction (output rows up to about
    * - pixel in
      - 3.5
      - 4.935
-     - +3.774
-     - +0.210
+     - +3.718
+     - +0.192
    * - background in and out
      - 4.7
      - 3.735
      - +1.608 (``bgo_ready``)
-     - +0.089
+     - +0.131
    * - display out
      - 4.3
      - 4.135
-     - +3.078
-     - +0.139
+     - +3.369
+     - +0.115
    * - tip result
      - 4.3
      - 4.135
-     - +2.298
-     - +0.186
+     - +2.417
+     - +0.178
    * - AXI4-Lite
      - 8.7, over two core cycles
      - 8.43
-     - +5.268
-     - +0.144
+     - +5.747
+     - +0.139
    * - clock phase, reset and scan
      - 3.5
      - 4.935
-     - +1.884 (``axi_phase``)
-     - +0.134 (``scan_in``)
+     - +2.088 (``axi_phase``)
+     - +0.093 (``scan_in``)
 
 The worst setup slack of the function mode is +1.004 ns at slow (sign-off),
 on an SRAM read into its capture register, and +2.88 ns at fast.
@@ -1117,8 +1120,9 @@ budgets at slow and adds to hold at fast.
 Power
 ~~~~~
 
-On the workload at 115 MHz the revision draws 73.82 mW at the typical
-corner, 13.44 mW less than the derivative (``make lp-power-report``):
+On the workload at 115 MHz the revision draws 74.09 mW at the typical
+corner, 13.25 mW less than the derivative (``make lp-power-report``,
+release-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -1127,29 +1131,30 @@ corner, 13.44 mW less than the derivative (``make lp-power-report``):
      - compact derivative (mW)
      - low-power revision (mW)
    * - sequential
-     - 46.32
-     - 34.87
+     - 46.64
+     - 34.93
    * - clock: tree buffers and clock gates
-     - 15.06
-     - 13.87
+     - 14.81
+     - 13.94
    * - macro
      - 20.40
-     - 20.38
+     - 20.39
    * - combinational
      - 5.49
-     - 4.70
+     - 4.83
    * - total
-     - 87.26
-     - 73.82
+     - 87.34
+     - 74.09
 
-The tracker draws 2.06 mW against 8.98 mW, the AXI4-Lite slave and
-register file 1.01 against 2.30 mW, and every other unit a little less.
+The tracker draws 2.07 mW against 9.03 mW, the AXI4-Lite slave and
+register file 1.02 against 2.29 mW, and every other unit up to 1.5 mW
+less, except the full-resolution steering, which draws the same.
 The saving depends on how often the gated registers load: a workload in
 which the tracker and the register file load far more often than in the
 bench's three frames would draw more, up to the derivative's figure. The
 grid and its feed points are the derivative's, so the static drop falls
-with the power, to 0.532% on ``VDD`` and 0.549% on ``VSS``, which leaves
-the chip 2.468% and 2.451% of the 3% up to the strap ends.
+with the power, to 0.552% on ``VDD`` and 0.563% on ``VSS``, which leaves
+the chip 2.448% and 2.437% of the 3% up to the strap ends.
 
 Clock
 ~~~~~
@@ -1194,7 +1199,7 @@ Timing
 
 Worst slacks of each interface against the I/O ECO's budgets, from the
 bundle's port tables on sign-off's extraction (``make lp-views`` with the
-report of lp-signoff-1):
+extractions of release-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -1205,28 +1210,28 @@ report of lp-signoff-1):
      - hold at fast (ns)
    * - pixel in
      - 3.5
-     - +3.726
-     - +0.217
+     - +3.797
+     - +0.186
    * - background in and out
      - 4.7
-     - +1.764 (``bgo_ready``)
-     - +0.116
+     - +1.606 (``bgo_ready``)
+     - +0.126
    * - display out
      - 4.3
-     - +3.178
-     - +0.115
+     - +3.314
+     - +0.096
    * - tip result
      - 4.3
-     - +2.512
-     - +0.173
+     - +2.641
+     - +0.164
    * - AXI4-Lite
      - 8.7, over two core cycles
-     - +5.648
-     - +0.136
+     - +5.255
+     - +0.123
    * - clock phase, reset and scan
      - 3.5
-     - +2.141 (``axi_phase``)
-     - +0.146 (``scan_out``)
+     - +1.832 (``axi_phase``)
+     - +0.121 (``scan_in``)
 
 Scan is unchanged for the tester: eight chains of 1,333 to 1,334 flops, and
 every clock gate's test enable on ``scan_en``, so a shift clocks every
@@ -1236,57 +1241,31 @@ register (``make REVISION=gwe_lp scan-sim`` on the routed netlist, and
 What was run
 ------------
 
-* ``make views``, ``make views-check-fails`` and ``make pin-order`` on the
-  base layout of route-3, rebuilt at commit 27880a6.
-* ``make eco-views`` and ``make eco-pin-order`` on the ECO layout of run
-  eco-1, rebuilt at commit 44bc2c0. The check found the same 249 pins in
-  the abstract, the netlist and the three models, with 492 arcs in each
-  model.
-* ``make views``, ``make eco-views`` and ``make views-check-fails`` on the
-  same layouts at commit f29ee6d, with the report and extractions of run
-  signoff-4 in ``build/signoff`` (run views-bundle). Both abstracts carry
-  antenna figures on 245 pins, and the check failed on both broken copies
-  as it must.
-* ``make grade-views`` and ``make grade-pins-fails`` on the grade's layout,
-  which make found up to date at commit 906e76a, with the report and extractions of run g130-full1 in
-  ``build/signoff/gwe_130-release``. The check found 249 pins with 492 arcs
-  in each model and antenna figures on 245 pins, the pins equal
-  ``doc/pins_eco.csv``, and the comparison failed on the moved pin as it
-  must. Before g130-full1 ended, the target was run with the partial run
-  g130-quick, and the summary refused it (27 checks not run).
-* ``make views`` and ``make eco-views`` before and after the grade's
-  targets were added wrote byte-identical files (without sign-off reports,
-  which were not at hand, so the summaries stopped as they must).
-* ``make REVISION=gwe_130 clock-report`` on the grade's layout.
-* ``make views eco-views grade-views`` in release-1.1, on a clean checkout
-  of commit 2827fa7 after ``make signoff``, with the reports and
-  extractions of that run's three release runs. All three checks passed
-  with 249 pins, 492 arcs in each model and antenna figures on 245 pins,
-  and the grade's pins equal ``doc/pins_eco.csv``.
-* ``make compact-views`` and ``make compact-pins-fails`` on the
-  derivative's layout, with the report and extractions of its plain
-  sign-off run in ``build/signoff/gwe_compact`` (run compact-signoff-1).
-  The check found 249 pins with 492 arcs in each model and antenna figures
-  on 245 pins, the pins equal ``doc/pins_compact.csv``, and the comparison failed on the base's pin
-  order as it must.
-* ``make views eco-views grade-views`` and ``make compact-views`` in
-  release-1.2, on a clean checkout of commit 2926d24 after the release runs
-  of ``make signoff``, with the reports and extractions of those four
-  runs. All four checks passed with 249 pins, 492 arcs in each model and
-  antenna figures on 245 pins; the grade's pins equal ``doc/pins_eco.csv``
-  and the derivative's ``doc/pins_compact.csv``. The derivative's port
-  slacks above read the same in this bundle as in compact-signoff-1's.
-* ``make lp-views`` on the low-power revision's layout with the report and
-  extractions of its plain sign-off run in ``build/signoff/gwe_lp`` (run
-  lp-signoff-1). The check found 249 pins with 492 arcs in each model and
-  antenna figures on 245 pins, and the pins equal ``doc/pins_compact.csv``.
-* ``make views eco-views grade-views compact-views lp-views`` in
-  release-1.3, on a clean checkout of commit b32d015 after ``make
-  signoff``, with the reports and extractions of its five release runs. All
-  five checks passed with 249 pins, 492 arcs in each model and antenna
-  figures on 245 pins; the low-power revision's port tables read the same
-  as in lp-signoff-1, and ``make lp-pins-fails`` failed on the base's pin
-  order as it must.
+Every figure above that describes the layouts is from release 1.4, whose
+five routed DEFs equal the hashes in ``runs/release-1.4.layouts.sha256``:
+
+* The sign-off runs of the five configurations, for power, IR drop per
+  rail, setup and hold at every corner, the clock checks and the
+  extractions that the targets below read.
+* ``make views eco-views grade-views compact-views lp-views`` with those
+  runs' extractions. All five checks passed with 249 pins, 492 arcs in each
+  model and antenna figures on 245 pins. The grade's pins equal
+  ``doc/pins_eco.csv``, and the derivative's and the revision's
+  ``doc/pins_compact.csv``. Each target then stopped at its summary,
+  because those runs left 22 checks out (``SIGNOFF PARTIAL``), among them
+  DRC, LVS and antennas, so no bundle carries a sign-off report yet.
+* ``make hold-edges``, ``make eco-hold-edges`` and ``make hold-edges`` with
+  ``REVISION`` set to ``gwe_130``, ``gwe_compact`` and ``gwe_lp``, on those
+  runs' fast extractions. All passed.
+* ``make clock-report``, ``make eco-clock-report``, ``make
+  REVISION=gwe_compact clock-report`` and ``make REVISION=gwe_130
+  clock-report`` on the flow's extraction, and ``make lp-clock-report`` on
+  sign-off's. All passed.
+* ``make lp-power-report`` and ``make unit-cells``.
+* The failing cases of the checks (``make views-check-fails``,
+  ``grade-pins-fails``, ``compact-pins-fails`` and ``lp-pins-fails``) were
+  last run in release 1.3, where each failed as it must. They were not run
+  on the release-1.4 layouts.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.
