@@ -947,8 +947,8 @@ from a random start state.
      - cells
      - registers
    * - ``gwe_tracker`` (banks as macros)
-     - 16,163
-     - 3,384
+     - 16,214
+     - 3,395
    * - ``gwe_tracker_solve`` with multiplier and divider
      - 9,180
      - 2,234
@@ -956,8 +956,8 @@ from a random start state.
      - 3,658
      - 342
    * - ``gwe_tracker_tip``
-     - 1,854
-     - 399
+     - 1,886
+     - 410
 
 The figures come from trial synthesis at the slow corner, where the estimate
 of the layout meets 8.695 ns with 0.07 ns to spare. The register file holds

@@ -386,13 +386,13 @@ synthesis.
 
 Four units lie more than 30% above their estimates:
 
-* Tracker. Its 3,384 registers include a register file of 1,398: the 22
+* Tracker. Its 3,395 registers include a register file of 1,398: the 22
   entries of the upper band at 40 bits, the seven right-hand sides at 48
   bits and the seven coefficients at 26 bits, each entry with its own clock
   gate and read select. The unit's trial synthesis (GWE microarchitecture
   notes, Tracker) puts 9,180 cells in the solver with its shared radix-4
   multiplier and restoring divider, 3,658 in the corridor generator, whose
-  exact forward differences are 56, 50, 42 and 32 bits wide, and 1,854 in
+  exact forward differences are 56, 50, 42 and 32 bits wide, and 1,886 in
   the tip search.
 * Frame timer and full-resolution store. The estimate left out the stage
   timing. The input unit keeps the row and frame number of each of the six
@@ -405,7 +405,8 @@ Four units lie more than 30% above their estimates:
   decimated pixels besides its 64 read data registers.
 * Temporal filter and blend. The fixed port offsets need 701 registers of
   delay lines for the raw, enhanced and filtered pixels, and the two
-  16-entry background FIFOs hold 608 bits of data.
+  16-entry background FIFOs hold 672 bits, each entry with its flag and
+  tag.
 
 The steering units come out below their estimates at N = 6. The last row
 has no RTL module of its own: synthesis leaves only the ten shared tie

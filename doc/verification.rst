@@ -719,14 +719,14 @@ place``. The routed netlist runs with ``SCAN_NETLIST=build/gwe/final.v``.
      - cycles
      - result
    * - placed
-     - 10,538
-     - 1,318 (chains 3 and 7), 1,317 (the others)
-     - 1,574
+     - 10,666
+     - 1,334 (chains 3 and 7), 1,333 (the others)
+     - 1,590
      - pass
 
-In the broken copy the trace finds 10,537 of 10,538 flops on the chains,
+In the broken copy the trace finds 10,665 of 10,666 flops on the chains,
 and the testbench, given the lengths of the intact netlist, sees chain 3
-one flop short (128 of 257 bits differ).
+one flop short (128 of 256 bits differ).
 
 Reset check
 ~~~~~~~~~~~
