@@ -1424,9 +1424,8 @@ The low-power revision ``gwe_lp`` is GWE for a chip that asks less power
 of the same block. It is the frozen design, synthesized with clock gates
 inferred from register enables and laid out in the compact derivative's
 frozen outline, with its pins, budgets, supply grid and feed points, so
-that it can replace the derivative. It is released as 1.3. The base, the
-I/O ECO, the speed grade and the compact derivative stay as released:
-``make`` still builds all four to their release-1.2 netlists and layouts.
+that it can replace the derivative. It was first released as 1.3, and
+every configuration is built from the same RTL.
 
 The revision keeps:
 
@@ -1513,10 +1512,9 @@ Gating rules
 ~~~~~~~~~~~~
 
 * The gate is the kit's scan-enabled latch gate ``sg13g2_slgcp_1``, which
-  the RTL's own gates use. The synthesis script bars it for the released
-  configurations, which must synthesize byte for byte as in release 1.2,
-  so gating is a branch of the script that only ``gwe_lp`` selects
-  (``SYNTH_CLOCK_GATING``). The branch frees the cell, names it as the
+  the RTL's own gates use. The synthesis script bars it for the other
+  configurations, so gating is a branch of the script that only
+  ``gwe_lp`` selects (``SYNTH_CLOCK_GATING``). The branch frees the cell, names it as the
   gate and writes the hints that equivalence needs (review L2).
 * The smallest group is 11 register bits with one enable
   (``-min_bits 11``): a smaller group saves less than its gate draws, and
@@ -1541,8 +1539,7 @@ Gating rules
   ``scan_en`` together with the flops, before the chains are stitched and
   the ``scan_en`` tree is built, and removes the tie cells left driving
   nothing (review L3). A netlist whose gates are only the RTL's, as in the
-  released configurations, is left as it is, so that they route byte for
-  byte as in release 1.2 (``make layout-check``). ``make scan-gates``
+  other configurations, is left as it is. ``make scan-gates``
   fails on any gate whose ``SCE`` does not come from ``scan_en`` through
   that tree's buffers and inverter pairs.
 * After the tree every gated clock drives its registers through at least
