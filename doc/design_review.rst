@@ -367,12 +367,12 @@ its whole sign-off with ``--record``, and release-1.3 the release run.
      - serious
      - Clock gating is a branch of the synthesis script that only
        ``gwe_lp`` selects; it frees the cell, names it and writes the
-       hints. ``make synth-check`` holds the four released netlists to
-       the hashes of release-1.2 and the revision to more gates than the
-       RTL's 72, and fails on a changed hash and on the derivative's
+       hints. ``make synth-check`` holds every configuration's netlist
+       to the hashes of the current release and the revision to more gates
+       than the RTL's 72, and fails on a changed hash and on the derivative's
        netlist in the revision's place (``make synth-check-fails``).
      - lp-place-1: 486 gates, 414 of them inferred; ``make synth-check``
-       in lp-place-1 and release-1.3
+       in lp-place-1, release-1.3 and release-1.4
    * - L3
      - The gates are inferred before scan exists, and the scan step
        connected ``SCE`` only on the flops that it swaps. A gate left with
