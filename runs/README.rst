@@ -261,3 +261,21 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - faults-1
+     - 81ef27b, 7ed6022, a027a60
+     - four RTL faults mended with a top-level test each, failing before and passing after; the five configurations laid out again to GDS, the grade's SRAM clocks settled with margin, the low-power revision without its root buffer; the release-1.4 hashes and sign-off figures recorded
+     - +0.87 / +0.31 / +1.00 / +1.03
+     - 0.0
+     - +0.052 / +0.111 / +0.092 / +0.087
+     - 0
+     - 0
+     - 
+   * - release-1.4
+     - a027a60
+     - clean checkout rebuilt to the five layouts, byte for byte to the release-1.4 hashes; make signoff with the release bars on all five, SIGNOFF PASS, in 4 h 2 min (the grade, derivative and revision with eleven bench runs); five bundles
+     - +0.87 / +0.31 / +1.00 / +1.03
+     - 0.0
+     - +0.052 / +0.111 / +0.092 / +0.087
+     - 
+     - 0
+     - 
