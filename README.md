@@ -22,8 +22,9 @@ the I/O ECO moves them away.*
 ## Status
 
 This commit is **release 1.4** of the block. The release run release-1.4
-was made on commit a027a60; later commits changed only the documents and
-the run records. Each release is named by the commit that carries its
+was made on commit a027a60; later commits changed only the documents, the
+run records and the bench lists of the grade's and the derivative's design
+files (commit dadcf94, below). Each release is named by the commit that carries its
 record and the commit its run was made on:
 
 | release | commit | design and release run | record |
