@@ -1251,9 +1251,8 @@ five routed DEFs equal the hashes in ``runs/release-1.4.layouts.sha256``:
   runs' extractions. All five checks passed with 249 pins, 492 arcs in each
   model and antenna figures on 245 pins. The grade's pins equal
   ``doc/pins_eco.csv``, and the derivative's and the revision's
-  ``doc/pins_compact.csv``. Each target then stopped at its summary,
-  because those runs left 22 checks out (``SIGNOFF PARTIAL``), among them
-  DRC, LVS and antennas, so no bundle carries a sign-off report yet.
+  ``doc/pins_compact.csv``. Each bundle carries the summary of its
+  configuration's release run (SIGNOFF PASS).
 * ``make hold-edges``, ``make eco-hold-edges`` and ``make hold-edges`` with
   ``REVISION`` set to ``gwe_130``, ``gwe_compact`` and ``gwe_lp``, on those
   runs' fast extractions. All passed.
@@ -1263,9 +1262,8 @@ five routed DEFs equal the hashes in ``runs/release-1.4.layouts.sha256``:
   sign-off's. All passed.
 * ``make lp-power-report`` and ``make unit-cells``.
 * The failing cases of the checks (``make views-check-fails``,
-  ``grade-pins-fails``, ``compact-pins-fails`` and ``lp-pins-fails``) were
-  last run in release 1.3, where each failed as it must. They were not run
-  on the release-1.4 layouts.
+  ``grade-pins-fails``, ``compact-pins-fails`` and ``lp-pins-fails``), in
+  the release run's checkout; each failed as it must.
 * Not run: the models were not compared with flat timing of the netlist at
   a top, and the abstract was not placed or routed in a top, so no chip's
   router or antenna check has read its antenna figures yet.

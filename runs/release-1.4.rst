@@ -7,6 +7,7 @@ release-1.4: the five configurations from the mended RTL, with the release bars
    make signoff NUM_CORES=8
    make views eco-views grade-views compact-views NUM_CORES=3
    make lp-views NUM_CORES=6
+   make views-check-fails grade-pins-fails compact-pins-fails lp-pins-fails NUM_CORES=3
 
 A clean checkout of commit a027a60, whose RTL has been frozen since
 81ef27b, with an empty build folder and the specification's locked limits
@@ -198,8 +199,9 @@ From the release runs' ``report.json``:
 
 The ECO added 46 port buffers and moved or removed no cell (0.085%). The
 bundles of all five (``make views eco-views grade-views compact-views
-lp-views``) have 249 pins with 492 arcs in each timing model, and their
-port reports equal those of run faults-1. Least port slack at slow:
+lp-views``) have 249 pins with 492 arcs in each timing model, each with
+its release run's summary, and their port reports equal those of run
+faults-1. The views' failing cases failed as they must. Least port slack at slow:
 base +1.807 ns (``bgo_ready``), I/O ECO +0.859 ns (``bgo_ready``), grade
 +0.736 ns (``bgo_ready``), derivative +1.608 ns (``bgo_ready``),
 low-power revision +1.606 ns (``bgo_ready``).
