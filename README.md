@@ -24,8 +24,8 @@ the I/O ECO moves them away.*
 This commit is **release 1.4** of the block. The release run release-1.4
 was made on commit a027a60; later commits changed only the documents, the
 run records and the bench lists of the grade's and the derivative's design
-files (commit dadcf94, below). Each release is named by the commit that carries its
-record and the commit its run was made on:
+files (commit dadcf94, below). Each release is named by the commit that
+carries its record and the commit its run was made on:
 
 | release | commit | design and release run | record |
 | --- | --- | --- | --- |
@@ -144,8 +144,9 @@ not apply and the IR-drop limit is not shared out between levels.
 
 The compact derivative's mean register arrival moved with the new RTL:
 with 128 more sinks the tree builder made fewer, fuller leaves, and the
-mean lies about 0.1 ns later than in releases 1.2 and 1.3 (1.573 and 0.674 ns at slow and fast on sign-off's extraction, against 1.454 and 0.636 ns).
-A chip that clocks its registers that talk to the derivative at the old
+mean lies about 0.1 ns later than in releases 1.2 and 1.3 (1.573 and
+0.674 ns at slow and fast on sign-off's extraction, against 1.454 and
+0.636 ns). A chip that clocks its registers that talk to the derivative at the old
 figures must move them to these (GWE integration notes, Compact
 derivative). The low-power revision's tree now needs no buffer at its
 root to stay within 0.05 ns of the derivative's mean; the root buffers
@@ -179,10 +180,10 @@ this release (`make signoff`, `-D revision=base --only sdc`, sign-off
 grade's, the derivative's and the low-power revision's own limits carry the
 ECO budgets, so the row does not touch them.
 
-`make signoff` took 4 h 2 min in release-1.4 (18:31 to 22:33 UTC), over
-the 3 h of release 1.3: the bench's twelve runs are about a third longer,
-the five release runs took 172 to 214 minutes side by side with 3 workers
-each, and a CI run and checks of the faults-1 build shared the machine for
+`make signoff` took 4 h 2 min in release-1.4 (18:31 to 22:33 UTC), within
+the 4.5 hours asked for but over the 3 h of release 1.3: the bench has a
+twelfth run and two of its runs grew, the five release runs took 172 to
+214 minutes side by side with 3 workers each, and a CI run and checks of the faults-1 build shared the machine for
 part of the time. The low-power revision's run is the long pole, with
 slower gate-level simulations of its 494 clock gates.
 
