@@ -61,7 +61,7 @@ module gwe_bg_output (
     // A replaced word reaches the count one cycle later, which keeps the overflow test off the counter.
     logic        fill_mode;
     logic        drop_mode;
-    logic [20:0] filler_count;
+    logic [21:0] filler_count;    // rest of one frame and two flagged frames, never wraps
     logic        replaced_q;
     logic        first_q;         // the word in replaced_q was pixel (0, 0)
     logic        count_zero;
@@ -74,7 +74,7 @@ module gwe_bg_output (
     logic        filler_flag;
     logic [3:0]  filler_tag;
 
-    assign count_zero   = filler_count == 21'd0;
+    assign count_zero   = filler_count == 22'd0;
     assign fillers_due  = !count_zero || replaced_q;
     assign overflow     = word_valid && !fill_mode && (!space || fillers_due);
     assign replaced     = word_valid && (fill_mode || overflow);
@@ -87,28 +87,28 @@ module gwe_bg_output (
     // FLAGGED FILLERS
     // A frame whose first word was replaced gets its flag on the filler behind every filler due
     // then. Each pending flag keeps the fillers due ahead of it and its tag, oldest in entry 0.
-    // Two entries hold every backlog that the count can hold, so a first word that would need
-    // a third drops its frame: none of that frame's words is counted or sent.
+    // A first word that would need a third entry drops its frame, and none of that frame's words
+    // is counted or sent.
     logic [1:0]       flag_valid;
-    logic [1:0][20:0] flag_ahead;
+    logic [1:0][21:0] flag_ahead;
     logic [1:0][3:0]  flag_tag;
     logic             first_now;    // no filler due ahead of the replaced first word
     logic             head_flag;
     logic             flag_taken;
     logic             record;
-    logic [20:0]      record_ahead;
+    logic [21:0]      record_ahead;
     logic [1:0]       kept_valid;
-    logic [1:0][20:0] kept_ahead;
+    logic [1:0][21:0] kept_ahead;
     logic [1:0][3:0]  kept_tag;
 
     assign first_now    = first_q && count_zero;
-    assign head_flag    = flag_valid[0] && flag_ahead[0] == 21'd0;
+    assign head_flag    = flag_valid[0] && flag_ahead[0] == 22'd0;
     assign filler_flag  = first_now || head_flag;
     assign filler_tag   = first_now ? frame_tag : flag_tag[0];
     assign flag_taken   = filler_push && head_flag;
     assign drop         = replaced && word_first && flag_valid[1] && !flag_taken;
     assign record       = first_q && !(count_zero && filler_push);
-    assign record_ahead = filler_push ? filler_count - 21'd1 : filler_count;
+    assign record_ahead = filler_push ? filler_count - 22'd1 : filler_count;
 
     always_comb begin
         kept_valid = flag_valid;
@@ -116,11 +116,11 @@ module gwe_bg_output (
         kept_tag   = flag_tag;
         if (flag_taken) begin
             kept_valid    = {1'b0, flag_valid[1]};
-            kept_ahead[0] = flag_ahead[1] - 21'd1;
+            kept_ahead[0] = flag_ahead[1] - 22'd1;
             kept_tag[0]   = flag_tag[1];
         end else if (filler_push) begin
-            kept_ahead[0] = flag_ahead[0] - 21'd1;
-            kept_ahead[1] = flag_ahead[1] - 21'd1;
+            kept_ahead[0] = flag_ahead[0] - 22'd1;
+            kept_ahead[1] = flag_ahead[1] - 22'd1;
         end
     end
 
@@ -149,7 +149,7 @@ module gwe_bg_output (
         if (!rst_n) begin
             fill_mode    <= 1'b0;
             drop_mode    <= 1'b0;
-            filler_count <= 21'd0;
+            filler_count <= 22'd0;
             replaced_q   <= 1'b0;
             first_q      <= 1'b0;
             bg_overflow  <= 1'b0;
@@ -168,9 +168,9 @@ module gwe_bg_output (
                 drop_mode <= 1'b1;
             end
             if (replaced_q && !filler_push) begin
-                filler_count <= filler_count + 21'd1;
+                filler_count <= filler_count + 22'd1;
             end else if (filler_push && !replaced_q) begin
-                filler_count <= filler_count - 21'd1;
+                filler_count <= filler_count - 22'd1;
             end
         end
     end
