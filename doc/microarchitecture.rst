@@ -259,7 +259,7 @@ FIFO full when it holds 16 words and none leaves in that cycle. A stall of
 flag, the tag and the word (21 bits), so the tag is fixed when the word is
 pushed. Pixel (0, 0) takes ``display_tag`` and every other word tag 0.
 
-From the overflowing word on, the frame's words only count in a 21-bit
+From the overflowing word on, the frame's words only count in a 22-bit
 filler counter, one cycle after they are replaced, which keeps the overflow
 test off the counter. A zero filler is sent whenever the counter is not zero
 and there is room, behind the words already queued, so the frame keeps its
@@ -271,11 +271,13 @@ filler due at that time. Two entries record these flags, oldest first, each
 with the number of fillers due ahead of it and the frame's tag. Every filler
 sent counts both entries down, and the filler sent while the oldest is at 0
 carries its flag and tag and frees it. If no filler is due ahead, the first
-filler carries the flag at once. The count holds two frames of fillers, and
-without a killed display frame at most two flags can be due, so the entries
-are exact. Display frames killed during one long stall can bring a third
-frame's pixel (0, 0) while both entries are in use. That frame is dropped.
-None of its words is counted or sent.
+filler carries the flag at once. At most the rest of the oldest frame
+without a pending flag (1,048,575 fillers, because its first word or its
+flag has been sent) and two flagged frames (2 x 1,048,576) are due, 3,145,727
+in all. The count and the distances are 22 bits wide, so they never wrap
+and every entry is freed by its own filler. A long stall, or display frames
+killed during one, can bring a third frame's pixel (0, 0) while both entries
+are in use. That frame is dropped. None of its words is counted or sent.
 
 Abort and reset
 ~~~~~~~~~~~~~~~

@@ -554,14 +554,19 @@ its display does not move it.
 The output FIFO holds 16 words behind a two-entry skid buffer, so the
 frame-store DMA may hold ``bgo_ready`` low for up to 16 cycles within a line
 and longer in blanking. If a word finds the FIFO full, it and the rest of
-that frame's words are replaced by zero filler words, sent once the FIFO has
-drained, so the frame keeps its 1,048,576 words;
-``STATUS.bg_overflow`` is set and the next frame restarts. Where the first
+that frame's words are replaced by zero filler words, which are sent once
+the FIFO has drained. ``STATUS.bg_overflow`` is set and the next frame
+restarts. Fillers are kept however long ``bgo_ready`` is held low, so an
+overflowed frame still sends all of its 1,048,576 words. Where the first
 word is replaced, the frame's first filler carries the flag and the frame's
-own tag, and it follows every filler still due for earlier frames. If a
-frame's first word is replaced while the flagged fillers of two earlier
-frames are still due, as when display frames are aborted during one long
-stall, that frame sends no background word at all.
+own tag, and it follows every filler still due for earlier frames.
+
+A frame whose first word is replaced while the flagged fillers of two
+earlier frames are still due sends no background word at all. Any stall or
+abort that brings a third frame's first word before the older of those two
+flags has been sent causes this. Two examples are display frames aborted
+during one long stall, and a ``bgo_ready`` hold that replaces one frame's
+first word and lasts past the first words of the next two frames.
 
 ``bgi_`` returns those words one frame later, with the flag and the tag that
 they were sent with. The input FIFO holds 16 words.
