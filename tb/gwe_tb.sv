@@ -2178,7 +2178,65 @@ module gwe_tb;
             if ({high[15:0], low} !== frame.candidate[b])
                 fail($sformatf("candidate %0d of frame 0: %h, expected %h", b, {high[15:0], low}, frame.candidate[b]));
         end
+        hold_over_two_frames(scene);
         finish_run();
+    endtask
+
+    // bgo_ready falls in display row 1022 of the first frame and rises 400 cycles after the last display
+    // pixel of the third, so more than two frames of fillers are due at once. The fourth frame follows
+    // at the shortest gap while they drain, and is dropped at row 7 to keep the run short.
+    task automatic hold_over_two_frames(gwe_scene scene);
+        gwe_frame held [4];
+        gwe_stored received;
+        longint hold_start;
+        longint hold_end;
+        int rest;
+
+        for (int f = 0; f < 4; f++) begin
+            held[f] = new_frame($sformatf("held %0d", f));
+            scene.render(held[f], 21 + f);
+            source_queue.push_back(held[f]);
+        end
+        held[0].bgo_hold_word = WORDS - SIZE - 512;
+        held[0].bgo_hold_cycles = 8_000_000;
+        held[1].bgo_filler_first = 1;
+        held[2].bgo_filler_first = 1;
+        held[3].bgo_filler_first = 1;
+        held[3].hole_row = 7;
+        held[3].hole_col = 600;
+
+        wait_started(held[0]);
+        hold_start = held[0].display_edge(held[0].bgo_hold_word);
+        if (held[0].slot_edge(SIZE - 1 + 5) - hold_start < 100 || held[0].slot_edge(SIZE - 1 + 5) - hold_start > 1500)
+            fail("aborts: bgo_ready does not fall 100 to 1,500 cycles before the slot of display row 1023");
+        wait_started(held[2]);
+        hold_end = held[2].display_edge(WORDS - 1) + 400;
+        held[0].bgo_hold_cycles = int'(hold_end - hold_start);
+        note($sformatf("bgo_ready low from edge %0d for %0d cycles", hold_start, held[0].bgo_hold_cycles));
+
+        wait_started(held[3]);
+        if (held[3].first_edge - last_pixel_edge(held[2]) != held[3].gap + 1)
+            fail("aborts: the fourth frame after the hold does not follow at the shortest gap");
+        wait_quiet();
+        for (int f = 0; f < 3; f++)
+            if (!held[f].bgo_done)
+                fail($sformatf("frame %0d: %0d of 1,048,576 background words sent after the hold", held[f].number,
+                               background_count(held[f])));
+        rest = WORDS - held[0].filler_from;
+        if (held[0].filler_from < 0 || rest < 1200 || rest > 2600)
+            fail($sformatf("aborts: frame %0d has %0d fillers, not 1,200 to 2,600", held[0].number, rest));
+        for (int f = 1; f < 4; f++)
+            if (held[f].filler_from != 0)
+                fail($sformatf("frame %0d: no flagged filler after the hold", held[f].number));
+        received = null;
+        foreach (stored[i])
+            if (stored[i].source == held[3])
+                received = stored[i];
+        if (received == null)
+            fail($sformatf("frame %0d: no flagged background word after the fillers of three frames", held[3].number));
+        note($sformatf("fillers after the hold: %0d of frame %0d, then frames %0d and %0d whole, then frame %0d", rest,
+                       held[0].number, held[1].number, held[2].number, held[3].number));
+        expect_tip_near(held[0], wire_from_top(1));
     endtask
 
     task automatic run_readout();
@@ -2268,7 +2326,7 @@ module gwe_tb;
             "timing":    watchdog_edges = 4_400_000;
             "resets":    watchdog_edges = 3_600_000;
             "readout":   watchdog_edges = 2_600_000;
-            "aborts":    watchdog_edges = 1_400_000;
+            "aborts":    watchdog_edges = 8_000_000;
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         note($sformatf("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns));
