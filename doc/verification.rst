@@ -286,9 +286,16 @@ time on the RTL, with the bench built as the sign-off command builds it.
        display started. Frame 0 must be completed by its fillers, frames 17
        and 18 must each send a flagged filler with tags 1 and 2 and as
        many fillers as display words, frame 19 must send nothing, and frame
-       20 (restart, dropped at row 7) must carry tag 4
-     - 1.03
-     - 6
+       20 (restart, dropped at row 7) must carry tag 4. ``bgo_ready`` is
+       then held low from display row 1022 of frame 21 (1,518 words before
+       its end) until 400 cycles after the last display pixel of frame 23,
+       so that the fillers of more than two frames are due at once. Frame
+       21 must be completed by its fillers, frames 22 and 23 must each send
+       a flagged filler with tags 6 and 7 and 1,048,575 more, and frame 24,
+       at the shortest gap and dropped at row 7, must then send its flagged
+       filler with tag 8
+     - 4.03
+     - 61
 
 The twelve runs take about 195 s together, well above the 40 s that the
 sign-off command aims at, because each needs whole frames of about 1.09
