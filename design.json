@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 195,
+    "seconds": 250,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

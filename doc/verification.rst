@@ -297,9 +297,10 @@ time on the RTL, with the bench built as the sign-off command builds it.
      - 4.03
      - 61
 
-The twelve runs take about 195 s together, well above the 40 s that the
+The twelve runs take about 250 s together, well above the 40 s that the
 sign-off command aims at, because each needs whole frames of about 1.09
-million cycles. The bench also runs in the simulator, where the format run
+million cycles. The aborts run is the longest, with 6.5 million cycles,
+since the fillers of two whole frames take two frame times to drain. The bench also runs in the simulator, where the format run
 takes 107 s.
 
 How the checks work
@@ -420,6 +421,10 @@ Not covered
   6, and scan shift.
 * An underflow of the frame after a restart frame. The tracking run returns
   the background of the restart frame in time, so it must be taken.
+* The largest filler backlog, close to three frames. The aborts run's
+  hold over two whole frames leaves 1,518 fillers of the first and two
+  whole frames due at once (2,098,670, more than two frames), but no run
+  holds a frame back from its first rows and then two more frames.
 * RTL runs start from zeroed registers. Random starts come from the
   gate-level runs of the sign-off command. We ran the axi, resets and
   format runs by hand from random and all-ones starts with the RTL
