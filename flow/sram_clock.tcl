@@ -150,6 +150,7 @@ proc settle_sram_clock {block root inst corner aim reach window tries} {
     set home [$input getNet]
     set ::sram_tries {}
     set tried {}
+    set early {}
     set own [expr {$sram - [clock_pin_arrival [get_pins "[$leaf getName]/A"] $corner]}]
     set wanted [expr {$mean - $aim - $own}]
     lassign [centre $leaf] x y
@@ -179,6 +180,9 @@ proc settle_sram_clock {block root inst corner aim reach window tries} {
             return moved
         }
         lappend tried [list [expr {abs($offset - $aim)}] $net]
+        if {$offset > $high} {
+            lappend early [list $offset $net]
+        }
         $input disconnect
         $input connect $home
     }
@@ -205,6 +209,35 @@ proc settle_sram_clock {block root inst corner aim reach window tries} {
             }
         }
         $leaf swapMaster $master
+        $input disconnect
+        $input connect $home
+    }
+
+    # A net one level up can put the pin too early at every leaf size while the next level down
+    # puts it almost level with the registers. A buffer in front of the pin then adds the rest.
+    set pin [$inst findITerm A_CLK]
+    foreach entry [lsort -real -index 0 $early] {
+        set net [lindex $entry 1]
+        $input disconnect
+        $input connect $net
+        foreach size {1 2 4} {
+            insert_buffer -buffer_cell sg13g2_buf_$size -net [[$pin getNet] getName] \
+                -buffer_name sram_clock_stage -net_name sram_clock_stage_net
+            estimate_parasitics -placement
+            lassign [offset_of $inst $corner] offset
+            lappend ::sram_tries [format "%s with a sg13g2_buf_%d stage %.3f" [$net getName] $size $offset]
+            if {$offset >= $low && $offset <= $high} {
+                drop_unloaded $home $root
+                return moved
+            }
+            set stage [driver_of [$pin getNet]]
+            set staged [$pin getNet]
+            set feed [[$stage findITerm A] getNet]
+            $pin disconnect
+            $pin connect $feed
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $staged
+        }
         $input disconnect
         $input connect $home
     }
