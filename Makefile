@@ -346,7 +346,7 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 # whose hashes are committed (the I/O ECO is laid out from the base's netlist). Clock gating is a
 # branch of synthesis that only the low-power revision takes, and that revision must have more clock
 # gates than the RTL's own 72.
-RELEASE = 1.4
+RELEASE = 1.5
 RELEASED_NETLISTS = runs/release-$(RELEASE).netlists.sha256
 RELEASED_CONFIGS = gwe gwe_eco gwe_130 gwe_compact gwe_lp
 NETLIST_OF_gwe = gwe
@@ -743,15 +743,13 @@ power-sources-check-fails: power-sources-check
 	! cmp $(POWER_SOURCES) $(GWE_BUILD)/power_sources_moved.toml
 
 # SIGN-OFF
-# The project's own checks of the five routed layouts, then the whole sign-off command on each
-# configuration with the release bars, under which nothing may stay open. The five release runs go
-# side by side with 3 workers each, on the machine's 15 cores. In release 1.2 a release run took 91 to
-# 95 minutes with 4 workers and the derivative's 121 minutes with 3, so each now takes about two
-# hours, and the five end together; the longest go first. The ECO's pending row is then retried by
-# its sdc check with the ECO read at the base budgets, which takes minutes (a plain run of the ECO,
-# 144 minutes in release 1.2, repeated its release run's checks for that alone). Hold at both clock
-# edges and the low-power revision's mean clock arrival are then read on the release runs' own
-# extraction. The target fails if any own check or run fails.
+# The whole sign-off command on each configuration with the release bars, under which nothing may
+# stay open, and the project's own checks of the five routed layouts beside it. The five release
+# runs go side by side, the longest first, with 3 workers each and 4 for the low-power revision's,
+# whose gate-level simulations are the slowest. The ECO's pending row is then retried by its sdc
+# check with the ECO read at the base budgets, which takes minutes. Hold at both clock edges and the
+# low-power revision's mean clock arrival are then read on the release runs' own extraction. The
+# target fails if any own check or run fails.
 .PHONY: signoff signoff-runs own-checks eco-own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv for every configuration.
 SIGNOFF_FLAGS ?=
@@ -766,7 +764,7 @@ SIGNOFF_WORKERS_gwe-release = 3
 SIGNOFF_WORKERS_gwe_eco-release = 3
 SIGNOFF_WORKERS_gwe_130-release = 3
 SIGNOFF_WORKERS_gwe_compact-release = 3
-SIGNOFF_WORKERS_gwe_lp-release = 3
+SIGNOFF_WORKERS_gwe_lp-release = 4
 SIGNOFF_WORKERS_gwe_eco-retry = 3
 SIGNOFF_PARALLEL = 5
 
@@ -802,12 +800,14 @@ signoff: $(GDS) $(ECO_GDS) $(GRADE_GDS) $(COMPACT_GDS) $(LP_GDS) power-sources
 	status=0; \
 	$(MAKE) synth-check || status=1; \
 	$(MAKE) layout-check || status=1; \
+	$(MAKE) signoff-runs > $(BUILD)/signoff/runs.log 2>&1 & runs=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) compact-own-checks || status=1; \
 	$(MAKE) lp-own-checks || status=1; \
-	$(MAKE) signoff-runs || status=1; \
+	wait $$runs || status=1; \
+	cat $(BUILD)/signoff/runs.log; \
 	$(MAKE) hold-edges || status=1; \
 	$(MAKE) eco-hold-edges || status=1; \
 	$(GRADE_MAKE) hold-edges || status=1; \
