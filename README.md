@@ -11,7 +11,7 @@ revision of that derivative with clock gates inferred by synthesis.
 
 ![routed layout](doc/images/gwe_routed.png)
 
-*Routed layout of the base of release 1.4 (run faults-1 in `runs/`, drawn
+*Routed layout of the base of release 1.5 (run stall-1 in `runs/`, drawn
 by `make route-picture`), with the standard cells coloured by unit: six line stores
 (LB1 to LB6) and the half-resolution stores (HR0, HR1) in the northern macro
 rows, suppression (NMS0, NMS1) and alignment lines below them, the candidate
