@@ -279,3 +279,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - stall-1
+     - 505b1a6, c152931, f923b29
+     - the filler count widened to 22 bits, with the aborts run's hold over two whole frames failing on the RTL of release 1.4 and passing now; the five configurations laid out again to GDS (the same at 5 and 8 threads), the grade's SRAM clock settled by a buffer stage; the release-1.5 hashes and sign-off figures recorded
+     - +0.94 / +0.25 / +0.96 / +0.90
+     - 0.0
+     - +0.048 / +0.100 / +0.113 / +0.106
+     - 0
+     - 0
+     - 
