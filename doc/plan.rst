@@ -316,11 +316,11 @@ Planned size
 ~~~~~~~~~~~~
 
 The first estimate of about 32,000 cells was made unit by unit at N = 8.
-The synthesis of release 1.4 (N = 6) has 42,727 cells beside the 13 SRAMs,
+The synthesis of release 1.5 (N = 6) has 42,671 cells beside the 13 SRAMs,
 and ``make unit-cells`` (``scripts/unit_cells.py``) gives each of them a
 unit. Registers, clock gates and macros go by their instance path. Every
 other cell goes to the unit of the nearest register, macro or output port
-that it feeds, which places 31,979 cells, 62 of them with nearest loads in
+that it feeds, which places 31,920 cells, 79 of them with nearest loads in
 two units. The tracker's count lies within 1% of the unit's own trial
 synthesis.
 
@@ -333,44 +333,44 @@ synthesis.
      - difference
    * - frame timer and full-resolution store
      - 2,000
-     - 5,041
-     - +3,041
+     - 5,031
+     - +3,031
    * - full-resolution filter
      - 4,500
-     - 5,005
-     - +505
+     - 5,026
+     - +526
    * - full-resolution steering
      - 4,500
-     - 1,436
-     - -3,064
+     - 1,435
+     - -3,065
    * - decimator and half-resolution filter
      - 3,000
-     - 4,594
-     - +1,594
+     - 4,565
+     - +1,565
    * - half-resolution steering
      - 2,500
-     - 1,626
-     - -874
+     - 1,620
+     - -880
    * - scale alignment
      - 800
-     - 465
-     - -335
+     - 461
+     - -339
    * - ridge suppression and corridor
      - 3,000
-     - 2,066
-     - -934
+     - 2,079
+     - -921
    * - tracker
      - 6,000
-     - 16,173
-     - +10,173
+     - 16,150
+     - +10,150
    * - temporal filter and blend
      - 2,500
-     - 3,892
-     - +1,392
+     - 3,888
+     - +1,388
    * - AXI slave and registers
      - 2,000
-     - 2,341
-     - +341
+     - 2,328
+     - +328
    * - clock gates and resets
      - 200
      - 78
@@ -381,8 +381,8 @@ synthesis.
      - -1,490
    * - total
      - 32,500
-     - 42,727
-     - +10,227
+     - 42,671
+     - +10,171
 
 Four units lie more than 30% above their estimates:
 
@@ -1555,11 +1555,12 @@ Gating rules
   block at the derivative's mean register arrival, so the clock report
   holds the revision's mean within 0.05 ns of the derivative's of the same
   release, both read on the same extraction (review L4). With the RTL of
-  release 1.4 the derivative's tree has fewer, fuller leaves and arrives
-  later than before, and the revision's tree lies 0.014 ns later at slow
-  and 0.009 ns at fast on the flow's extraction (run faults-1) with no
-  buffer at its root. The root buffers (``GWE_CLOCK_ROOT_BUFFERS``) that
-  release 1.3 needed stay in the flow, unused.
+  release 1.5 the derivative's mean lies at 1.498 ns at slow and 0.653 ns
+  at fast on sign-off's extraction, and the revision's tree, with no
+  buffer at its root, lies 0.048 ns later at slow and 0.022 ns later at
+  fast (run stall-1). That leaves 0.002 ns of the 0.05 ns at slow. The
+  root buffers (``GWE_CLOCK_ROOT_BUFFERS``) that release 1.3 needed stay
+  in the flow, unused.
 
 Synthesis reads no activity: the gates are chosen from the enables alone,
 with no weight on power, so nothing was tuned on a workload. The sign-off
