@@ -731,12 +731,12 @@ place``. The routed netlist runs with ``SCAN_NETLIST=build/gwe/final.v``.
      - cycles
      - result
    * - placed
-     - 10,666
-     - 1,334 (chains 3 and 7), 1,333 (the others)
+     - 10,669
+     - 1,333 (chains 0, 2 and 5), 1,334 (the others)
      - 1,590
      - pass
 
-In the broken copy the trace finds 10,665 of 10,666 flops on the chains,
+In the broken copy the trace finds 10,668 of 10,669 flops on the chains,
 and the testbench, given the lengths of the intact netlist, sees chain 3
 one flop short (128 of 256 bits differ).
 
