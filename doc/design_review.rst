@@ -406,6 +406,7 @@ its whole sign-off with ``--record``, and release-1.3 the release run.
        otherwise the revision is not a drop-in and its integration notes
        give new figures. Buffers at the root of the tree
        (``GWE_CLOCK_ROOT_BUFFERS``) can delay every arrival alike; with the
-       RTL of release 1.4 none is needed.
+       RTL of release 1.5 none is needed.
      - the clock report of the routed revision and of the derivative at
-       slow and fast on the release run's extraction (release-1.4)
+       slow and fast on sign-off's extraction (stall-1: +0.048 and
+       +0.022 ns)
