@@ -43,7 +43,7 @@ the instances may be added or moved.
      - as listed below
      - unchanged
    * - clock tree
-     - release-1.4
+     - release 1.5 (run stall-1)
      - the base tree, frozen
    * - views
      - ``make views``, into ``build/views/base``
@@ -153,7 +153,7 @@ is. The models are written one corner a session, because with several
 corners loaded the fast model takes the slow corner's clock-to-output and
 hides hold misses at the top.
 
-Base views, from ``make views`` on the release-1.4 layout:
+Base views, from ``make views`` on the stall-1 layout of release 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +220,20 @@ are few:
    * - pins
      - cell behind the pin
      - figure (um2)
-   * - most inputs (110 in the base, 87 in the ECO)
+   * - most inputs (112 in the base, 89 in the ECO)
      - ``sg13g2_buf_1``
      - gate 0.1807
-   * - ``clk`` (and ``bgo_ready`` in the ECO)
+   * - ``clk``
      - ``sg13g2_buf_16``
      - gate 1.4508
    * - ``scan_en``
-     - ``sg13g2_or2_2``, two inverters and ``sg13g2_buf_1``
-     - gate 2.7794
-   * - ``axi_phase`` (and the 22 ``bgi_*`` inputs in the ECO)
+     - ``sg13g2_or2_2``, ``sg13g2_buf_4`` and ``sg13g2_inv_1``
+     - gate 0.7371
+   * - ``axi_phase`` (and the 22 ``bgi_*`` inputs and ``bgo_ready`` in
+       the ECO)
      - ``sg13g2_buf_4``
      - gate 0.3146
-   * - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[5]``
+   * - ``scan_in[0]``
      - ``sg13g2_buf_1`` and an antenna diode
      - gate 0.1807, diffusion 2.0154
    * - most outputs (129 in the base, 106 in the ECO)
@@ -256,9 +257,13 @@ that the sign-off run extracted for the corner (maximum RC at slow, minimum
 at fast). Where the run has left none, they fall back on the flow's single
 extraction, and each report's header says which was read.
 
-The worst slacks agree with sign-off's to 0.002 ns. Sign-off figures are
-from release-1.4, the bundle's from ``make views`` and ``make eco-views``
-on the same layouts with that run's extraction.
+Sign-off figures are from the record runs of the stall-1 layouts, and the
+bundle's from ``make views`` and ``make eco-views`` on the same layouts with
+those runs' sign-off extraction, which the release run repeats. The worst
+slacks agree with sign-off's to 0.001 ns, except setup at slow. There the
+bundle's worst path is the read of ``u_front.u_line_store.u_line[1]`` into
+``rdata[23]`` at +0.9315 ns, where sign-off's is the read of
+``u_line[3]`` into ``rdata[9]`` at +0.9436 ns, 0.012 ns more.
 
 .. list-table::
    :header-rows: 1
@@ -269,45 +274,45 @@ on the same layouts with that run's extraction.
      - ECO, sign-off (ns)
      - ECO, bundle (ns)
    * - func, slow, setup
-     - +0.8667
-     - +0.8663
-     - +0.8588
-     - +0.8585
+     - +0.9436
+     - +0.9315
+     - +0.9436
+     - +0.9315
    * - func, slow, hold
-     - +0.2622
-     - +0.2618
-     - +0.2631
-     - +0.2627
+     - +0.2494
+     - +0.2488
+     - +0.2508
+     - +0.2503
    * - func, fast, setup
-     - +3.4226
-     - +3.4226
-     - +2.5572
-     - +2.5572
+     - +3.4926
+     - +3.4925
+     - +2.6292
+     - +2.6291
    * - func, fast, hold
-     - +0.0522
-     - +0.0522
-     - +0.0525
-     - +0.0526
+     - +0.0482
+     - +0.0484
+     - +0.0487
+     - +0.0489
    * - shift, slow, setup
-     - +26.7654
-     - +26.7651
-     - +26.7648
-     - +26.7645
+     - +26.8531
+     - +26.8525
+     - +26.8515
+     - +26.8509
    * - shift, slow, hold
-     - +0.2622
-     - +0.2618
-     - +0.2631
-     - +0.2627
+     - +0.2494
+     - +0.2488
+     - +0.2508
+     - +0.2503
    * - shift, fast, setup
-     - +28.5798
-     - +28.5799
-     - +28.5622
-     - +28.5622
+     - +28.5965
+     - +28.5966
+     - +28.5960
+     - +28.5960
    * - shift, fast, hold
-     - +0.0522
-     - +0.0522
-     - +0.0525
-     - +0.0526
+     - +0.0482
+     - +0.0484
+     - +0.0487
+     - +0.0489
 
 The port reports give, for each interface, the worst setup slack at slow
 and hold slack at fast as follows (ns).
@@ -321,43 +326,43 @@ and hold slack at fast as follows (ns).
      - ECO, setup at slow
      - ECO, hold at fast
    * - pixel in
-     - +3.974
-     - +0.114
-     - +3.973
-     - +0.115
+     - +3.961
+     - +0.148
+     - +3.959
+     - +0.148
    * - background in and out
-     - +1.807 (``bgo_ready``)
-     - +0.112
-     - +0.859 (``bgo_ready``)
-     - +0.194
+     - +1.957 (``bgo_ready``)
+     - +0.110
+     - +0.993 (``bgo_ready``)
+     - +0.185
    * - display out
-     - +4.170
-     - +0.141
-     - +3.370
-     - +0.118
+     - +3.915
+     - +0.115
+     - +3.134
+     - +0.115
    * - tip result
-     - +2.433
-     - +0.156
-     - +2.433
-     - +0.145
+     - +2.415
+     - +0.190
+     - +2.399
+     - +0.189
    * - AXI4-Lite
-     - +6.342
-     - +0.104
-     - +6.341
-     - +0.104
+     - +6.391
+     - +0.079
+     - +6.390
+     - +0.079
    * - clock phase, reset and scan
-     - +1.960 (``axi_phase``)
-     - +0.052 (``scan_in``)
-     - +1.960 (``axi_phase``)
-     - +0.053 (``scan_in``)
+     - +2.048 (``axi_phase``)
+     - +0.048 (``scan_in``)
+     - +2.046 (``axi_phase``)
+     - +0.049 (``scan_in``)
 
 Note that the output rows are more pessimistic than sign-off's own port
 figures, by up to 0.12 ns at slow. The reports' timer derates the clock of
 the register that an output delay refers to (early for setup, late for
 hold) and credits the part of the tree that it shares with the launching
 register, whereas sign-off takes that register's arrival as it is. For
-``tip_frame`` in the base, sign-off gives 2.531 ns of setup slack at slow
-and the port report 2.433 ns. Input rows agree with sign-off.
+``tip_frame`` in the base, sign-off gives 2.515 ns of setup slack at slow
+and the port report 2.415 ns. Input rows agree with sign-off.
 
 Pins
 ----
@@ -406,8 +411,8 @@ the trunk runs north up the channel, so no clock wire crosses a macro row.
 There is no other clock and no generated clock. The AXI4-Lite clock is not
 taken in (see Resets, phase and scan).
 
-Insertion delay and skew over the 10,679 register and SRAM clock pins of
-the release-1.4 layout, from ``make clock-report`` with the flow's
+Insertion delay and skew over the 10,682 register and SRAM clock pins of
+the stall-1 layout, from ``make clock-report`` with the flow's
 extraction:
 
 .. list-table::
@@ -419,31 +424,33 @@ extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.291
-     - 1.425
-     - 1.513
-     - 0.222
+     - 1.362
+     - 1.438
+     - 1.529
+     - 0.167
    * - fast
-     - 0.580
-     - 0.638
-     - 0.664
-     - 0.084
+     - 0.609
+     - 0.644
+     - 0.676
+     - 0.067
 
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew. The ECO leaves
 the tree as it is. The port budgets count from the mean arrival, so the
 chip's registers that talk to GWE should be clocked together with GWE's mean
-register, 1.425 ns after its ``clk`` pin at slow and 0.638 ns at fast. Any
-difference comes out of the budgets.
+register, 1.438 ns after its ``clk`` pin at slow and 0.644 ns at fast. Any
+difference comes out of the budgets. On sign-off's extraction (maximum RC
+at slow) the same mean lies at 1.539 ns at slow and 0.685 ns at fast, with
+every port register within 0.052 ns of it.
 
 The block was signed off with ``clk`` driven by an ``sg13g2_buf_4``. The
 worst hold slack at the fast corner, on sign-off's extraction, is
-+0.052 ns with that driver and +0.054 ns with an ideal edge at the pin
-(``make hold-edges``, release-1.4), because the port delays count from the
-mean clock arrival and launch and capture move together. The chip's clock
-driver is therefore free. An earlier estimate of +0.01 ns with an ideal
++0.048 ns with that driver and +0.050 ns with an ideal edge at the pin
+(``make hold-edges``), because the port delays count from the mean clock
+arrival and launch and capture move together. The chip's clock driver is
+therefore free. An earlier estimate of +0.01 ns with an ideal
 edge, which asked for a driver no sharper than ``sg13g2_buf_4``, is
-withdrawn. The I/O ECO reads +0.053 ns with the driver and +0.054 ns with
-an ideal edge in both modes (``make eco-hold-edges``, release-1.4).
+withdrawn. The I/O ECO reads +0.049 ns with the driver and +0.051 ns with
+an ideal edge in both modes (``make eco-hold-edges``).
 
 Port budgets
 ------------
@@ -494,8 +501,8 @@ and 20 fF loads, 0.26 ns of setup and 50 ps of hold uncertainty, and 5% OCV.
 In shift mode (40 ns) every port has 10.0 ns. Note that ``s_axi_aresetn``
 is an AXI input and takes the AXI budget. ``bgo_ready`` drives the load
 enable of the background output's skid buffer, so under the ECO budget its
-wire from the east edge is the tightest port path (0.86 ns of slack at the
-slow corner on the ECO layout, release-1.4).
+wire from the east edge is the tightest port path (0.99 ns of slack at the
+slow corner on the ECO layout).
 
 Power
 -----
@@ -529,10 +536,10 @@ supply pins.
 
 The chip must join every strap at its ends on the west and east edges, and
 the cut straps at their west end. With the supply fed only there, the static
-IR drop is 0.61% on ``VDD`` and 0.59% on ``VSS`` (release-1.4, at the
-workload's 87.9 mW). The drops of the chip's grid and ours add. We count the
-3% limit for their sum, which leaves the chip 2.39% on ``VDD`` and 2.41% on
-``VSS`` up to the ends of the straps.
+IR drop is 0.62% on ``VDD`` and 0.60% on ``VSS`` at the workload's 88.1 mW.
+The drops of the chip's grid and ours add. We count the 3% limit for their
+sum, which leaves the chip 2.38% on ``VDD`` and 2.40% on ``VSS`` up to the
+ends of the straps.
 
 Keep-out
 --------
@@ -587,7 +594,7 @@ Speed grade
 
 The speed grade ``gwe_130`` is GWE at 130 MHz (7.692 ns) for the chip's
 faster bin. It has the pins and port budgets of the I/O ECO, but it is not
-an ECO. Its layout is built again from the RTL of release 1.4
+an ECO. Its layout is built again from the RTL of release 1.5
 (``make REVISION=gwe_130 gds``, into ``build/gwe_130``), so its cell and
 net names, its placement and its clock tree differ from those of the ECO.
 A netlist, SPEF or model of one must never be used with the views of the
@@ -649,31 +656,31 @@ grade-pins-fails`` shows the comparison failing on a copy in which
 committed, since the chip reads ``doc/pins_eco.csv`` for both.
 
 The antenna figures follow the grade's own cells behind the pins (bundle of
-release-1.4):
+the stall-1 layout):
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - figure (um2)
-   * - other inputs (110), the background inputs but ``bgo_ready`` included
+   * - other inputs (111), the background inputs included
      - gate 0.1807 (``sg13g2_buf_1``)
-   * - ``scan_in[0]``, ``scan_in[6]``
+   * - ``scan_in[0]``, ``scan_in[2]``
      - gate 0.1807, diffusion 2.0154 (antenna diode)
-   * - ``clk``, ``axi_phase``
-     - gate 0.7254
-   * - ``bgo_ready``
-     - gate 0.2132
+   * - ``clk``
+     - gate 1.4508 (``sg13g2_buf_16``)
+   * - ``axi_phase``
+     - gate 0.7254 (``sg13g2_buf_8``)
    * - ``scan_en``
-     - gate 1.8733
+     - gate 0.9061 (``sg13g2_or2_2`` and ``sg13g2_buf_8``)
    * - outputs (129), the background outputs included
      - diffusion 0.7086 (``sg13g2_buf_1``)
 
 Timing
 ~~~~~~
 
-The grade's figures below are from its sign-off run in release-1.4 on the
-layout in ``build/gwe_130``, and from ``make grade-views`` with that run's
+The grade's figures below are from its record run on the stall-1 layout in
+``build/gwe_130``, and from ``make grade-views`` with that run's sign-off
 extraction.
 
 .. list-table::
@@ -683,31 +690,30 @@ extraction.
      - sign-off (ns)
      - bundle (ns)
    * - func, slow, setup
-     - +0.3125
-     - +0.3066
+     - +0.2496
+     - +0.2479
    * - func, slow, hold
-     - +0.3767
-     - +0.3400
+     - +0.3208
+     - +0.3207
    * - func, fast, setup
-     - +1.9370
-     - +1.9370
+     - +1.9332
+     - +1.9332
    * - func, fast, hold
-     - +0.1108
-     - +0.1108
+     - +0.1001
+     - +0.1002
    * - shift, slow, setup
-     - +26.9133
-     - +26.9134
+     - +26.8543
+     - +26.8548
    * - shift, fast, hold
-     - +0.1108
-     - +0.1108
+     - +0.1001
+     - +0.1002
 
-The worst setup path at slow is a 512x32 read, from ``A_DOUT[15]`` of
-``u_front.u_line_store.u_line[4].u_macro`` into its capture register,
-as the GWE specification (Speed grade) expects. The bundle reads it
-0.006 ns worse than sign-off, against less than 0.001 ns in the other two
-bundles. The bundle's worst hold at slow is the output ``dsp_data[0]``,
-which it reads 0.118 ns lower than sign-off for the reason given under
-Timing reports.
+The worst setup path at slow lies in the tracker's corridor generator,
+from ``u_tracker.u_corridor.seed_work`` into ``triple[26]``. The 512x32
+reads, which the GWE specification (Speed grade) takes as the grade's
+limit, follow with +0.298 ns in the bundle, on the read of
+``u_back.u_suppress.u_suppress_line[1]`` into its capture register. The
+bundle and sign-off agree to 0.002 ns.
 
 The port budgets are those of the I/O ECO. At 7.692 ns they leave the
 following time inside the block, and the port reports give the worst
@@ -725,41 +731,41 @@ sign-off's, see Timing reports).
    * - pixel in
      - 3.5
      - 3.93
-     - +2.743
-     - +0.167
+     - +2.849
+     - +0.178
    * - background in and out
      - 4.7
      - 2.73
-     - +0.736 (``bgo_ready``)
-     - +0.116
+     - +0.702 (``bgo_ready``)
+     - +0.108
    * - display out
      - 4.3
      - 3.13
-     - +2.352
-     - +0.118
+     - +2.348
+     - +0.117
    * - tip result
      - 4.3
      - 3.13
-     - +1.397
-     - +0.195
+     - +1.392
+     - +0.166
    * - AXI4-Lite
      - 8.7, over two core cycles
      - 6.42
-     - +3.988
-     - +0.150
+     - +3.903
+     - +0.116
    * - clock phase, reset and scan
      - 3.5
      - 3.93
-     - +1.105 (``axi_phase``)
-     - +0.140 (``scan_in``)
+     - +1.047 (``axi_phase``)
+     - +0.129 (``scan_out``)
 
 Hold at fast is met with the ``sg13g2_buf_4`` of the sign-off and with an
 ideal edge at ``clk`` alike, in both modes, so the grade asks nothing of the
-chip's clock driver. The margin comes from 1,152 delay cells on the scan
-inputs and the ends of port paths (GWE specification, Speed grade, and run
-grade-hold-1). ``make signoff`` reads both edges on the release run's fast
-extraction with ``make REVISION=gwe_130 hold-edges`` (+0.111 ns with either
-in release-1.4).
+chip's clock driver. The margin comes from delay cells on the scan inputs
+and the ends of port paths (GWE specification, Speed grade, and run
+grade-hold-1). ``make REVISION=gwe_130 hold-edges`` reads both edges on
+sign-off's fast extraction (+0.100 ns with either on the stall-1 layout),
+and ``make signoff`` repeats it on the release run's.
 
 Clock
 ~~~~~
@@ -769,8 +775,10 @@ The tree is the grade's own. Each SRAM's clock pin is fed from earlier in
 the tree than its capture registers, so that the 512x32 read closes at
 7.692 ns. The GWE specification (Speed grade) puts every SRAM clock 0.1 to
 0.3 ns ahead of the mean arrival at its capture registers at slow, and the
-clock report of the routed layout gives each macro's offset (release-1.4,
-extracted wires):
+clock report of the routed layout gives each macro's offset (stall-1,
+extracted wires). The clock pin of the tracker's second bank is fed through
+a buffer stage of its own, because a tap one tree level up put it too early
+and the next level down almost level with its registers.
 
 .. list-table::
    :header-rows: 1
@@ -779,20 +787,20 @@ extracted wires):
      - ahead at slow (ns)
      - ahead at fast (ns)
    * - suppress_line[0], suppress_line[1]
-     - 0.185, 0.147
-     - 0.081, 0.061
+     - 0.173, 0.200
+     - 0.075, 0.081
    * - line[0] to line[5]
-     - 0.196, 0.186, 0.156, 0.172, 0.189, 0.172
-     - 0.081, 0.081, 0.074, 0.075, 0.078, 0.072
+     - 0.176, 0.195, 0.175, 0.250, 0.189, 0.168
+     - 0.075, 0.084, 0.082, 0.109, 0.084, 0.071
    * - half[0], half[1], align
-     - 0.124, 0.172, 0.161
-     - 0.052, 0.076, 0.066
+     - 0.161, 0.193, 0.193
+     - 0.051, 0.079, 0.085
    * - bank[0], bank[1]
-     - 0.181, 0.245
-     - 0.080, 0.097
+     - 0.173, 0.215
+     - 0.075, 0.114
 
-Insertion delay and skew over the 10,679 register and SRAM clock pins, from
-``make REVISION=gwe_130 clock-report`` on the release-1.4 layout with the
+Insertion delay and skew over the 10,682 register and SRAM clock pins, from
+``make REVISION=gwe_130 clock-report`` on the stall-1 layout with the
 flow's extraction:
 
 .. list-table::
@@ -804,31 +812,31 @@ flow's extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.177
-     - 1.419
-     - 1.484
-     - 0.306
+     - 1.118
+     - 1.365
+     - 1.463
+     - 0.344
    * - fast
-     - 0.525
-     - 0.624
-     - 0.661
-     - 0.136
+     - 0.485
+     - 0.607
+     - 0.650
+     - 0.165
 
 The earliest pins at both corners are SRAM clock pins, so the early SRAM
 clocks set the skew, within the 0.6 ns limit. Sign-off, with its own
 extraction (maximum RC at slow), puts the mean register arrival at
-1.522 ns at slow and 0.668 ns at fast, and the port registers within
-0.040 ns of that mean (release-1.4). The chip's registers that talk to the
-grade should be clocked with that mean arrival, as for the other revisions.
+1.453 ns at slow and 0.644 ns at fast, and the port registers within
+0.051 ns of that mean. The chip's registers that talk to the grade should
+be clocked with that mean arrival, as for the other revisions.
 
 Power
 ~~~~~
 
 The grade keeps the supply straps, feed points and grid of the other
-revisions. On the workload at 130 MHz it draws 99.66 mW at the typical
+revisions. On the workload at 130 MHz it draws 99.67 mW at the typical
 corner, and the static IR drop with the supply fed at the strap ends is
-0.689% on ``VDD`` and 0.664% on ``VSS`` (release-1.4). That leaves the chip
-2.311% on ``VDD`` and 2.336% on ``VSS`` of the 3% limit. The workload runs
+0.694% on ``VDD`` and 0.669% on ``VSS``. That leaves the chip 2.306% on
+``VDD`` and 2.331% on ``VSS`` of the 3% limit. The workload runs
 at 125.59 Mpixel/s, above the grade's goal of 125 Mpixel/s.
 
 Compact derivative
@@ -837,7 +845,7 @@ Compact derivative
 The compact derivative ``gwe_compact`` is GWE for the chip's derivative,
 which gives the block a smaller slot. It runs at 115 MHz with the pin
 sides, pin order and budgets of the I/O ECO, and it is laid out again from
-the RTL of release 1.4 in a die of its own (``make REVISION=gwe_compact
+the RTL of release 1.5 in a die of its own (``make REVISION=gwe_compact
 gds``, into ``build/gwe_compact``). Its cell and net names, placement and
 clock tree differ from those of every other revision, so its netlist, SPEF
 and models must never be mixed with theirs.
@@ -941,20 +949,20 @@ west end only. ``signoff/gwe_compact_sources.toml`` lists the 34 feed
 points, and the derivative's own checks fail if the routed layout's strap
 ends differ from them.
 
-On the workload at 115 MHz the derivative draws 87.34 mW at the typical
-corner, against 87.90 mW in the base. With the supply fed only at the strap
-ends, the static IR drop is 0.596% on ``VDD`` and 0.600% on ``VSS``. The
-chip's drop and ours add up to the 3% limit, so the chip has 2.404% on
-``VDD`` and 2.400% on ``VSS`` up to the strap ends.
+On the workload at 115 MHz the derivative draws 87.77 mW at the typical
+corner, against 88.07 mW in the base. With the supply fed only at the strap
+ends, the static IR drop is 0.617% on ``VDD`` and 0.613% on ``VSS``. The
+chip's drop and ours add up to the 3% limit, so the chip has 2.383% on
+``VDD`` and 2.387% on ``VSS`` up to the strap ends.
 
 Clock
 ~~~~~
 
 ``clk`` enters at x = 1,309.44 um on the south edge, below the 60 um
 channel between the third and fourth macro slots, and the trunk runs north
-up the channel as in the base. Insertion delay and skew over the 10,679
+up the channel as in the base. Insertion delay and skew over the 10,682
 register and SRAM clock pins, from ``make REVISION=gwe_compact
-clock-report`` on the release-1.4 layout with the flow's extraction:
+clock-report`` on the stall-1 layout with the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -965,41 +973,40 @@ clock-report`` on the release-1.4 layout with the flow's extraction:
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.354
-     - 1.471
-     - 1.674
-     - 0.320
+     - 1.311
+     - 1.404
+     - 1.487
+     - 0.176
    * - fast
-     - 0.590
-     - 0.637
-     - 0.717
-     - 0.127
+     - 0.576
+     - 0.613
+     - 0.646
+     - 0.070
 
 The chip's registers that talk to the derivative should be clocked with its
 mean register arrival. Sign-off, with its own extraction (maximum RC at
-slow), puts it at 1.573 ns at slow and 0.674 ns at fast, with every port
-register within 0.094 ns of it at slow (release-1.4).
+slow), puts it at 1.498 ns at slow and 0.653 ns at fast, with every port
+register within 0.059 ns of it at slow.
 
-This mean lies 0.119 ns later at slow and 0.038 ns later at fast than in
-releases 1.2 and 1.3, which had 1.454 and 0.636 ns. The design now has 128
-more clock sinks, and for them the tree builder made 1,440 leaf buffers
-where it had made 2,394. A chip that clocks the registers that talk to the
-derivative at 1.454 and 0.636 ns must move them to 1.573 and 0.674 ns, or
-the difference comes out of the port budgets.
+This mean lies 0.075 ns earlier at slow and 0.021 ns earlier at fast than
+in release 1.4, which had 1.573 and 0.674 ns. A chip that clocks the
+registers that talk to the derivative at 1.573 and 0.674 ns must move them
+to 1.498 and 0.653 ns, or the difference comes out of the port budgets.
 
 Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
-sign-off and with an ideal edge at ``clk`` alike (+0.092 ns with the
-driver and +0.094 ns with the ideal edge, ``make REVISION=gwe_compact
-hold-edges`` on the sign-off run's fast extraction), so the derivative asks
-nothing of the chip's clock driver. The margin comes from delay cells on
-the scan inputs and the port path ends that needed them, as in the grade.
+sign-off and with an ideal edge at ``clk`` alike (+0.113 ns with either,
+``make REVISION=gwe_compact hold-edges`` on sign-off's fast extraction),
+so the derivative asks nothing of the chip's clock driver. The margin comes
+from delay cells on the scan inputs and the port path ends that needed
+them, as in the grade.
 
 Timing
 ~~~~~~
 
 Worst slacks of each interface against the I/O ECO's budgets, from the
-bundle's port tables on sign-off's extraction in release-1.4 (output rows
-up to about 0.12 ns more pessimistic than sign-off's, see Timing reports):
+bundle's port tables on sign-off's extraction of the stall-1 layout (output
+rows up to about 0.12 ns more pessimistic than sign-off's, see Timing
+reports):
 
 .. list-table::
    :header-rows: 1
@@ -1012,36 +1019,38 @@ up to about 0.12 ns more pessimistic than sign-off's, see Timing reports):
    * - pixel in
      - 3.5
      - 4.935
-     - +3.718
-     - +0.192
+     - +3.763
+     - +0.195
    * - background in and out
      - 4.7
      - 3.735
-     - +1.608 (``bgo_ready``)
-     - +0.131
+     - +1.341 (``bgo_ready``)
+     - +0.127
    * - display out
      - 4.3
      - 4.135
-     - +3.369
-     - +0.115
+     - +2.793
+     - +0.101
    * - tip result
      - 4.3
      - 4.135
-     - +2.417
-     - +0.178
+     - +2.067
+     - +0.218
    * - AXI4-Lite
      - 8.7, over two core cycles
      - 8.43
-     - +5.747
-     - +0.139
+     - +5.794
+     - +0.121
    * - clock phase, reset and scan
      - 3.5
      - 4.935
-     - +2.088 (``axi_phase``)
-     - +0.093 (``scan_in``)
+     - +1.813 (``axi_phase``)
+     - +0.136 (``scan_in``)
 
-The worst setup slack of the function mode is +1.004 ns at slow (sign-off),
-on an SRAM read into its capture register, and +2.88 ns at fast.
+The worst setup slack of the function mode is +0.959 ns at slow (sign-off),
+on the read of ``u_back.u_suppress.u_suppress_line[1]`` into its capture
+register, and +2.79 ns at fast. The bundle puts that path 0.011 ns lower
+at slow.
 
 Low-power revision
 ------------------
@@ -1049,7 +1058,7 @@ Low-power revision
 The low-power revision ``gwe_lp`` replaces the compact derivative where the
 chip asks less power of the block. It is the same RTL synthesized with
 clock gates inferred from register enables (422 gates beside the RTL's 72,
-3,064 more registers behind a gate), laid out in the derivative's die with
+3,067 more registers behind a gate), laid out in the derivative's die with
 its floorplan, pins, budgets and grid (``make REVISION=gwe_lp gds``, into
 ``build/gwe_lp``). Its netlist, cell names, placement, tree and SPEF differ
 from the derivative's, so they must never be mixed; the abstract's outline
@@ -1063,7 +1072,7 @@ and pins are the same.
    in the tracker, in band B.
 
 What the chip sees that differs from the compact derivative, from the
-sign-off runs of both in release-1.4:
+record runs of both on the stall-1 layouts:
 
 .. list-table::
    :header-rows: 1
@@ -1078,26 +1087,26 @@ sign-off runs of both in release-1.4:
      - the I/O ECO's, 8.695 ns
      - the same
    * - power on the workload, typical corner
-     - 87.34 mW
-     - 74.09 mW
+     - 87.77 mW
+     - 74.10 mW
    * - static IR drop fed at the strap ends, ``VDD`` and ``VSS``
-     - 0.596% and 0.600%
-     - 0.552% and 0.563%
+     - 0.617% and 0.613%
+     - 0.536% and 0.554%
    * - chip's remainder of the 3%, ``VDD`` and ``VSS``
-     - 2.404% and 2.400%
-     - 2.448% and 2.437%
+     - 2.383% and 2.387%
+     - 2.464% and 2.446%
    * - mean register arrival, sign-off's extraction, slow and fast
-     - 1.573 and 0.674 ns
-     - 1.583 and 0.681 ns (+0.010 and +0.007 ns)
+     - 1.498 and 0.653 ns
+     - 1.546 and 0.675 ns (+0.048 and +0.022 ns)
    * - port registers from that mean, at slow
-     - within 0.094 ns
-     - within 0.073 ns
+     - within 0.059 ns
+     - within 0.070 ns
    * - hold at fast, both modes, ``sg13g2_buf_4`` and ideal edge at ``clk``
-     - +0.092 and +0.094 ns
-     - +0.087 ns with either
+     - +0.113 ns with either
+     - +0.106 ns with either
    * - worst setup at slow
-     - +1.004 ns
-     - +1.035 ns
+     - +0.959 ns
+     - +0.899 ns
    * - feed points
      - ``signoff/gwe_compact_sources.toml``
      - ``signoff/gwe_lp_sources.toml``, the same 34 points
@@ -1110,19 +1119,19 @@ sign-off runs of both in release-1.4:
 
 The revision is a drop-in for the derivative. Its tree has no buffer at
 its root, and its mean register arrival lies within 0.05 ns of the
-derivative's of the same release at both corners, 0.010 ns later at slow
-and 0.007 ns later at fast (``make lp-clock-report`` on sign-off's
+derivative's of the same release at both corners, 0.048 ns later at slow
+and 0.022 ns later at fast (``make lp-clock-report`` on sign-off's
 extraction). The chip keeps clocking the registers that talk to the block
-at the derivative's 1.573 ns at slow and 0.674 ns at fast, and the 0.007
-to 0.010 ns by which the revision's mean lies later comes out of the output
-budgets at slow and adds to hold at fast.
+at the derivative's 1.498 ns at slow and 0.653 ns at fast. The 0.048 ns by
+which the revision's mean lies later at slow comes out of the output
+budgets, and the 0.022 ns at fast adds to hold.
 
 Power
 ~~~~~
 
-On the workload at 115 MHz the revision draws 74.09 mW at the typical
-corner, 13.25 mW less than the derivative (``make lp-power-report``,
-release-1.4):
+On the workload at 115 MHz the revision draws 74.10 mW at the typical
+corner, 13.67 mW less than the derivative (``make lp-power-report`` on the
+record runs of the stall-1 layouts):
 
 .. list-table::
    :header-rows: 1
@@ -1131,37 +1140,37 @@ release-1.4):
      - compact derivative (mW)
      - low-power revision (mW)
    * - sequential
-     - 46.64
-     - 34.93
+     - 46.66
+     - 34.91
    * - clock: tree buffers and clock gates
-     - 14.81
-     - 13.94
+     - 15.42
+     - 14.03
    * - macro
-     - 20.40
+     - 20.39
      - 20.39
    * - combinational
-     - 5.49
-     - 4.83
+     - 5.30
+     - 4.76
    * - total
-     - 87.34
-     - 74.09
+     - 87.77
+     - 74.10
 
-The tracker draws 2.07 mW against 9.03 mW, the AXI4-Lite slave and
-register file 1.02 against 2.29 mW, and every other unit up to 1.5 mW
+The tracker draws 2.07 mW against 9.01 mW, the AXI4-Lite slave and
+register file 1.01 against 2.30 mW, and every other unit up to 1.5 mW
 less, except the full-resolution steering, which draws the same.
 The saving depends on how often the gated registers load: a workload in
 which the tracker and the register file load far more often than in the
 bench's three frames would draw more, up to the derivative's figure. The
 grid and its feed points are the derivative's, so the static drop falls
-with the power, to 0.552% on ``VDD`` and 0.563% on ``VSS``, which leaves
-the chip 2.448% and 2.437% of the 3% up to the strap ends.
+with the power, to 0.536% on ``VDD`` and 0.554% on ``VSS``, which leaves
+the chip 2.464% and 2.446% of the 3% up to the strap ends.
 
 Clock
 ~~~~~
 
-Insertion delay and skew over the 10,679 register and SRAM clock pins,
-gated registers included, on sign-off's extraction (``make
-lp-clock-report``, release-1.4):
+Insertion delay and skew over the 10,682 register and SRAM clock pins,
+gated registers included, on sign-off's extraction of the stall-1 layout
+(``make lp-clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -1172,25 +1181,24 @@ lp-clock-report``, release-1.4):
      - latest (ns)
      - skew (ns)
    * - slow
-     - 1.296
-     - 1.583
-     - 1.702
-     - 0.406
+     - 1.233
+     - 1.546
+     - 1.671
+     - 0.438
    * - fast
-     - 0.557
-     - 0.681
-     - 0.728
-     - 0.171
+     - 0.548
+     - 0.675
+     - 0.723
+     - 0.175
 
-The earliest pins are two SRAM clock pins, CAND1 and NMS1, which are
-clocked 0.28 to 0.33 ns ahead of their capture registers at slow; sign-off's
-clocks check reads a clock skew of 0.202 ns. Every gate drives one buffer
-of the tree, with at most 0.155 ns of slew at its output and 0.099 ns at a
-register clock pin.
+The earliest pin is the clock pin of NMS1, which is clocked 0.375 ns ahead
+of its capture registers at slow; sign-off's clocks check reads a clock
+skew of 0.207 ns. Every gate drives one buffer of the tree, with at most
+0.130 ns of slew at its output and 0.104 ns at a register clock pin.
 
 Hold at fast is met in both modes with the ``sg13g2_buf_4`` of the
-sign-off and with an ideal edge at ``clk`` alike (+0.087 ns with either,
-``make REVISION=gwe_lp hold-edges`` on the sign-off run's fast extraction),
+sign-off and with an ideal edge at ``clk`` alike (+0.106 ns with either,
+``make REVISION=gwe_lp hold-edges`` on sign-off's fast extraction),
 so the revision, like the derivative, asks nothing of the chip's clock
 driver.
 
@@ -1198,8 +1206,8 @@ Timing
 ~~~~~~
 
 Worst slacks of each interface against the I/O ECO's budgets, from the
-bundle's port tables on sign-off's extraction (``make lp-views`` with the
-extractions of release-1.4):
+bundle's port tables on sign-off's extraction (``make lp-views`` on the
+stall-1 layout with its record run's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -1210,28 +1218,28 @@ extractions of release-1.4):
      - hold at fast (ns)
    * - pixel in
      - 3.5
-     - +3.797
-     - +0.186
+     - +3.740
+     - +0.148
    * - background in and out
      - 4.7
-     - +1.606 (``bgo_ready``)
-     - +0.126
+     - +1.628 (``bgo_ready``)
+     - +0.110
    * - display out
      - 4.3
-     - +3.314
-     - +0.096
+     - +3.368
+     - +0.101
    * - tip result
      - 4.3
-     - +2.641
-     - +0.164
+     - +2.519
+     - +0.172
    * - AXI4-Lite
      - 8.7, over two core cycles
-     - +5.255
-     - +0.123
+     - +6.138
+     - +0.112
    * - clock phase, reset and scan
      - 3.5
-     - +1.832 (``axi_phase``)
-     - +0.121 (``scan_in``)
+     - +1.633 (``axi_phase``)
+     - +0.143 (``scan_in``)
 
 Scan is unchanged for the tester: eight chains of 1,333 to 1,334 flops, and
 every clock gate's test enable on ``scan_en``, so a shift clocks every
@@ -1241,18 +1249,24 @@ register (``make REVISION=gwe_lp scan-sim`` on the routed netlist, and
 What was run
 ------------
 
-Every figure above that describes the layouts is from release 1.4, whose
-five routed DEFs equal the hashes in ``runs/release-1.4.layouts.sha256``:
+Every figure above that describes the layouts is from the five layouts of
+run stall-1 (release 1.5), whose routed DEFs equal the hashes in
+``runs/release-1.5.layouts.sha256``. Timing, power, IR drop and the clock
+figures on sign-off's extraction come from the record runs of these
+layouts, whose extraction the release run repeats:
 
-* The sign-off runs of the five configurations, for power, IR drop per
-  rail, setup and hold at every corner, the clock checks and the
-  extractions that the targets below read.
+* The record runs of the five configurations (``signoff run --record`` on
+  the checks that give the main figures), for power, IR drop per rail,
+  setup and hold at every corner, the clock checks and the extractions
+  that the targets below read.
 * ``make views eco-views grade-views compact-views lp-views`` with those
   runs' extractions. All five checks passed with 249 pins, 492 arcs in each
   model and antenna figures on 245 pins. The grade's pins equal
   ``doc/pins_eco.csv``, and the derivative's and the revision's
-  ``doc/pins_compact.csv``. Each bundle carries the summary of its
-  configuration's release run (SIGNOFF PASS).
+  ``doc/pins_compact.csv``. The step that writes each bundle's sign-off
+  report and summary stopped on every configuration, as it must on a run
+  that leaves checks out. The bundles' summaries are written after the
+  release run.
 * ``make hold-edges``, ``make eco-hold-edges`` and ``make hold-edges`` with
   ``REVISION`` set to ``gwe_130``, ``gwe_compact`` and ``gwe_lp``, on those
   runs' fast extractions. All passed.
@@ -1261,9 +1275,8 @@ five routed DEFs equal the hashes in ``runs/release-1.4.layouts.sha256``:
   clock-report`` on the flow's extraction, and ``make lp-clock-report`` on
   sign-off's. All passed.
 * ``make lp-power-report`` and ``make unit-cells``.
-* The failing cases of the checks (``make views-check-fails``,
-  ``grade-pins-fails``, ``compact-pins-fails`` and ``lp-pins-fails``), in
-  the release run's checkout; each failed as it must.
-* Not run: the models were not compared with flat timing of the netlist at
-  a top, and the abstract was not placed or routed in a top, so no chip's
-  router or antenna check has read its antenna figures yet.
+* Not run on these layouts: the failing cases of the views checks
+  (``make views-check-fails``, ``grade-pins-fails``, ``compact-pins-fails``
+  and ``lp-pins-fails``). The models were not compared with flat timing of
+  the netlist at a top, and the abstract was not placed or routed in a top,
+  so no chip's router or antenna check has read its antenna figures yet.
