@@ -133,11 +133,11 @@ in ``build/views/base`` and ``make eco-views`` the ECO's in
 
 The ECO's views need its routed database and its exported SPEF and GDS in
 ``build/gwe_eco``, and make stops without them. Each target also needs the
-report of its revision's sign-off run in ``build/signoff/gwe`` or
-``build/signoff/gwe_eco``, made on the same routed layout (the DEF's hash
-in the report must match). A missing report, the report of a run with
-checks left out, or one of another layout stops the target with a line
-that names the run to make. The report is copied rather than linked,
+report of its revision's release sign-off run in
+``build/signoff/gwe-release`` or ``build/signoff/gwe_eco-release``, made on
+the same routed layout (the DEF's hash in the report must match). A missing
+report, the report of a run with checks left out, or one of another layout
+stops the target with a line that names the run to make. The report is copied rather than linked,
 because the next sign-off run empties its folder first.
 
 Both targets end with a check that reads every model back and compares its
