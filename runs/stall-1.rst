@@ -80,7 +80,7 @@ The router's flow-level timing on its own extraction, in ns:
      - hold at fast
      - tightest tile at global route
    * - ``gwe``
-     - 42,684 (42,727)
+     - 42,684 (42,740)
      - +0.97
      - +0.25
      - +0.06
@@ -92,25 +92,25 @@ The router's flow-level timing on its own extraction, in ns:
      - +0.06
      - the base's
    * - ``gwe_130``
-     - 42,606 (42,726)
+     - 42,606 (42,739)
      - +0.26
      - +0.30
      - +0.10
      - 88%
    * - ``gwe_compact``
-     - 42,635 (42,750)
+     - 42,635 (42,763)
      - +0.97
      - +0.35
      - +0.10
      - 91%
    * - ``gwe_lp``
-     - 37,637 (37,523), 494 clock gates
+     - 37,637 (37,536), 494 clock gates
      - +0.95
      - +0.29
      - +0.11
      - 93%
 
-Release 1.4's counts are in brackets. Global routing ended without
+The flow's counts of release 1.4 (run faults-1) are in brackets. Global routing ended without
 overflow on all five, and the router's DRC and antenna checks were clean.
 The counts moved by -0.3% to +0.3%, with three flops added.
 
