@@ -288,3 +288,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 0
      - 0
      - 
+   * - release-1.5
+     - 76c5634
+     - clean checkout rebuilt to the five layouts, byte for byte to the release-1.5 hashes; make signoff with the release bars on all five, each with the twelve bench runs, SIGNOFF PASS, in 4 h 12 min; five bundles
+     - +0.94 / +0.25 / +0.96 / +0.90
+     - 0.0
+     - +0.048 / +0.100 / +0.113 / +0.106
+     - 
+     - 0
+     - 
