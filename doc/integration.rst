@@ -1263,10 +1263,12 @@ layouts, whose extraction the release run repeats:
   runs' extractions. All five checks passed with 249 pins, 492 arcs in each
   model and antenna figures on 245 pins. The grade's pins equal
   ``doc/pins_eco.csv``, and the derivative's and the revision's
-  ``doc/pins_compact.csv``. The step that writes each bundle's sign-off
-  report and summary stopped on every configuration, as it must on a run
-  that leaves checks out. The bundles' summaries are written after the
-  release run.
+  ``doc/pins_compact.csv``.
+* The release run release-1.5 (SIGNOFF PASS for all five), after which
+  the same targets in its checkout wrote the bundles with each
+  configuration's release report and summary. Their slow port reports
+  equal those above, and the release run's hold and mean-arrival checks
+  gave the figures above.
 * ``make hold-edges``, ``make eco-hold-edges`` and ``make hold-edges`` with
   ``REVISION`` set to ``gwe_130``, ``gwe_compact`` and ``gwe_lp``, on those
   runs' fast extractions. All passed.
@@ -1275,8 +1277,9 @@ layouts, whose extraction the release run repeats:
   clock-report`` on the flow's extraction, and ``make lp-clock-report`` on
   sign-off's. All passed.
 * ``make lp-power-report`` and ``make unit-cells``.
-* Not run on these layouts: the failing cases of the views checks
-  (``make views-check-fails``, ``grade-pins-fails``, ``compact-pins-fails``
-  and ``lp-pins-fails``). The models were not compared with flat timing of
+* The failing cases of the views checks (``make views-check-fails``,
+  ``grade-pins-fails``, ``compact-pins-fails`` and ``lp-pins-fails``), in
+  the release run's checkout; each failed as it must.
+* Not run: the models were not compared with flat timing of
   the netlist at a top, and the abstract was not placed or routed in a top,
   so no chip's router or antenna check has read its antenna figures yet.
