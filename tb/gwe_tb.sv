@@ -1,7 +1,13 @@
 module gwe_tb;
     import gwe_tb_pkg::*;
 
+    // The orientation count of the block under test. The sign-off runs take the RTL's default of 6;
+    // GWE_ORIENTATIONS sets another count from 6 to 10 on the RTL, and the model follows it.
+`ifdef GWE_ORIENTATIONS
+    localparam int ORIENTATIONS = `GWE_ORIENTATIONS;
+`else
     localparam int ORIENTATIONS = 6;
+`endif
     localparam int FIT_WAIT     = 4700;     // frame gap plus a margin, for the last fit of a run
     localparam int RESPONSE_WAIT = 400;     // edges from the start of an AXI transfer to its response
 
@@ -82,7 +88,11 @@ module gwe_tb;
 
     // DESIGN
 
+`ifdef GWE_ORIENTATIONS
+    gwe #(.ORIENTATIONS(ORIENTATIONS)) dut (
+`else
     gwe dut (
+`endif
         .clk             (clk),
         .rst_n           (rst_n),
         .s_axi_aresetn   (s_axi_aresetn),
