@@ -33,7 +33,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all ci check check-fails early design picture route-picture clock-report clock-report-fails FORCE
-.PHONY: scan-sim scan-sim-fails xcheck xcheck-fails
+.PHONY: scan-sim scan-sim-fails xcheck xcheck-fails bench-counts bench-counts-fails units units-fails
 all: place
 
 # CI and clean rebuilds start without build/; it is then a plain folder.
@@ -242,7 +242,8 @@ eco-picture: $(ECO_DEF) $(UNIT_DIR)/eco.csv
 		--title "GWE I/O ECO, routed" --mark-pins '^(bgi|bgo)_' --mark-cells '^eco_port_buffer' \
 		--mark-label "moved pins and port buffers"
 
-ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails utilization-fails grade-place compact-place \
+ci: design place equiv early check check-fails scan-sim scan-sim-fails xcheck xcheck-fails bench-counts bench-counts-fails \
+	units units-fails utilization-fails grade-place compact-place \
 	synth-check synth-check-fails lp-place lp-scan-gates
 
 # The low-power revision's placed netlist, before the tree: every gate's SCE on scan_en, and the
@@ -340,6 +341,99 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	sed 's#^rtl/gwe_tracker.sv$$#$(XCHECK_DIR)/broken/gwe_tracker.sv#' $< > $(XCHECK_DIR)/broken/files.f
 	! $(call simulate,$(XCHECK_DIR)/broken/files.f,gwe_xcheck_tb,$(XCHECK_DIR)/xcheck_broken.log)
 	grep -E 'tip_valid is|XCHECK FAIL' $(XCHECK_DIR)/xcheck_broken.log
+
+# ORIENTATION COUNTS
+# The top's ORIENTATIONS parameter may be 6 to 10 (GWE specification, Orientation count). The
+# sign-off runs take the default of 6; here the bench's twelve runs go on the RTL at each other
+# count, with the reference model at the same count, one run a job.
+BENCH_COUNTS = 7 8 9 10
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_DIR = $(GWE_BUILD)/bench
+BENCH_LOGS = $(foreach n,$(BENCH_COUNTS),$(foreach t,$(BENCH_RUNS),$(BENCH_DIR)/n$(n)-$(t).log))
+bench_count = $(firstword $(subst -, ,$(1)))
+bench_run = $(word 2,$(subst -, ,$(1)))
+
+# The sine constant of orientation 1 at N = 10 one step off (603 for 602). No run at the default
+# count can see it; the workload run at N = 10 and the steering unit bench must.
+STEER_FAULT_SED = /function automatic int steer_sin/,/endfunction/{/^ *10: case (k)/,/endcase/s/^\( *1: return\) 602;/\1 603;/}
+STEER_FAULT_PKG = $(GWE_BUILD)/steer_fault/gwe_arith_pkg.sv
+
+# With BENCH_FAULT set the list takes the steering package with that fault.
+$(BENCH_DIR)/files.f: $(SYNTH_DIR)/files.f design.json $(if $(BENCH_FAULT),$(STEER_FAULT_PKG)) FORCE
+	@mkdir -p $(@D)
+	@{ sed '$(if $(BENCH_FAULT),s#^rtl/gwe_arith_pkg.sv$$#$(STEER_FAULT_PKG)#)' $<; \
+		printf '%s\n' $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv; \
+		python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; } > $@
+
+# $*: <count>-<run>. The log keeps its name only with BENCH PASS.
+$(BENCH_DIR)/n%.log: $(BENCH_DIR)/files.f FORCE
+	@printf '%s\n' +define+GWE_ORIENTATIONS=$(call bench_count,$*) +test=$(call bench_run,$*) > $(@:.log=.f)
+	@$(call simulate,$(@:.log=.f) $<,gwe_tb,$(@:.log=.out)); status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@:.log=.out); then mv $(@:.log=.out) $@; \
+		else echo "N=$(call bench_count,$*) $(call bench_run,$*): exit $$status"; \
+			grep -m1 '^BENCH FAIL' $(@:.log=.out); exit 1; fi
+
+bench-counts: $(BENCH_DIR)/files.f
+	@[ $(words $(BENCH_RUNS)) -gt 0 ] || { echo "FAIL: no bench runs read from design.json"; exit 1; }
+	@rm -f $(BENCH_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(NUM_CORES) $(BENCH_LOGS); status=$$?; \
+		for n in $(BENCH_COUNTS); do \
+			printf 'N=%-3s' $$n; for t in $(BENCH_RUNS); do \
+				if [ -f $(BENCH_DIR)/n$$n-$$t.log ]; then printf ' %s' $$t; else printf ' %s:FAIL' $$t; fi; \
+			done; echo; done; \
+		passed=$$(ls $(BENCH_LOGS) 2>/dev/null | wc -l); \
+		echo "bench runs at orientation counts $(BENCH_COUNTS): $$passed of $(words $(BENCH_LOGS)) passed"; \
+		[ $$status -eq 0 ] && [ $$passed -eq $(words $(BENCH_LOGS)) ]
+
+$(STEER_FAULT_PKG): rtl/gwe_arith_pkg.sv FORCE
+	@mkdir -p $(@D)
+	sed '$(STEER_FAULT_SED)' $< > $@
+	@[ "$$(diff $< $@ | grep -c '^[<>]')" -eq 2 ] || { echo "the broken copy does not differ in one line"; exit 1; }
+
+bench-counts-fails: $(STEER_FAULT_PKG)
+	@mkdir -p $(BENCH_DIR)/broken
+	! $(MAKE) --no-print-directory BENCH_DIR=$(BENCH_DIR)/broken BENCH_FAULT=1 BENCH_COUNTS=10 BENCH_RUNS=workload \
+		bench-counts > $(BENCH_DIR)/broken/counts.log 2>&1
+	grep -m1 '^BENCH FAIL: frame 0 differs from the model, first: display' $(BENCH_DIR)/broken/counts.log
+	grep '^N=10  workload:FAIL$$' $(BENCH_DIR)/broken/counts.log
+	grep '^bench runs at orientation counts 10: 0 of 1 passed$$' $(BENCH_DIR)/broken/counts.log
+
+# UNIT BENCHES
+# Each unit bench on the RTL must end without an error and print its pass line.
+UNIT_BENCH_DIR = $(GWE_BUILD)/unit_benches
+UNIT_BENCHES = arith back front input model regs tracker
+UNIT_LOGS = $(UNIT_BENCHES:%=$(UNIT_BENCH_DIR)/%.log)
+UNIT_PASS_arith   = ^PASS$$
+UNIT_PASS_back    = ^gwe_back_tb: PASS$$
+UNIT_PASS_front   = ^PASS$$
+UNIT_PASS_input   = ^BENCH PASS$$
+UNIT_PASS_model   = ^gwe_model_tb: PASS
+UNIT_PASS_regs    = ^BENCH PASS$$
+UNIT_PASS_tracker = ^tracker: [0-9]* checks, 0 errors
+
+$(UNIT_BENCH_DIR)/files.f: $(SYNTH_DIR)/files.f $(if $(BENCH_FAULT),$(STEER_FAULT_PKG)) FORCE
+	@mkdir -p $(@D)
+	@{ sed '$(if $(BENCH_FAULT),s#^rtl/gwe_arith_pkg.sv$$#$(STEER_FAULT_PKG)#)' $<; \
+		printf '%s\n' $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.sv model/gwe_model_pkg.sv; } > $@
+
+$(UNIT_BENCH_DIR)/%.log: $(UNIT_BENCH_DIR)/files.f tests/unit/gwe_%_tb.sv FORCE
+	@printf '%s\n' tests/unit/gwe_$*_tb.sv > $(@:.log=.f)
+	@$(call simulate,$< $(@:.log=.f),gwe_$*_tb,$(@:.log=.out)); status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '$(UNIT_PASS_$*)' $(@:.log=.out); then \
+			mv $(@:.log=.out) $@; echo "$*: $$(grep -m1 '$(UNIT_PASS_$*)' $@)"; \
+		else echo "$*: FAIL, exit $$status"; tail -3 $(@:.log=.out); exit 1; fi
+
+units: $(UNIT_BENCH_DIR)/files.f
+	@rm -f $(UNIT_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(NUM_CORES) $(UNIT_LOGS)
+
+# The steering unit bench must fail on the same fault.
+units-fails: $(STEER_FAULT_PKG)
+	@mkdir -p $(UNIT_BENCH_DIR)/broken
+	! $(MAKE) --no-print-directory UNIT_BENCH_DIR=$(UNIT_BENCH_DIR)/broken BENCH_FAULT=1 UNIT_BENCHES=arith \
+		units > $(UNIT_BENCH_DIR)/broken/units.log 2>&1
+	grep -m1 'FAIL: [0-9]* mismatches' $(UNIT_BENCH_DIR)/broken/units.log
+	grep '^arith: FAIL, exit 1$$' $(UNIT_BENCH_DIR)/broken/units.log
 
 # RELEASED NETLISTS
 # The five released configurations must synthesize, byte for byte, to their netlists of the release
