@@ -702,7 +702,8 @@ alternating columns, rows and pixels, random 0 and 65,535, quadrants, which
 reach the largest |Xy| at both scales, and random pixels. Both steering units
 run at every N from 6 to 10, on the filter outputs and on random inputs over
 their full width, extremes and near-ties included. It passes in the
-simulator and in Verilator.
+simulator and in Verilator. ``make units`` runs it in the simulator with
+the other unit benches in ``make ci``.
 
 Tracker
 -------

@@ -165,7 +165,10 @@ the two specifications, not from the RTL. It holds the engine once as
 ``+seed=N`` changes the noise, the clutter and the stall draws, and
 ``+period_ns`` sets the clock. Every run ends with ``BENCH PASS``, or with
 ``BENCH FAIL`` and the first difference (frame, row, column, expected and
-received value).
+received value). The macro ``GWE_ORIENTATIONS`` sets the block's
+orientation count from 6 to 10 and builds the reference model at the same
+count; without it the engine has its default of 6, as in the sign-off
+command.
 
 Runs
 ~~~~
@@ -300,8 +303,30 @@ time on the RTL, with the bench built as the sign-off command builds it.
 The twelve runs take about 250 s together, well above the 40 s that the
 sign-off command aims at, because each needs whole frames of about 1.09
 million cycles. The aborts run is the longest, with 6.5 million cycles,
-since the fillers of two whole frames take two frame times to drain. The bench also runs in the simulator, where the format run
-takes 107 s.
+since the fillers of two whole frames take two frame times to drain. The
+bench also runs in the simulator, where each run took 0.5 s (axi) to 9.2 s
+(aborts) at N = 10 in run counts-1.
+
+Other orientation counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the bench at the default N = 6 only. ``make
+bench-counts`` runs the twelve runs on the RTL in the simulator at N = 7,
+8, 9 and 10, 48 runs with the model at the same count, and ``make ci``
+calls it. In run counts-1 all 48 passed, in 61 s at 8 jobs. Its failing
+case, ``make bench-counts-fails``, puts the sine constant of orientation 1
+at N = 10 one step off (603 for 602), which no run at N = 6 can see; the
+workload run at N = 10 fails on a display word of frame 0 (row 73, column
+386, 20,924 for 20,925).
+
+A probe in run counts-1, not kept as a target, raised each of the 80
+steering constants of N = 6 to 10 by one, one at a time, and ran the bench
+at the matching count. Four such copies do not elaborate, 52 fail a run
+(39 the workload run; each of the other 13 the tracking run, some also
+others), and 24 pass all twelve runs. Those 24 are the constants of orientations N/2 to
+N - 1 at the even counts, which the steering never reads: it forms
+orientations 0 to N/2 - 1 and takes k + N/2 from the sign of the sum, so
+no output can show them.
 
 How the checks work
 ~~~~~~~~~~~~~~~~~~~
@@ -417,8 +442,10 @@ Not covered
   rows 2 and 8.
 * A candidate read on the exact edge of a swap. Reads within a few edges of
   it accept either bank.
-* Tags that repeat after 16 display frames, orientation counts other than
-  6, and scan shift.
+* Tags that repeat after 16 display frames, and scan shift.
+* Orientation counts other than 6 at gate level and in the sign-off
+  command's coverage and mutant checks. They run on the RTL only, in the
+  simulator (``make bench-counts``).
 * An underflow of the frame after a restart frame. The tracking run returns
   the background of the restart frame in time, so it must be taken.
 * The largest filler backlog, close to three frames. The aborts run's
@@ -672,12 +699,13 @@ No proof of it was run.
 Own checks
 ----------
 
-Two short checks of our own cover what the sign-off command does not: a
-shift through every scan chain of the netlist, and a four-state run of the
-RTL in which no control output may be unknown after the resets. Both run
-in the simulator in a few seconds and are part of ``make ci``. Each has a
-second target that runs the same check on a broken copy and passes only
-when the check fails.
+Four checks of our own cover what the sign-off command does not: a shift
+through every scan chain of the netlist, a four-state run of the RTL in
+which no control output may be unknown after the resets, the bench's
+twelve runs at the orientation counts other than the default, and the
+unit benches. All run in the simulator, in a few seconds to about a
+minute, and are part of ``make ci``. Each has a second target that runs
+the same check on a broken copy and passes only when the check fails.
 
 GWE is one flat block, a single level with no hardened partition below it.
 There is no hierarchy to time across, so a flat timing run across levels
@@ -696,6 +724,14 @@ path.
    * - ``make xcheck``
      - control outputs of the RTL known from the first cycle after reset
      - reset of ``tip_valid`` removed from the tracker
+   * - ``make bench-counts``
+     - the twelve bench runs on the RTL at N = 7, 8, 9 and 10
+     - sine constant of orientation 1 at N = 10 one step off; the workload
+       run at N = 10 must fail
+   * - ``make units``
+     - the seven unit benches in ``tests/unit`` on the RTL, each ending
+       without an error and with its pass line
+     - the same fault; the steering unit bench must fail
 
 Scan shift
 ~~~~~~~~~~

@@ -297,3 +297,12 @@ placed cell and macro area. DRC is the router's count of violations.
      - 
      - 0
      - 
+   * - counts-1
+     - 1bd78c0, 08030d6
+     - RTL only: the twelve bench runs at orientation counts 7 to 10 (48 of 48 pass) and the seven unit benches (7 of 7) added to CI, each failing on the sine constant of orientation 1 at N = 10 one step off; a probe of one-step faults in all 80 steering constants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

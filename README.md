@@ -21,10 +21,14 @@ the I/O ECO moves them away.*
 
 ## Status
 
-This commit is **release 1.5** of the block. The release run release-1.5
-was made on commit 76c5634; later commits changed only the documents and
-the run records. Each release is named by the commit that carries its
-record and the commit its run was made on:
+The block's latest release is **release 1.5**, commit afd110b. The release
+run release-1.5 was made on commit 76c5634; the commits up to afd110b
+changed only the documents and the run records. The commits after it add
+tests, make targets and their records only (run counts-1); the RTL, the
+synthesis and layout scripts, the netlists and the layouts are those of
+release 1.5, and the figures below come from the runs that each row names.
+Each release is named by the commit that carries its record
+and the commit its run was made on:
 
 | release | commit | design and release run | record |
 | --- | --- | --- | --- |
@@ -33,7 +37,7 @@ record and the commit its run was made on:
 | 1.2 | 9b1c39b | 2926d24 | `runs/release-1.2.rst` |
 | 1.3 | 5f10f3a | b32d015 | `runs/release-1.3.rst` |
 | 1.4 | c63d78d | a027a60 | `runs/release-1.4.rst` |
-| 1.5 | this commit | 76c5634 | `runs/release-1.5.rst` |
+| 1.5 | afd110b | 76c5634 | `runs/release-1.5.rst` |
 
 Release 1.5 mends the background output's filler count. A stall of
 `bgo_ready` from the tail of one frame across two whole frames wrapped the
@@ -99,6 +103,10 @@ What is closed:
 * a bit-exact reference model and a self-checking testbench of twelve
   runs, all passing on the RTL and on every netlist, whose mutant and
   coverage figures are above;
+* the same twelve runs on the RTL at the orientation counts 7, 8, 9 and 10
+  that the top's parameter allows beside the default 6, and the seven unit
+  benches, all passing in `make ci` (run counts-1), each failing as it
+  must on the sine constant of orientation 1 at N = 10 one step off;
 * synthesis, floorplan, power grid, scan swap and stitch (eight chains),
   placement with setup repair, equivalence of the placed netlist with the
   RTL, the early sign-off check and the floorplan check;
@@ -180,7 +188,9 @@ background stream; no run reaches the largest filler backlog of close to
 three frames; three mutants survive the twelve runs (in the scale
 alignment's column phase and the line store's select, as in earlier
 draws, and the tip column's load in every cycle but the decision's, which
-changes no output that a run can see).
+changes no output that a run can see); the orientation counts other than
+6 run on the RTL only, in the simulator, not at gate level and not in the
+sign-off command's mutant and coverage checks.
 
 Not run: the kit's density rules, which the configurations do not ask for,
 the kit's extra DRC rules, which a release run of over 10,000 cells leaves
@@ -193,9 +203,10 @@ figures have not been read by a top-level router.
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks,
 synthesis, the flow through placement, the equivalence proof, the scan shift
-simulation of the placed netlist, the four-state reset check, the early
-sign-off check, the floorplan check, the utilization script's failing case,
-the placements of the speed grade, the compact derivative and the
+simulation of the placed netlist, the four-state reset check, the bench's
+twelve runs at the orientation counts 7 to 10 and the seven unit benches
+(each with its failing case), the early sign-off check, the floorplan
+check, the utilization script's failing case, the placements of the speed grade, the compact derivative and the
 low-power revision, the check that the five configurations synthesize to
 their release-1.5 netlists (with its failing cases), and the
 check that every clock gate of the low-power revision has its test enable
