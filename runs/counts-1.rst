@@ -71,6 +71,10 @@ running unless said.
 The workload, stalls, tracking and geometry runs at N = 10 each fail on
 the fault, all first on a display word of frame 0.
 
+``.ci/run`` on a clean clone of 08030d6 with an empty HOME passed in
+18 min with the four targets in ``make ci``: 48 of 48 runs, 7 of 7 unit
+benches, and both failing cases failed as they must.
+
 Probe of the other steering constants
 -------------------------------------
 
