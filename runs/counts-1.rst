@@ -4,21 +4,16 @@ counts-1: the bench at orientation counts 7 to 10, and the unit benches
 Commits 1bd78c0 (testbench) and 08030d6 (make targets). The RTL is that
 of release 1.5 (frozen at 505b1a6) and was not changed.
 
-Fault
------
+Test fault
+----------
 
 In ``steer_sin`` of the steering package, the sine constant of
 orientation 1 at N = 10 one step off: 603 for 602 (1,024 sin 36 degrees
 is 601.9). The steering then forms orientations 1 and 6 with the wrong
 constant, and display words of pixels near the wire change by one at
-``dsp_data``. The top's ``ORIENTATIONS`` parameter
-may be 6 to 10 (GWE specification, Orientation count).
-
-Why no test saw it: every run of the top-level testbench, in the sign-off
-command and in CI, held the block at its default N = 6. The steering unit
-bench runs both steering units at every N from 6 to 10 against constants
-formed from sine and cosine in the bench, and fails on the fault, but no
-make target ran it or any other unit bench.
+``dsp_data``. The top's ``ORIENTATIONS`` parameter may be 6 to 10 (GWE
+specification, Orientation count); the sign-off command's runs hold it at
+the default of 6.
 
 What was added
 --------------
